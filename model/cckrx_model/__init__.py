@@ -1,0 +1,1 @@
+"""Bit-accurate reference model of the CCKRX receive path."""

@@ -1,0 +1,237 @@
+"""Receive path of one channel, from 8-bit samples to PSDU bytes.
+
+The model decodes one channel at a time. It keeps the block structure only
+where it changes a result: the search runs on whole 64-chip halves, and the
+lock, switch and release events take effect at a chip index, as a lane job
+takes the mode in force when it is dispatched. The latencies of those
+events are parameters in chips.
+"""
+
+from dataclasses import dataclass, field
+
+from . import plcp
+from .backend import ACK_ABORT, ACK_MODE, ACK_PSDU, BackEnd
+from .engine import (HALF, Search, barker_correlation, cck_bits, cck_decision, dbpsk_bits,
+                     dqpsk_bits, search_block, subtract_isi)
+from .fixed import METRIC_SHIFT, angle16, quadrant
+from .lanes import (MODE_LOCKED, MODE_SEARCH, MODE_TAPS, PEAK_LAG, FilterSchedule,
+                    default_taps)
+from .trainer import TRAINING_SYMBOLS, WINDOW_LEAD, patterns, train
+
+# the last Barker chips are codeword 2 (phi2 = pi) negated
+BARKER_TAIL_CODEWORD = 2
+
+
+@dataclass
+class Config:
+    detect_ratio: int = 2
+    detect_min: int = 64
+    train_enable: bool = True
+    taps: tuple = None
+    lock_latency: int = 1
+    train_latency: int = 2
+    release_latency: int = 1
+    rebuild_latency: int = 32
+    isi_cancel: bool = True
+    rate_mask: bool = True
+    metric_shift: int = METRIC_SHIFT
+    peak_lag: int = PEAK_LAG
+    sidelobe_correction: bool = True
+
+
+@dataclass
+class Decision:
+    """One symbol; isi_codeword and isi_quadrant address and turn the pattern subtracted."""
+
+    start: int
+    angle: int
+    bits: list
+    codeword: int = None
+    isi_codeword: int = None
+    isi_quadrant: int = None
+
+
+@dataclass
+class Frame:
+    status: str
+    detect_half: int
+    offset: int
+    lock_chain: int
+    first_symbol: int
+    preamble: str = None
+    training_symbol: int = None
+    switch_chip: int = None
+    switch_angle: int = None
+    header: object = None
+    psdu_chip: int = None
+    last_chip: int = None
+    data: bytes = b""
+    decisions: list = field(default_factory=list)
+
+    @property
+    def rate(self):
+        return self.header.rate if self.header else None
+
+
+class ChannelReceiver:
+    def __init__(self, samples, config=None):
+        self.samples = samples
+        self.config = config or Config()
+        self.length = samples[0].shape[1]
+        lag = self.config.peak_lag
+        if self.config.train_enable:
+            self.schedule = FilterSchedule(samples, MODE_SEARCH, lag=lag)
+        else:
+            self.fixed_taps = self.config.taps or default_taps(lag=lag)
+            self.schedule = FilterSchedule(samples, MODE_TAPS, self.fixed_taps, lag)
+
+    def run(self):
+        frames = []
+        half = 0
+        while True:
+            found = self._search(half)
+            if found is None:
+                return frames
+            half, offset = found
+            frame = self._receive(half, offset)
+            frames.append(frame)
+            if frame.status == "incomplete":
+                return frames
+            half = (frame.last_chip >> 6) + 1
+
+    def _search(self, half):
+        search = Search(self.config.detect_ratio, self.config.detect_min)
+        while HALF * half + HALF <= self.length:
+            sums = search_block(self.schedule, half, self.config.metric_shift)
+            offset = search.block(sums)
+            if offset is not None:
+                return half, offset
+            half += 1
+        return None
+
+    def _receive(self, half, offset):
+        config = self.config
+        latest_beat = HALF * half + HALF - 1 + config.lock_latency
+        lock_chain = half & 3
+        start = HALF * half + HALF
+        start += (offset - start) % 11
+        frame = Frame("incomplete", half, offset, lock_chain, start)
+
+        # lock and training
+        switch = None
+        pattern_table = None
+        pattern_chip = 0
+        taps_in_use = False
+        if config.train_enable:
+            self.schedule.set_mode(latest_beat + 1, MODE_LOCKED, lock_chain)
+            symbol = start + 11 * -(-max(0, latest_beat + 11 - start) // 11)
+            if symbol + 11 * TRAINING_SYMBOLS + 10 < self.length:
+                training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
+                                 config.sidelobe_correction)
+                latest_beat = symbol + 11 * (TRAINING_SYMBOLS - 1) + 10 + config.train_latency
+                switch_chip = start + 11 * -(-(latest_beat + 11 - start) // 11)
+                self.schedule.set_mode(switch_chip, MODE_TAPS, training.taps)
+                switch = (switch_chip, training.switch_angle)
+                pattern_table = patterns(training.taps)
+                pattern_chip = switch_chip + config.rebuild_latency
+                frame.training_symbol = symbol
+                frame.switch_chip = switch_chip
+                frame.switch_angle = training.switch_angle
+        else:
+            pattern_table = patterns(self.fixed_taps)
+            taps_in_use = True
+
+        backend = BackEnd()
+        rate = plcp.RATE_1M
+        last_angle = 0
+        last_quadrant = 0
+        count = None
+        position = start
+
+        # preamble and header, one Barker symbol at a time
+        while count is None:
+            if position + 11 > self.length:
+                return frame
+            if switch and position >= switch[0]:
+                last_angle = (last_angle + switch[1]) & 15
+                taps_in_use = True
+                switch = None
+            angle, bits = self._barker_symbol(position, rate, last_angle)
+            frame.decisions.append(Decision(position, angle, bits))
+            last_angle = angle
+            last_quadrant = quadrant(angle)
+            ack = backend.symbol(bits)
+            position += 11
+            if ack.action == ACK_ABORT:
+                frame.status = "header_fail" if backend.header else "no_sfd"
+                frame.header = backend.header
+                frame.preamble = backend.preamble
+                return self._release(frame, position - 1)
+            if ack.action == ACK_MODE:
+                rate = ack.rate
+            if ack.action == ACK_PSDU:
+                rate = ack.rate
+                count = ack.count
+        frame.preamble = backend.preamble
+        frame.header = backend.header
+        frame.psdu_chip = position
+
+        # PSDU
+        previous_codeword = BARKER_TAIL_CODEWORD
+        previous_quadrant = (last_quadrant + 2) & 3
+        symbol_chips = 11 if rate in (plcp.RATE_1M, plcp.RATE_2M) else 8
+        for symbol in range(count):
+            if position + symbol_chips > self.length:
+                return frame
+            if switch and position >= switch[0]:
+                last_angle = (last_angle + switch[1]) & 15
+                taps_in_use = True
+                switch = None
+            if symbol_chips == 11:
+                angle, bits = self._barker_symbol(position, rate, last_angle)
+                codeword = None
+                isi = (None, None)
+            else:
+                r_re, r_im = self.schedule.chips(position, position + 8)
+                isi = (None, None)
+                if taps_in_use and config.isi_cancel and position >= pattern_chip:
+                    isi = (previous_codeword, previous_quadrant)
+                    pattern_re = pattern_table[0][previous_codeword]
+                    pattern_im = pattern_table[1][previous_codeword]
+                    r_re, r_im = subtract_isi(r_re, r_im, pattern_re, pattern_im, previous_quadrant)
+                codeword, c_re, c_im = cck_decision(r_re, r_im, rate, config.rate_mask,
+                                                    config.metric_shift)
+                angle = angle16(c_re, c_im)
+                turns = quadrant((angle - last_angle) & 15)
+                if symbol & 1:
+                    turns = (turns + 2) & 3
+                bits = cck_bits(turns, codeword, rate)
+                previous_codeword = codeword
+                previous_quadrant = quadrant(angle)
+            frame.decisions.append(Decision(position, angle, bits, codeword, *isi))
+            last_angle = angle
+            backend.psdu_symbol(bits)
+            position += symbol_chips
+
+        frame.status = "ok"
+        frame.data = backend.data()
+        return self._release(frame, position - 1)
+
+    def _barker_symbol(self, position, rate, last_angle):
+        corr = barker_correlation(self.schedule, position)
+        angle = angle16(*corr)
+        difference = (angle - last_angle) & 15
+        if rate == plcp.RATE_1M:
+            return angle, dbpsk_bits(difference)
+        return angle, dqpsk_bits(difference)
+
+    def _release(self, frame, last_chip):
+        frame.last_chip = last_chip
+        if self.config.train_enable:
+            self.schedule.set_mode(last_chip + 1 + self.config.release_latency, MODE_SEARCH)
+        return frame
+
+
+def receive(samples, config=None):
+    """Frames found in one channel's samples, (re, im) int arrays of shape (4, N)."""
+    return ChannelReceiver(samples, config).run()

@@ -1,0 +1,155 @@
+import numpy as np
+import pytest
+
+from cckrx_model import lanes, plcp, trainer
+from cckrx_model.channel import Channel, receive
+from cckrx_model.checks import (ALTERNATE_PHASES, COMBINATIONS, ISI_PROFILE, PRECURSOR_PROFILE,
+                                count_errors, send)
+from cckrx_model.rx import Config, receive as decode
+from cckrx_model.tx import build_frame
+
+PSDU = bytes(range(7, 47))
+
+
+def test_defaults_are_the_specified_settings():
+    config = Config()
+    assert config.detect_ratio == 2
+    assert config.metric_shift == 2
+    assert config.peak_lag == lanes.PEAK_LAG == 5
+    assert config.sidelobe_correction
+    assert trainer.WINDOW_LEAD == 7 and trainer.REFERENCE_LAG == 2
+    taps_re, taps_im = lanes.default_taps()
+    assert taps_re.tolist() == [[0] * 5 + [16384, 0, 0]] * 4
+    assert not taps_im.any()
+
+
+@pytest.mark.parametrize("rate, preamble", COMBINATIONS)
+@pytest.mark.parametrize("offset", [0, 5, 37, 63])
+def test_every_rate_and_psdu_offset(rate, preamble, offset):
+    channel = Channel.flat(ALTERNATE_PHASES, snr_db=20)
+    _, samples = send(PSDU, rate, preamble, channel, np.random.default_rng(offset), offset)
+    found = decode(samples)
+    assert [(frame.status, frame.data) for frame in found] == [("ok", PSDU)]
+    assert found[0].psdu_chip % 64 == offset
+    assert found[0].preamble == preamble
+    assert found[0].rate == rate
+
+
+@pytest.mark.parametrize("rate, preamble", COMBINATIONS)
+def test_strongest_path_second_after_training(rate, preamble):
+    channel = Channel.multipath(PRECURSOR_PROFILE, ALTERNATE_PHASES, snr_db=15)
+    _, samples = send(PSDU, rate, preamble, channel, np.random.default_rng(rate))
+    found = decode(samples)
+    assert [(frame.status, frame.data) for frame in found] == [("ok", PSDU)]
+    assert found[0].switch_chip < found[0].psdu_chip
+
+
+@pytest.mark.parametrize("rate", [plcp.RATE_5M5, plcp.RATE_11M])
+def test_early_path_is_collected_without_noise(rate):
+    channel = Channel.multipath(PRECURSOR_PROFILE, ALTERNATE_PHASES)
+    _, samples = send(PSDU, rate, "long", channel, np.random.default_rng(0))
+    assert [(frame.status, frame.data) for frame in decode(samples)] == [("ok", PSDU)]
+
+
+@pytest.mark.parametrize("preamble", ["long", "short"])
+def test_quarter_min_metric_decodes_trained_11m(preamble):
+    # After training the right codeword correlates onto an axis, and
+    # max+min/2 overrates off-axis correlations of wrong codewords.
+    channel = Channel.multipath(ISI_PROFILE, ALTERNATE_PHASES)
+    _, samples = send(PSDU, plcp.RATE_11M, preamble, channel, np.random.default_rng(0))
+    assert decode(samples, Config(metric_shift=2))[0].data == PSDU
+    earlier = decode(samples, Config(metric_shift=1))[0]
+    assert earlier.status == "ok" and earlier.data != PSDU
+
+
+@pytest.mark.parametrize("options, failure", [(dict(corrupt_crc=True), "crc"),
+                                              (dict(signal=0x1E), "signal")])
+def test_bad_header_gives_no_bytes_and_the_next_frame_decodes(options, failure):
+    rng = np.random.default_rng(4)
+    channel = Channel.flat(ALTERNATE_PHASES, snr_db=20)
+    bad = build_frame(PSDU, plcp.RATE_11M, "short", **options)
+    good = build_frame(PSDU[::-1], plcp.RATE_2M, "long")
+    gap = np.zeros(300, dtype=complex)
+    samples = receive(np.concatenate([bad.chips, gap, good.chips]), channel, rng, 200, 200)
+    found = decode(samples)
+    assert [(frame.status, frame.data) for frame in found] == [("header_fail", b""),
+                                                               ("ok", PSDU[::-1])]
+    assert found[0].header.failure == failure
+
+
+@pytest.mark.parametrize("dead", [0, 1, 2, 3])
+def test_search_and_lock_survive_a_dead_chain(dead):
+    gains = np.ones(4)
+    gains[dead] = 0
+    channel = Channel(np.array([gains]).T * np.exp(1j * np.deg2rad(ALTERNATE_PHASES))[:, None],
+                      snr_db=15)
+    rng = np.random.default_rng(dead)
+    frame, samples = send(PSDU, plcp.RATE_2M, "long", channel, rng)
+    found = decode(samples)
+    assert found[0].data == PSDU
+    assert found[0].lock_chain == found[0].detect_half & 3 != dead
+
+    # every Barker decision after the first matches the bits sent
+    for decision in found[0].decisions[1:]:
+        symbol = (decision.start - 300 - lanes.PEAK_LAG) // 11
+        if symbol < 192:
+            assert decision.bits == frame.sent_bits[symbol:symbol + 1]
+
+
+def test_noise_alone_is_not_detected():
+    samples = receive(np.zeros(64 * 100), Channel.flat(amplitude=16, snr_db=0),
+                      np.random.default_rng(5))
+    assert decode(samples) == []
+
+
+def test_rate_mask_helps_at_5m5():
+    channel = Channel.flat(ALTERNATE_PHASES, snr_db=-2)
+    masked = count_errors(plcp.RATE_5M5, "long", channel, 4, 7, Config())
+    open_max = count_errors(plcp.RATE_5M5, "long", channel, 4, 7, Config(rate_mask=False))
+    assert masked.lost == open_max.lost == 0
+    assert 4 * masked.bit_errors < open_max.bit_errors
+
+
+def test_isi_cancellation_helps_at_11m():
+    channel = Channel.multipath(ISI_PROFILE, ALTERNATE_PHASES, snr_db=6)
+    on = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config())
+    off = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config(isi_cancel=False))
+    assert on.lost == off.lost == 0
+    assert on.bit_errors == 0 < off.bit_errors
+
+
+def test_sidelobe_correction_helps_at_11m():
+    channel = Channel.multipath(ISI_PROFILE, ALTERNATE_PHASES, snr_db=6)
+    on = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config(sidelobe_correction=True))
+    off = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config(sidelobe_correction=False))
+    assert on.lost == off.lost == 0
+    assert on.bit_errors == 0 < off.bit_errors
+
+
+def test_training_disabled_uses_the_default_taps_on_four_chains():
+    channel = Channel.flat((0, 0, 0, 0), amplitude=12, snr_db=3)
+    _, samples = send(PSDU, plcp.RATE_11M, "long", channel, np.random.default_rng(6))
+    found = decode(samples, Config(train_enable=False))
+    assert found[0].data == PSDU
+    assert found[0].switch_chip is None
+
+
+@pytest.mark.parametrize("latencies", [(0, 0, 0, 0), (4, 30, 5, 200)])
+def test_event_latencies_do_not_change_the_bytes(latencies):
+    lock, train, release, rebuild = latencies
+    channel = Channel.multipath(ISI_PROFILE, ALTERNATE_PHASES, snr_db=12)
+    _, samples = send(PSDU, plcp.RATE_11M, "short", channel, np.random.default_rng(8))
+    config = Config(lock_latency=lock, train_latency=train, release_latency=release,
+                    rebuild_latency=rebuild)
+    frame = decode(samples, config)[0]
+    assert frame.data == PSDU
+
+    # symbol grid, training symbols and switch as specified
+    half_end = 64 * frame.detect_half + 63
+    assert frame.first_symbol % 11 == frame.offset
+    assert half_end < frame.first_symbol <= half_end + 11
+    assert (frame.training_symbol - frame.first_symbol) % 11 == 0
+    assert half_end + lock + 11 <= frame.training_symbol < half_end + lock + 22
+    last_beat = frame.training_symbol + 5 * 11 + 10 + train
+    assert (frame.switch_chip - frame.first_symbol) % 11 == 0
+    assert last_beat + 11 <= frame.switch_chip < last_beat + 22
