@@ -1,0 +1,1373 @@
+=====================
+CCKRX specification
+=====================
+
+CCKRX is the 802.11b receiver of the always-on 2.4 GHz monitor radio. It
+takes chip-rate samples of all thirteen channels from four receive chains,
+filters each chain with a channel-matched filter, combines the chains and
+decodes all of them at once. For 1 and 2 Mb/s it detects Barker DBPSK and
+DQPSK symbols. For 5.5 and 11 Mb/s it correlates each CCK codeword against
+all 64 candidates with a fast Walsh transform, after subtracting the
+intersymbol interference that the previous codeword leaves behind. A back
+end descrambles, checks the PLCP header and sends the PSDU bytes to the MAC
+on a 32-bit AXI4-Stream tagged with the channel. Registers are on AXI4-Lite.
+
+The block also carries two pipeline stages of the 6 GHz baseband's 544-bit
+receive bus, which crosses it from west to east. Those stages share nothing
+with the receiver except the outline.
+
+The block is one flat level, ``cckrx``, built in ASAP7 for a 1.125 GHz core
+clock. It has about 51,000 placed cells and ten SRAM macros. Ports and
+registers are specified in the CCKRX interface description. Standard
+802.11b behaviour is taken from IEEE Std 802.11b-1999, clause 18, and only
+our choices are written down here.
+
+
+Data flow
+=========
+
+Samples arrive on ``chip_clk``, one beat per channel and chip, carrying the
+four chains of that channel. An ingress FIFO moves them into the core clock.
+The sample window keeps the last eight samples of each of the 52 chain
+streams and turns each beat into a lane job for one channel and one chip.
+
+Each lane is a complex multiply-accumulate unit. A job takes 32 cycles, the
+8 taps of each of the four chains in turn, and sums the chains in the lane's
+accumulator. The taps for all 52 streams sit in one 64x256 SRAM (the tap
+store). The result is one combined chip, which goes into the chip buffer, a
+ping-pong store of four 256x64 SRAMs.
+
+When a channel has filled half of its ring in the chip buffer, the decision
+engine takes that block. A searching channel is correlated against the
+Barker sequence at all eleven offsets until the symbol timing is found. A locked
+channel is decoded symbol by symbol, and the bits go to the back end. For
+CCK, the ISI patterns come from a pattern table of five 64x256 SRAMs, which
+the pattern builder computes from the taps.
+
+Two units work beside the main path. The tap trainer watches the raw
+samples of a channel that was just detected, estimates each chain's channel
+from the preamble and writes matched-filter taps into the tap store. The
+pattern builder then rebuilds that channel's ISI patterns. Firmware can
+write taps instead, through the register file.
+
+Units
+-----
+
+All units are written at full size from the first synthesis. The cell
+counts are estimates for six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 12
+
+   * - unit
+     - clock
+     - function
+     - cells
+   * - pass-through pipe
+     - ``bus_clk``
+     - two register stages of the 544-bit bus
+     - 1,200
+   * - ingress FIFO
+     - ``chip_clk``, ``core_clk``
+     - 16 beats in flops, Gray-coded pointers
+     - 1,500
+   * - sample window
+     - ``core_clk``
+     - 52 streams of 8 samples, job snapshot for a lane
+     - 9,000
+   * - lane scheduler and tap port
+     - ``core_clk``
+     - job dispatch, tap slots and arbiter, tap sets, reset sweep
+     - 1,800
+   * - MAC lanes (``N_LANES``)
+     - ``core_clk``
+     - complex multiply-accumulate, chain sum, rounding
+     - 2,700 each
+   * - tap trainer
+     - ``core_clk``
+     - preamble channel estimate, one channel at a time
+     - 5,000
+   * - chip buffer
+     - ``core_clk``
+     - control of four SRAMs, pair registers, fill counts
+     - 1,600
+   * - Barker unit
+     - ``core_clk``
+     - search over 11 offsets, DBPSK and DQPSK decisions
+     - 3,500
+   * - ISI canceller
+     - ``core_clk``
+     - pattern bank mux, rotation, subtraction
+     - 1,000
+   * - fast Walsh correlator
+     - ``core_clk``
+     - four slices of 16 correlations, metric, maximum
+     - 6,000
+   * - pattern builder
+     - ``core_clk``
+     - composite response, 64 patterns per channel
+     - 3,000
+   * - channel context
+     - ``core_clk``
+     - 13 engine contexts in flops
+     - 1,500
+   * - back end
+     - ``core_clk``
+     - 13 descramblers, SFD, header and CRC, byte packing, stream FIFO
+     - 3,500
+   * - register file
+     - ``cfg_clk``
+     - AXI4-Lite slave, settings, counters, tap staging
+     - 3,000
+
+The sum is 57,800 cells at six lanes, above the 51,000 that the block is
+planned at. The first synthesis counts the real cells. ``N_LANES`` is then
+set within its accepted range of five to eight to come nearest to 51,000,
+and if the count is still off, the planned size is restated from that
+measurement. No unit is padded or cut to reach a number.
+
+Lane count
+----------
+
+The lanes carry the whole filter load. Each channel delivers 11 M chips/s,
+and each chip needs 8 taps on each of 4 chains, so the full band needs
+
+  13 x 4 x 8 x 11 M = 4.576 G complex MACs/s.
+
+A lane does one complex MAC per cycle, so six lanes give 6 x 1.125 G =
+6.75 G, and the full band keeps them 68% busy. Five lanes would be 81%
+busy, seven 58% and eight 51%.
+
+The bench measures the capacity directly. Its workload run saturates the
+sample port and reports ``cmac_gps``, which is 32 complex MACs for each
+accepted beat of an enabled channel, divided by the time in ns. With six
+lanes the figure at saturation is 6.75. The floor is 4.6, just above the
+full-band load.
+
+
+Numbers and formats
+===================
+
+All arithmetic is two's complement and exact unless rounding is named. A
+complex word holds I in its low half and Q in its high half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - note
+   * - sample ``x``
+     - 8-bit I and Q
+     - one per chain and chip
+   * - tap ``h``
+     - 16-bit I and Q
+     - eight taps of one chain fill a 256-bit word, tap ``i`` at bits ``32i+31:32i``
+   * - combined chip ``y``
+     - 16-bit I and Q
+     - lane output, saturated
+   * - ISI pattern component
+     - 14-bit I and Q
+     - saturated by the pattern builder
+   * - angle
+     - 4 bits
+     - sixteenths of a turn
+
+Three functions are used throughout and must be bit-exact in the RTL
+and the reference model.
+
+The **magnitude** of a complex value is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``.
+
+The **angle** ``angle16(I, Q)`` folds the value into the first quadrant with
+``x = |I|`` and ``y = |Q|`` and counts how many of these four comparisons
+hold: ``256y > 51x``, ``256y > 171x``, ``171y > 256x``, ``51y > 256x``.
+The count ``s`` (0 to 4) is the angle within the quadrant, and the quadrant
+is restored as ``s``, ``8 - s``, ``8 + s`` or ``16 - s`` (modulo 16) for
+(I, Q) in the first, second, third and fourth quadrant, where I = 0 counts
+as positive and Q = 0 counts as positive. The constants 51/256 and 171/256
+stand for tan 11.25 and tan 33.75 degrees. Zero has angle 0.
+
+The **quadrant** of an angle ``a`` is ``((a + 2) >> 2) mod 4``, so a tie
+goes counter-clockwise.
+
+
+Matched filter
+==============
+
+A lane computes, for channel ``c`` and chip index ``n``,
+
+  y[n] = sat16((sum over k = 0..3, i = 0..7 of h_k[i] * x_k[n - i] + 2^9) >>> 10)
+
+where ``x_k`` is chain ``k`` of the channel and the products are complex.
+The 32 products (16 x 8 bits) are summed at full width before the single
+rounding shift. Samples before the first beat after reset count as zero.
+The output chip carries the index ``n`` of the newest sample in it.
+
+The filter keeps one delay convention. The composite peak of filter and
+channel lies at lag 7, both for the default taps and for trained taps, so a
+change of taps does not move a channel's symbol timing. The default taps are a
+unit tap ``h[7] = (16384, 0)`` with the other seven at zero, which gives
+``y[n] = 16 x[n - 7]`` per chain. Trained taps are the conjugate of the
+channel estimate in reverse order, ``h_k[i] = conj(g_k[7 - i])`` scaled,
+which puts the estimate's first path at lag 7 as well. The tap trainer
+section gives the scaling.
+
+Each job uses one of three tap choices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - job mode
+     - taps used
+   * - ``JOB_SEARCH``
+     - The built-in default tap on one chain and zero on the others. The chain is ``n[7:6]``, so it changes every 64 chips. The tap store is not read.
+   * - ``JOB_LOCKED``
+     - The built-in default tap on the chain named at lock, zero on the others. The tap store is not read.
+   * - ``JOB_TAPS``
+     - The four words of the channel's current tap set, all four chains.
+
+A job occupies its lane for 32 cycles whatever its mode, so the load
+figures above hold for any mix of channel states.
+
+The reason a searching channel looks at one chain at a time is that the four
+chains arrive with unrelated phases. Their unweighted sum can cancel, for
+example with chain phases of 0, 180, 0 and 180 degrees, and a strong signal
+would then go undetected. One chain alone always shows the Barker peak
+that it receives, and the chains are combined only after training has
+aligned them.
+
+
+Sample window and lane jobs
+===========================
+
+Each channel has a 16-bit chip counter. The first beat of a channel after
+reset gets index 0. A beat of an enabled channel shifts that channel's four
+streams, so that window sample ``w_k[i] = x_k[n - i]``, and produces one job
+``{channel, n, samples}``. Beats of a disabled channel are taken from the
+FIFO and dropped, without a shift and without advancing the counter. Beats
+with ``smp_chan`` 13 to 15 are dropped in the same way.
+
+Lanes and slots
+---------------
+
+A free-running counter gives the slot, the core cycle modulo 8. Lane ``L``
+may start a job only in slot ``L``, and it reads the tap store only in that
+slot. A ``JOB_TAPS`` job reads the word of chain ``k`` in the slot at
+the start of its ``k``-th group of eight cycles, and the word arrives in the
+following cycle. A lane can start its next job in its next slot, 32 cycles
+after the last, so a busy lane keeps its slot for itself.
+
+Because each lane starts in its slot and takes 32 cycles, no two
+lanes finish in the same cycle, and the results share one bus to the
+chip buffer.
+
+Per-channel lane mode
+---------------------
+
+The scheduler keeps a mode per channel and dispatches each job with the mode
+in force at dispatch. Events change the mode for jobs dispatched after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - event
+     - from
+     - effect
+   * - reset
+     -
+     - ``SEARCH`` for all channels, tap set ``c`` for channel ``c``
+   * - lock
+     - engine, at detection
+     - ``LOCKED`` on the chain named by the engine
+   * - switch
+     - tap trainer
+     - ``TAPS`` on the trained set, from the first job whose chip index is at or after the switch chip
+   * - commit
+     - firmware tap command
+     - ``TAPS`` on the committed set, from the next job
+   * - release
+     - engine, at frame end or abort
+     - ``SEARCH``, and a switch that has not yet taken effect is cancelled
+
+Chip indices wrap at 65,536, so "at or after" is the signed 16-bit
+difference being non-negative. A channel whose training is disabled
+(``TRAIN_EN`` bit clear) always dispatches ``JOB_TAPS`` on its current set,
+whatever its mode. When events for one channel meet in one cycle, release
+wins over lock and lock wins over switch or commit for the mode, and a
+commit's new set is taken in any case.
+
+Note that a channel with training disabled starts on the default taps of
+all four chains, which is the unaligned sum that the search avoids.
+Firmware that disables training for a channel should commit taps for it.
+
+Tap port
+--------
+
+All other requesters share the slots that no lane uses: the reset sweep,
+firmware tap commands, trainer writes and pattern-builder reads. The sweep
+comes first and alone. After it, one arbiter serves the other three in
+round robin. While any of them waits, no lane starts a ``JOB_TAPS`` job.
+With at most seven lanes, slot 7 is not a lane slot, so a request waits at
+most 24 cycles, which is three turns of that slot. At eight lanes every
+slot can belong to a busy lane. A busy lane reads its last word 24 cycles
+into its job, and with no new starts the first slot is free 25 cycles after
+the request at worst, the others in the cycles after it. An RTL assertion
+holds each request to 24 cycles with at most seven lanes and 26 at eight.
+
+
+Tap store
+=========
+
+The tap store has 64 words of 256 bits. Word ``4s + k`` holds the eight taps
+of chain ``k`` of tap set ``s``, so there are 16 sets. After reset, channel
+``c`` uses set ``c`` and sets 13, 14 and 15 are spare. A per-channel set
+number (the word base) tells the scheduler where a channel's taps are.
+
+New taps do not overwrite a set in use. The trainer and firmware write a
+spare set and then move the channel's base to it, so a lane job sees either
+the old four words or the new four, not a mix. The set that a channel
+leaves becomes spare once no lane holds a job on it. Tap writes are whole
+words, because the macro has no write mask.
+
+Spare sets are handed out on first write. The trainer holds at most one set
+at a time, firmware holds at most one pending set, and a set that was just
+left is free again about 40 cycles later, after the last job on it. Three
+spares therefore cover normal use. When none is free, the trainer waits for
+one, and a firmware write is refused and must be repeated.
+
+Firmware taps
+-------------
+
+Firmware writes taps one chain word at a time. The register file stages the
+word in ``TAP_DATA0`` to ``TAP_DATA7`` and hands it to the tap port with a
+tap command (``TAP_CMD``).
+
+* A write command puts the word into the pending set of its channel. The
+  first write for a channel takes a spare set as that channel's pending set.
+  A write for another channel while a pending set exists is refused, and so
+  is a first write that finds no spare set.
+* A commit needs all four chains of the pending set written, or it is
+  refused. The committed set becomes the channel's base for jobs
+  dispatched after it, the channel's mode becomes ``TAPS``, and a pattern
+  rebuild follows. Any refused commit discards the pending set. Firmware
+  that has lost track of a sequence (after a ``cfg_rst_n`` reset, for
+  example) and finds its first write refused commits that same channel,
+  which is refused and clears the way.
+* A read command returns the word of the given chain from the channel's
+  current set.
+
+On a channel with training enabled, committed taps last only until the
+channel's next detection, which locks it to one chain and trains it again.
+Firmware that wants its taps kept clears the channel's ``TRAIN_EN`` bit
+before it commits.
+
+Reset sweep
+-----------
+
+After a core reset the tap port writes the default taps into all 64 words,
+and the pattern builder writes zeros into all 64 words of the five pattern
+banks. The two sweeps run together and take 64 cycles. The core reports
+ready when both are done, and only then does ``smp_ready`` rise. A tap
+command that arrives during the sweep waits until the sweep has finished.
+
+
+Chip buffer
+===========
+
+Each channel has a ring of 128 chips. Position ``p = n[6:0]`` gives the half
+``h = p[6]`` and the place ``q = p[5:0]`` within the half. Banks 0 and 1
+hold the ping half and banks 2 and 3 the pong half. A 64-bit word holds a
+pair of chips, the even one in bits 31:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - bank
+     - ``2h + q[1]``
+   * - address
+     - ``16c + q[5:2]`` for channel ``c``
+   * - word
+     - ``{chip q|1, chip q&~1}``
+
+Writes
+------
+
+The macros have no write mask, and the two chips of a pair come from two
+different lane jobs. A per-channel pair register (32 bits and a valid bit)
+holds whichever chip of a pair arrives first and writes the whole word when
+its partner arrives, in either order. A pair cannot span the flip between
+halves, because 64 is even.
+
+The chip buffer counts pairs written into the current half of each channel.
+At 32 pairs it reports the half as full, with the channel and half number,
+and the count starts again.
+
+Reads
+-----
+
+The engine reads four chips at a time, chips ``4a`` to ``4a + 3`` of one
+half, which is the same address in both banks of that half. The data comes
+two cycles after the read is accepted, chip ``4a`` in bits 31:0.
+
+Writes take priority over reads, and a read waits while a write uses either
+bank of its half. Results arrive at most once per cycle and each lane
+finishes at most once in 32 cycles, so a read waits at most ``N_LANES``
+cycles.
+
+Blocks and split symbols
+------------------------
+
+A block is the work the engine does for one full half. It contains the
+symbols whose last chip falls in that half, starting from the channel's next
+symbol start. A CCK block holds eight codewords. A Barker block holds five
+or six symbols, because 64 is not a multiple of 11. A block can also change
+rate in its middle, when the header ends and the PSDU begins.
+
+A symbol that spans the flip is a split symbol. Its first chips lie at the
+end of the other half, which is being refilled while the engine works. The
+first chips of a split Barker symbol start no earlier than place 54, and that
+word is overwritten only when the channel's 56th chip after the half filled
+arrives, so the engine has 55 chip periods to read it. A CCK split symbol
+starts at place 57 or later and has more time.
+
+The engine meets that deadline through its speed. It serves ready blocks in
+round robin over the channels, one block at a time, and it must finish any
+block within 192 core cycles of taking it. Thirteen blocks then take at most
+2,496 cycles. The tightest case is a saturated sample port with eight lanes,
+where each channel gets a chip every 52 cycles and 55 chip periods are
+2,860 cycles. At the real chip rate the deadline is 5,625 cycles. This holds
+when the source sends the enabled channels in turn, as the channelizer does.
+A source that feeds one channel far faster than the others can make the
+engine read overwritten chips.
+
+A half that fills while the same channel's previous block has not started is
+an overrun. The engine aborts that channel and reports an ``OVERRUN`` event.
+
+
+Decision engine
+===============
+
+The engine keeps one context per channel in flops. It is the only writer of
+that context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - field
+     - meaning
+   * - mode
+     - ``SEARCH``, ``BARKER_1M``, ``BARKER_2M``, ``CCK_5M5`` or ``CCK_11M``
+   * - next symbol start
+     - chip index of the next symbol to decode
+   * - search state
+     - offset sums of the current block, previous candidate offset, position modulo 11
+   * - last angle
+     - ``angle16`` of the previous symbol's correlation, in the current tap frame
+   * - last quadrant and codeword
+     - absolute quadrant and codeword index of the previous symbol, for the ISI pattern
+   * - PSDU symbols left
+     - count from the back end, and the symbol parity
+   * - taps in use, switch
+     - whether trained taps are in force, and the pending switch chip and angle
+
+Search
+------
+
+A searching channel's block is correlated against the Barker sequence
+``b = +1 -1 +1 +1 -1 +1 +1 +1 -1 -1 -1`` (chip 0 first) at each position
+``j`` whose window ``j`` to ``j + 10`` ends in the half, which is 64 windows
+per block. Windows that would start before the first chip after reset are
+skipped. The magnitude of each correlation ``sum b[i] y[j + i]`` is added to
+``M[o]`` for ``o = j mod 11``. The engine counts that position modulo 11
+itself, because the 16-bit chip index wraps at a count that is not a
+multiple of 11.
+
+At the end of the block, ``o*`` is the offset with the largest sum (the
+lowest offset on a tie). The block is a candidate when
+``11 M[o*] >= detect_ratio x sum M`` and ``M[o*] >= detect_min``. Detection
+needs two candidate blocks in a row with the same ``o*``. The sums are
+cleared at the start of each block.
+
+On detection the channel becomes ``BARKER_1M``. Its first symbol starts at
+the first chip of the next half, or later, whose position modulo 11 is
+``o*``. The engine sends a lock to the scheduler, naming the chain that the
+block was computed on (``n[7:6]`` of the block), and posts the detection
+with that symbol start to the tap trainer.
+
+Note that chips of the next half that were dispatched before the lock took
+effect still come from the next chain in the rotation. The few symbols that
+mix chains fall in the SYNC field, where the back end only looks for the
+SFD.
+
+Barker symbols
+--------------
+
+For a symbol starting at ``S``, the engine correlates ``corr = sum b[i] y[S + i]``
+and takes ``a = angle16(corr)`` and the difference ``d = (a - last angle) mod 16``.
+
+* 1 Mb/s (DBPSK): the bit is 1 when ``5 <= d <= 11``.
+* 2 Mb/s (DQPSK): the quadrant of ``d`` gives the dibit (first bit first)
+  0 as 00, 1 as 01, 2 as 11 and 3 as 10.
+
+The last angle becomes ``a``, and the last quadrant becomes the quadrant of
+``a``. Outside the PSDU the engine sends each symbol's bits to the back end
+and waits for its answer before deciding the next symbol, so that a rate
+change takes effect at the very next symbol.
+
+CCK codewords
+-------------
+
+A codeword's chips ``r_0`` to ``r_7`` first have the previous codeword's ISI
+removed (next section). The engine then forms the 64 correlations
+
+  C(phi2, phi3, phi4) = sum over i of r_i * conj(c_i)
+
+where ``c_i`` are the codeword chips of IEEE Std 802.11b-1999, clause
+18.4.6.5, for ``phi1 = 0``. All phases are multiples of 90 degrees, so each
+product is a swap or a negation. The codeword index is
+``16 phi4 + 4 phi3 + phi2`` with each phase in quarter turns.
+
+The correlations come from a fast Walsh transform, as in the TOPSTREAM WLAN
+paper (Matsumoto, *Architecting of TOPSTREAM WLAN Heterogeneous Multi-Core
+for Wireless LAN*, section 3.4), which forms all 64 complex correlations of
+eight samples and keeps the largest. We take the same three butterfly
+stages. The first folds chip pairs by ``phi2``, the second by ``phi3``, and
+the third combines the two halves by ``phi4``.
+
+  a1 = r0 e^{-j phi2} + r1, a2 = r2 e^{-j phi2} - r3,
+  b1 = r4 e^{-j phi2} + r5, b2 = r7 - r6 e^{-j phi2}
+
+  A = a1 e^{-j phi3} + a2, B = b1 e^{-j phi3} + b2
+
+  C = A e^{-j phi4} + B
+
+The first two stages are common to all codewords. Codewords 16s to 16s + 15
+share ``phi4 = s``, so the last stage splits into four slices of 16
+correlations, one slice a cycle. No value is rounded or saturated inside the
+correlator, each stage adding one bit.
+
+The metric is the magnitude of ``C``, and the codeword with the largest
+metric wins, the lowest index on a tie. At 5.5 Mb/s only the four codewords
+that the rate sends can win (indices 1, 3, 33 and 35, which are
+``phi3 = 0``, ``phi2`` of 90 or 270 degrees and ``phi4`` of 0 or 180
+degrees). Without that mask, noise would pick unsent codewords about 3 dB
+sooner, because an unsent codeword lies at squared distance 8 from a sent
+one while sent codewords are 16 apart.
+
+With ``a = angle16(C)`` of the winner, the differential phase is the quadrant
+of ``(a - last angle) mod 16``, plus two (modulo 4) on odd PSDU symbols,
+where the first PSDU symbol is symbol 0. The two undo the extra half turn
+that clause 18.4.6.5 puts on odd symbols. The quadrant maps to the first
+dibit as for DQPSK, and the rest of the bits follow from the index.
+
+* 11 Mb/s: ``phi2``, ``phi3`` and ``phi4`` in that order, each as two bits
+  with the higher bit first (0 as 00, 90 degrees as 01, 180 as 10, 270 as
+  11).
+* 5.5 Mb/s: the higher bit of ``phi2``, then the higher bit of ``phi4``.
+
+The last angle becomes ``a``, the last codeword becomes the index and the
+last quadrant becomes the quadrant of ``a``.
+
+ISI subtraction
+---------------
+
+The post-cursors of the composite response reach up to 7 chips back, so the
+previous codeword leaves ISI on the first chips of the next one. We remove
+it from chips 0, 1 and 2. The pattern table holds, for each channel and
+codeword, the ISI ``P_0``, ``P_1`` and ``P_2`` that the codeword sent
+with ``phi1 = 0`` leaves on those chips. The engine reads the entry of the
+previous codeword, rotates it by the previous absolute quadrant (exact) and
+subtracts it, ``r_t - rotate(P_t, quadrant)`` for ``t = 0, 1, 2``.
+
+The subtraction is done only when the channel's taps are in use and its
+patterns are ready. Taps are in use from the switch to trained taps until
+the next release, and always on a channel with training disabled. Patterns
+are ready when the builder has finished the channel's rebuild.
+
+The first CCK codeword after the header needs a previous codeword too. The
+last seven chips of a Barker symbol equal those of codeword 2
+(``phi2 = 180`` degrees, ``phi3 = phi4 = 0``) negated, so the engine uses
+codeword 2 with the last Barker quadrant plus two.
+
+Tap switch
+----------
+
+When the tap trainer switches a channel to trained taps, the phase of the
+combined chips jumps, because the new filter removes the channel's phase.
+The trainer therefore sends a switch angle with the switch chip. At the
+first symbol that starts at or after that chip, the engine adds the angle to
+the last angle before the differential decision, and sets taps in use.
+Chips before the switch chip are on old taps and chips from it on new taps,
+and the switch chip is a symbol start, so no symbol mixes the two.
+
+Codeword loop
+-------------
+
+One CCK decision to the next decision of the same channel takes at most 12
+core cycles. The schedule below uses ten, with cycles 11 and 12 spare.
+Cycle 0 of one codeword is cycle 10 of the one before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - 0
+     - decision registered: codeword index, angle and absolute quadrant
+   * - 1
+     - pattern address (previous codeword) to the five banks, only bank ``c / 3`` enabled
+   * - 2
+     - SRAM read, slot select (``c mod 3``), bank mux, registered
+   * - 3
+     - rotate the pattern, subtract from chips 0 to 2, the two common butterfly stages, registered
+   * - 4 to 7
+     - one slice a cycle (``phi4`` = 0 to 3), 16 correlations each
+   * - 5 to 8
+     - metric, rate mask and the largest of 16 for each slice
+   * - 6 to 9
+     - best-so-far compare and select, one cycle per slice
+   * - 10
+     - angle, differential phase, bits, next decision registered
+
+The best-so-far compare and select is a one-cycle loop by design. It keeps
+a candidate only if it is strictly larger, and the slices arrive in index
+order, so the lowest index wins a tie without extra logic.
+
+Chip reads cannot be allowed into this loop, since a read can wait up to
+``N_LANES`` cycles behind chip-buffer writes. The engine reads ahead into a
+16-chip prefetch buffer. A block needs 17 reads for its 64 chips and the
+split symbol, and in the 80 or more cycles that a CCK block takes, writes
+use at most 24 (eight lanes in three 32-cycle windows), so the prefetch
+keeps ahead.
+
+An RTL assertion in the engine measures the distance on each CCK decision.
+At the full load of thirteen channels at 11 Mb/s, the engine spends
+13 x 1.375 M x 12 = 214 M cycles a second on codewords, 19% of its time.
+
+
+Tap trainer
+===========
+
+The trainer estimates the channel from the preamble's SYNC symbols, after
+the matched-filter training that the TOPSTREAM WLAN paper describes for the
+preamble (Matsumoto, section 2.1). It trains one channel at a time.
+
+When the engine posts a detection for a channel with training enabled, the
+trainer takes it if it is free. Otherwise the channel waits, and waiting
+channels are taken lowest number first. A channel that is not taken within
+16 symbols (176 chips) of its detection is not trained, and it stays locked
+on one chain for the rest of the frame. A release cancels the training of
+that channel.
+
+Estimate
+--------
+
+The trainer cannot look back, so it trains on six symbols still to come.
+The first, ``S_0``, is the first symbol start at or after the latest beat
+index of the channel plus 11, on the symbol grid of the detection, and
+``S_m = S_0 + 11m``. With ``T_m = S_m - 7`` and the lock chain ``r``, it
+accumulates from the raw beats
+
+  z_{k,m}[j] = sum over i = 0..10 of b[i] x_k[T_m + i + j],  j = 0..7, k = 0..3.
+
+Each symbol's sign is decided against the first, ``d_0 = +1`` and
+``d_m = +1`` when ``Re(z_{r,m}[0] conj(z_{r,0}[0])) >= 0``, else -1. With
+``A_k[j]`` the sum over ``m`` of ``d_m z_{k,m}[j]``, the channel estimate in
+sample units is
+
+  g_k[j] = floor((A_k[j] + 33) / 66)
+
+per component, which divides by 66 (six symbols of 11 chips) and rounds
+half up. The taps are
+
+  h_k[i] = sat16(256 conj(g_k[7 - i])).
+
+The scale of 256 makes the filter output a quarter of the channel energy
+for a unit chip. The saturation matters only when a tap component would be
++32,768.
+
+Switch
+------
+
+The trainer writes the four words into a spare set through the tap port.
+It then picks the switch chip, the first symbol start at or after the latest
+beat index plus 11, and sends it to the scheduler and the engine with the
+switch angle ``(16 - angle16(z_{r,0}[0])) mod 16``. The angle turns the
+engine's last angle into the new frame, in which the main path is real and
+positive. A pattern rebuild for the channel follows.
+
+The deadline keeps a switch in the preamble. A short preamble has 56 SYNC
+symbols. Detection needs two full blocks of SYNC, at most 3 x 64 chips after
+SYNC begins, and the engine may take 24 chips more to reach the block, 20
+symbols in all. The trainer takes the channel within 16 symbols, its first
+training symbol comes within 2, the six symbols and the 7-chip spread of the
+lags take 7, and the switch follows within 2 more. The switch therefore
+lands by symbol 47 of the SYNC, 9 symbols before the SFD. A channel that is
+detected late can still switch during the SFD or header, and the switch
+angle keeps that harmless. Its only error
+is the quantization to a sixteenth of a turn, 11.25 degrees at most, well
+inside the 45 degrees of DQPSK.
+
+
+Pattern builder
+===============
+
+The builder computes a channel's ISI patterns from its taps. It works on one
+channel at a time and queues rebuild requests, which come from each switch
+and commit.
+
+A rebuild clears the channel's pattern-ready bit, reads the four tap words
+of the set the channel is switching to (through the tap port, even if no
+job has used the set yet), and computes the composite post-cursors
+
+  c[d] = (sum over k, i = d..7 of h_k[i] conj(h_k[i - d]) + 2^17) >>> 18,  d = 1..7.
+
+With trained taps this is the channel's autocorrelation at the scale of the
+filter output. For each codeword ``cw`` it then forms
+
+  P_t(cw) = sum over i = t+1..7 of p_i(cw) c[8 + t - i],  t = 0, 1, 2
+
+where ``p_i`` are the codeword's chips for ``phi1 = 0`` (powers of ``j``),
+and saturates each component to 14 bits.
+
+The entry is ``{P2.Q, P2.I, P1.Q, P1.I, P0.Q, P0.I}``, 84 bits with
+``P0.I`` lowest. Bank ``c / 3`` holds channel ``c`` at address ``cw``, in
+slot ``c mod 3`` at bits ``84 slot + 83 : 84 slot``. Bits 255 to 252 are
+zero. Bank 4 holds only channel 12.
+
+A word is shared by three channels and the macro has no write mask, so each
+entry is written by read-modify-write through the engine's pattern port.
+The engine's reads have priority. The builder is the only writer, so no
+update is lost. The channel's ready bit is set when all 64 entries are
+written. A rebuild must finish within 2,000 core cycles of its request,
+which is about 20 chip periods.
+
+
+Back end
+========
+
+The back end turns each channel's bits into PLCP fields and PSDU bytes. It
+keeps per channel a descrambler, the SFD and header state, the CRC, the rate
+and the byte count.
+
+Descrambler and SFD
+-------------------
+
+The descrambler is the self-synchronizing inverse of the ``x^7 + x^4 + 1``
+scrambler (clause 18.2.4). Each output bit is the received bit XOR the
+received bits 4 and 7 places earlier. It needs no seed, so the long and
+short preambles are treated alike.
+
+The SFD is searched in the last 16 descrambled bits, shifted in from the top
+so that a field sent LSB first reads as its value. A long SFD is 0xF3A0 and a
+short SFD is 0x05CF. The compare starts only once 24 bits have been taken
+since lock. The first bit after lock has no phase reference and spoils
+descrambled bits 0, 4 and 7, and a window that starts from zeros could
+otherwise complete a long SFD from that garbage. With no SFD within 256
+symbols of the first symbol, the back end aborts the channel.
+
+A long SFD keeps the header at 1 Mb/s. A short SFD sets 2 Mb/s for the
+header.
+
+Header
+------
+
+The header is 48 bits, SIGNAL (8), SERVICE (8), LENGTH (16) and CRC (16).
+The first three fields are sent LSB first. The CRC is the CCITT CRC-16
+(``x^16 + x^12 + x^5 + 1``) of clause 18.2.3.6, computed over the 32 field
+bits in the order received, with the register preset to ones. The ones'
+complement of the remainder is sent, highest bit first, and the back end
+compares it bit by bit.
+
+The worked example below fixes the bit order for the RTL and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - bits, first received on the left
+   * - SIGNAL, SERVICE, LENGTH
+     - *placeholder, to be filled with the back end's figures*
+   * - CRC field sent
+     - *placeholder, to be filled with the back end's figures*
+   * - CRC register after all 48 bits
+     - *placeholder, to be filled with the back end's figures*
+
+SIGNAL 0x0A, 0x14, 0x37 and 0x6E select 1, 2, 5.5 and 11 Mb/s. The PSDU
+length in bytes follows from LENGTH (in microseconds) and the SERVICE
+length-extension bit (bit 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rate
+     - bytes
+     - PSDU symbols
+   * - 1 Mb/s
+     - floor(LENGTH / 8)
+     - 8 x bytes
+   * - 2 Mb/s
+     - floor(LENGTH / 4)
+     - 4 x bytes
+   * - 5.5 Mb/s
+     - floor(LENGTH x 11 / 16)
+     - 2 x bytes
+   * - 11 Mb/s
+     - floor(LENGTH x 11 / 8) - SERVICE[7]
+     - bytes
+
+A CRC failure, an unknown SIGNAL, or a length of 0 bytes or more than 4,095
+bytes is a header failure. The back end aborts the channel and reports
+``HDR_FAIL``, and no bytes of that frame reach the MAC.
+
+Rate switch
+-----------
+
+The back end answers each symbol before the PSDU with one of four actions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - action
+     - meaning
+   * - continue
+     - nothing changes
+   * - mode
+     - the next symbols are at the given Barker rate (the header after an SFD)
+   * - PSDU
+     - the header was good, and the PSDU starts at the next symbol, at the given rate, for the given number of symbols
+   * - abort
+     - no SFD or a header failure, and the channel returns to search
+
+The engine changes rate at the next symbol, within the same block, so the
+PSDU can start at any chip of a half. The preamble and header take 2,112
+chips (long) or 1,056 chips (short), which leaves the PSDU start at offset
+0 or 32 within a half for a frame that began at a half boundary, and at any
+offset in general. When the PSDU count reaches zero, the frame is over and
+the engine releases the channel.
+
+Bytes and the MAC stream
+------------------------
+
+PSDU bits are descrambled and packed LSB first into bytes, and four bytes of
+one channel into a stream word, the first byte in bits 7:0. A frame's last
+word can be partial. Words of different channels share one 32-word stream
+FIFO and interleave on the port. The interface description gives the signal
+rules.
+
+The MAC cannot stall the receiver, since samples keep coming. Thirteen
+entries of the stream FIFO are reserved, one per channel, for the word that
+ends a cut frame. A data word, a frame's last word included, enters only
+when more than 13 entries are free. If a channel's word cannot enter, that
+frame is cut. When the frame already has words in the FIFO, the word that
+found no room goes out from the reserve as its last word, with ``tlast`` and
+``tuser`` set. A frame that has sent nothing yet sends nothing. Either way
+the rest of the frame is dropped and a ``DROP`` event is counted. The
+reserve is enough because a channel has at most one open frame. With 19
+free entries, the MAC can stall for about 4 us at full load (a word every
+224 ns from thirteen channels at 11 Mb/s) before the first frame is cut.
+
+A frame also ends early when its channel is aborted by an overrun, by
+losing its samples (a ``chip_rst_n`` reset) or by being disabled. If words
+of the frame have already entered the FIFO, a last word carrying the bytes
+gathered so far (possibly none, ``tkeep`` = 0) follows with ``tlast`` and
+``tuser``. The frame counts as ``DROP``.
+
+Events
+------
+
+The back end reports ``FRAME_OK`` (when the last word of a complete frame
+enters the stream FIFO),
+``HDR_FAIL``, ``DROP`` and ``OVERRUN`` (from the engine) with the channel.
+They pass through a 16-entry queue, more than the 13 ``DROP`` events that a
+``chip_rst_n`` reset can cause at once. Each is shown to the register file
+for two core cycles, which is one ``cfg_clk`` cycle.
+
+
+Register file
+=============
+
+The register file is an AXI4-Lite slave on ``cfg_clk``. It holds the
+settings (receiver and channel enables, training enables, the detection
+thresholds), the interrupt status and enables, per-channel event counters
+and the tap staging registers. Settings reach the core as levels on timed
+paths. The interface description lists the registers.
+
+Only two addresses depend on the core: ``STATUS``, which shows core state,
+and ``TAP_CMD``, whose response comes when the core has carried the command
+out. A tap command is a four-phase handshake, a request level from the
+register file and a done level from the core, so the 2:1 clock ratio needs
+no special timing.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 42
+
+   * - clock
+     - frequency
+     - period (ps)
+     - setup uncertainty (ps)
+     - relation
+   * - ``core_clk``
+     - 1.125 GHz
+     - 888.889
+     - 26.667
+     - main domain
+   * - ``cfg_clk``
+     - 562.5 MHz
+     - 1777.778
+     - 53.333
+     - ``core_clk`` / 2, same source, edge-aligned, paths timed
+   * - ``chip_clk``
+     - 308 MHz
+     - 3246.753
+     - 97.403
+     - 28 x 11 MHz from the channelizer, asynchronous
+   * - ``bus_clk``
+     - 1.0 GHz
+     - 1000.000
+     - 30.000
+     - clock of the pass-through bus, asynchronous, reaches only its flops
+
+Setup uncertainty is 3% of the period and hold uncertainty is 8 ps on all
+clocks. In scan shift all four clocks run at 100 MHz.
+
+Crossings
+---------
+
+* ``chip_clk`` to ``core_clk``: the ingress FIFO, with Gray-coded pointers
+  through two-flop synchronizers and storage in ``chip_clk`` flops.
+* ``core_clk`` to ``chip_clk``: the FIFO's read pointer, and the core's
+  ready level, through two-flop synchronizers.
+* ``cfg_clk`` and ``core_clk``: synchronous. A level from ``cfg_clk`` is
+  timed into ``core_clk`` in one core period. A signal from the core is
+  held for at least two core cycles, because ``cfg_clk`` samples only on
+  alternate core edges.
+* ``bus_clk``: no crossing.
+
+Resets
+------
+
+The resets ``core_rst_n``, ``cfg_rst_n`` and ``chip_rst_n`` are active low
+and asynchronous at the ports. Each is synchronized in its domain by
+three flops with no asynchronous clear, so both assertion and release take
+effect on the third edge of the domain's clock. Functional flops have a
+synchronous reset or none, and only data registers have none. The bus
+stages have no reset, because the bus carries its qualifiers with it. A raw
+reset must last at least four cycles of the slowest clock it reaches, which
+is 16 ns for ``core_rst_n`` and ``chip_rst_n`` (both reach the ingress FIFO)
+and 8 ns for ``cfg_rst_n``.
+
+We assert resets synchronously on purpose. Each ready and valid output is a
+flop, and with a synchronous reset it changes only on its clock edge,
+the same edge on which the logic behind it enters reset. An asynchronously
+asserted reset would drop ``smp_ready`` or ``m_axis_tvalid`` between the
+neighbour's edges, and the neighbour could count a transfer that we did not
+take. So a port accepts no transfer while the logic behind it is in
+reset, and no handshake is left half done. ``scan_mode`` holds all
+synchronized resets inactive.
+
+The ingress FIFO is reset as one unit. Its write side is reset by the
+``chip_clk`` synchronizer of ``chip_rst_n AND core_rst_n`` and its read
+side by the ``core_clk`` synchronizer of the same AND, so a reset on either
+side empties both pointers. ``smp_ready`` stays low until the write side is
+out of reset and the core reports, through a two-flop synchronizer, that
+its read side is out of reset and the sweep is done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - All core logic is reset, the ingress FIFO with it. ``smp_ready`` is low until the sweep has finished. ``m_axis_tvalid`` drops, and a frame in progress is abandoned without ``tlast``, so the MAC sees no further word of it. The register file keeps its settings and counters. ``STATUS`` and ``TAP_CMD`` answer SLVERR while the core is in reset, and a tap command that was waiting gets SLVERR. All channels start again in search, on the default taps.
+   * - ``cfg_rst_n``
+     - The register file returns to its reset values, so the core sees the default settings at once. The AXI4-Lite ready outputs are low during the reset, counters and interrupt status are cleared and ``irq`` is low. Events reported during the reset are lost. A tap command in progress is finished by the core but gets no response. Decoding goes on.
+   * - ``chip_rst_n``
+     - The ingress FIFO is reset on both sides and its contents are lost. While the FIFO's read side is in reset, the engine releases all channels to search, and frames in progress end as described under the back end (``tuser``, ``DROP``). The core is otherwise untouched. Chip counters continue, and the sample windows keep their old samples, which affects only the first seven chips of searching channels.
+   * - none (``bus_clk``)
+     - The pass-through stages have no reset and ignore all three.
+
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze. It is a rectangle with an aspect ratio
+of 1.3:1, the long side east-west, at 52% utilization, where utilization is
+the standard-cell area of the scan netlist plus the macro area, over the
+core area.
+
+Size
+----
+
+The cell estimate gives the first outline. Flops dominate the area here,
+so we count them separately. Each flop becomes a scan flop
+(``SDFHx1``, 0.365 um2), and we take 0.10 um2 for an average other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - count
+     - area (um2)
+   * - scan flops (see Scan)
+     - 24,400
+     - 8,900
+   * - other cells
+     - 33,400
+     - 3,340
+   * - tap store and pattern table, 6 x 33.25 x 46.80
+     -
+     - 9,337
+   * - chip buffer, 4 x 16.72 x 42.00
+     -
+     - 2,809
+   * - total
+     -
+     - 24,386
+
+At 52%, the core area is 24,386 / 0.52 = 46,900 um2. With 1.3:1 that is a
+height of sqrt(46,900 / 1.3) = 190 um and a width of 247 um, which rounds
+to 703 rows of 0.27 um (189.81 um) and 4,569 sites of 0.054 um (246.73 um).
+The first synthesis replaces these figures, and the outline is computed
+again from its scan netlist.
+
+Bands
+-----
+
+The die has three bands that follow the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - band
+     - height
+     - contents
+   * - north
+     - 90 um
+     - ingress FIFO under the sample pins, sample window, tap trainer, the tap SRAM in the middle with the lanes and scheduler around its pin edge, the four chip-buffer SRAMs along the band's south side
+   * - corridor
+     - 30 um
+     - the two pass-through stages, the first near the west pins and the second near the east pins, and the 544 bus wires between them on M4 and M6
+   * - south
+     - 70 um
+     - the five pattern SRAMs in one row along the corridor, slot select beside each, bank mux mid-row, the engine south of the row, the back end and register file next to the south pins
+
+The corridor height comes from its tracks. In 30 um there are 625 M4 tracks
+(48 nm pitch) and 468 M6 tracks (64 nm), 1,093 in all, so the 544 bus wires
+take half and leave the other half for signals that cross or stay in the
+corridor. A partial placement blockage caps the corridor at 30% density, so
+the placer does not fill it with logic that would compete for those tracks.
+
+The north and south heights share the remaining 160 um so that both reach
+the same standard-cell density outside the macros. The north band holds
+about 7,700 um2 of cells and 4,365 um2 of macros, the south band about
+4,100 um2 of cells and 7,780 um2 of macros. Equal density gives 90 and
+70 um, both at 43% of the free area.
+
+Macros
+------
+
+All macro pins are on M4 on the west edge at R0. Macros are placed at R0 or
+MY, so that the pin edge faces the logic it serves, and are not turned by 90
+degrees, which would put the pins on the wrong layer direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - macros
+     - placement
+   * - tap store
+     - middle of the north band, R0, with the lanes west of its pin edge
+   * - chip buffer 0 to 3
+     - one row along the south side of the north band, pairs facing each other (MY, R0, MY, R0) across two channels that hold the read and write registers
+   * - pattern banks 0 to 4
+     - one row along the south side of the corridor, MY, R0, MY, R0, MY from west to east. Banks 0 and 1 face a common channel, banks 2 and 3 face the channel that also holds the bank mux, and bank 4 faces east into the engine
+
+The pattern row is 5 x 33.25 = 166 um of macro plus three channels of about
+12 um, 202 um in all, which fits the 247 um width with room at both ends.
+Facing one point from both sides instead, the five macros would need a
+column of three, 140 um high, which the south band does not have.
+
+Macros either touch the core edge or leave at least 14 um of rows to it, so
+that each row is long enough for its tap cells. Each macro has a 1 um
+halo on all sides, and a 4 um soft blockage in front of its pin edge that
+global placement leaves free for the hold buffers. The 4 um come from the
+hold fixing on the early-clocked macros (see Clocking). A 64x256 macro has
+264 input pins on a 46.8 um edge, and five ``HB1xp67`` buffers
+(0.058 um2 each) on each pin need 77 um2, which is 1.6 um of depth at full
+density or 4 um at 40%. The channels between macros get soft blockages too,
+so that only the logic of those macros is placed there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - edge
+     - pins
+     - contents
+   * - north
+     - 71
+     - samples and ``chip_clk``
+   * - west
+     - 545
+     - ``pt_in`` and ``bus_clk``
+   * - east
+     - 544
+     - ``pt_out``
+   * - south
+     - 198
+     - AXI4-Lite and ``irq``, MAC stream, ``core_clk``, ``cfg_clk``, the three resets, scan
+
+On the west and east edges the bus pins alternate between M4 and M6, 272 on
+each, three M4 tracks (0.144 um) and two M6 tracks (0.128 um) apart. Each
+side's pins therefore span about 39 um, centred on the corridor. North and
+south pins are on M5.
+
+Routing and supply
+------------------
+
+Signals use M1 to M7, and the supply is a mesh on M8 and M9. Below the mesh
+the grid has only the M1 and M2 rails and M5 straps, which also cross each
+macro to reach its M4 supply pins. The block's supply pins are on M9. The macros block M1 to
+M4 only, so chip-buffer reads cross the corridor and the pattern row on M5
+and above.
+
+Static IR drop is at most 3% per rail, 21 mV of the 0.7 V supply, with each
+SRAM counted at 2 mW and the cells at the activity of the workload run. The
+analysis feeds the grid at stated bump points on the M9 pins, not at each
+strap. The 3% is the block's share, measured from its pins. The chip's
+drop above the pins adds to it and is budgeted at the top.
+
+
+Clocking
+========
+
+Each clock has a tree of its own. The ``core_clk`` and ``cfg_clk`` trees are
+balanced to each other, since paths between them are timed. Unscheduled
+``core_clk`` sinks stay within 350 ps of insertion delay and 80 ps of skew.
+
+Critical paths
+--------------
+
+Two paths set the clock, and both start at an SRAM.
+
+The first is the pattern read in cycle 2 of the codeword loop. The SRAM
+model gives 218 ps from clock to output, typical only, so we derate it by
+10% to 240 ps. After it come the slot select, the wires from five macros
+spread over 200 um to the bank mux and the mux itself.
+
+The second is the tap store's 256-bit word, which fans out to the tap
+register of each lane, 1,536 endpoints at six lanes, through a buffer tree
+across the lane area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - budget of an SRAM read path at SS
+     - ps
+   * - period
+     - 888.9
+   * - setup uncertainty
+     - -26.7
+   * - capture flop setup (about)
+     - -25
+   * - SRAM clock to output, derated
+     - -240
+   * - SRAM clock early
+     - +100
+   * - left for logic and wires
+     - 697
+
+Skew schedule
+-------------
+
+We close both paths with scheduled skew and write the schedule down. The
+schedule is a table with each sink that is moved, its planned offset at SS
+and at FF, the reason, and the routed offset measured at both corners. Its
+rules are these.
+
+* SRAM clock pins are made early, by at most 100 ps at SS. The first plan
+  moves the tap store and the five pattern banks by 100 ps. The chip-buffer
+  banks stay unscheduled unless a measured path needs them.
+* A capturing register is made late only where a measured path still needs
+  it after routing.
+* Early plus late stays under 170 ps at SS on any path.
+* A scheduled offset is at most 150 ps, and the routed offset must be
+  within 30 ps of plan at both corners.
+* Port registers are never scheduled.
+
+The 170 ps bound comes from hold at FF. There the SRAM's derated clock to
+output is 218 x 0.9 = 196 ps. Buffer offsets shrink at FF to about half of
+their SS value, so 170 ps at SS leaves roughly 100 ps of hold slack on the
+read buses, and even the full 170 ps would leave a little. We therefore
+plan 50 ps at FF for each 100 ps at SS, and the first clock tree replaces
+that ratio with the measured one.
+
+An early SRAM clock moves hold onto the SRAM inputs. Their derated hold time
+is 55 ps, plus 8 ps of uncertainty and up to 50 ps of early clock at FF,
+against roughly 35 ps of flop clock to output. About 78 ps must come from
+hold buffers, which is five of about 16 ps each on all input pins of the
+six early macros, or about 7,900 buffers and 460 um2. The hold-buffer limit
+is 10% of standard-cell area, about 1,220 um2 at the first estimate, so the
+SRAM inputs use less than 40% of it. Hold buffers of both modes count.
+
+
+Scan
+====
+
+All functional flops become scan flops, the reset synchronizers' included,
+which is why no flop has an asynchronous reset. ``scan_mode`` holds the
+synchronized resets inactive, so shifting does not reset the logic. Clock
+gates are the kit's ICG with the test enable on ``scan_mode``. In the RTL, ``scan_en`` reaches no cell and
+``scan_out`` is tied low until the chains are stitched after the first
+global placement.
+
+There are 16 chains, and each stays in one clock domain. We give each small
+domain one chain and the core the rest, which keeps the chains about equally
+long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 12 16 14
+
+   * - domain
+     - main flops
+     - flops
+     - chains
+     - per chain
+   * - ``bus_clk``
+     - two stages of 544
+     - 1,088
+     - 0
+     - 1,088
+   * - ``chip_clk``
+     - FIFO storage 16 x 68 bits, pointers
+     - 1,110
+     - 1
+     - 1,110
+   * - ``cfg_clk``
+     - staging 256, counters 52 x 16, settings
+     - 1,250
+     - 2
+     - 1,250
+   * - ``core_clk``
+     - sample window 6,656, lanes 6 x 870, trainer 2,200, back end and stream FIFO 3,200, engine and chip buffer 2,900, others 800
+     - 20,980
+     - 3 to 15
+     - 1,610
+
+The figures are estimates. The longest chain, about 1,600 flops, shifts in
+16 us at 100 MHz. Within a domain, chains are stitched by location and
+ordered by clock-offset group first, with a lockup latch where a chain
+enters a group offset by 100 ps or more. In ``func`` mode ``scan_in`` and
+``scan_out`` carry a false path, because they are used only in scan shift.
+A simulation of all chains in scan shift flushes them.
+
+
+Main sizes and margins
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - quantity
+     - derivation
+     - value
+   * - lane load at full band
+     - 4.576 G / (6 x 1.125 G)
+     - 68%
+   * - sample port load at full band
+     - 143 M beats/s / 308 MHz
+     - 46%
+   * - codeword loop
+     - 10 cycles scheduled of 12
+     - 2 spare
+   * - engine time on codewords
+     - 13 x 1.375 M x 12 / 1.125 G
+     - 19%
+   * - tap port wait
+     - three turns of slot 7, or the last read of a lane job at eight lanes
+     - 24 or 26 cycles
+   * - chip-buffer read wait
+     - one write per finishing lane
+     - ``N_LANES`` cycles
+   * - split-symbol deadline against 13 blocks
+     - 55 x 52 cycles against 13 x 192
+     - 2,860 / 2,496 cycles
+   * - MAC stall without loss
+     - 19 words x 224 ns
+     - about 4 us
+   * - switch after SYNC start, short preamble
+     - 20 + 16 + 2 + 7 + 2 symbols
+     - 47 of 56
+   * - core outline
+     - 24,386 um2 / 0.52, 1.3:1
+     - 247 x 190 um
+   * - corridor
+     - 544 wires on half of 1,093 tracks
+     - 30 um
+   * - pin-edge soft blockage
+     - 5 hold buffers per pin at 40%
+     - 4 um
+   * - hold buffers on SRAM inputs
+     - 7,900 x 0.058 um2 of 1,220 um2
+     - under 40% of the limit
+   * - longest scan chain
+     - 1,610 flops at 10 ns
+     - 16 us
+
+
+Known limits
+============
+
+Nothing in the block tracks carrier frequency or chip timing. It relies on
+the channelizer to remove both offsets. With 40 ppm left in, the carrier
+turns about 35 degrees per Barker symbol, which leaves DQPSK only 10 degrees
+of its 45-degree margin. The ISI patterns, which are rotated in quarter
+turns, then carry up to 45 degrees of phase error. The chip timing slips by
+half a chip after about 12,500 chips (1.1 ms), which a 1 Mb/s frame of more
+than about 120 bytes exceeds, and a 1,500-byte frame at 1 Mb/s drifts by
+5.3 chips.
+
+Only post-cursor ISI on the first three chips of a codeword is removed.
+Paths that arrive before the strongest one are outside the trained filter.
+
+PBCC frames (SERVICE bit 3 set) are decoded as CCK, so their bytes are wrong
+and only the frame check sequence in the MAC catches them.
+
+
+References
+==========
+
+* IEEE Std 802.11b-1999, clause 18 (High Rate direct sequence spread
+  spectrum PHY): 18.2 for the PLCP format, 18.2.3.6 for the header CRC,
+  18.2.4 for the scrambler, 18.4.6 for DBPSK, DQPSK and CCK modulation.
+* Y. Matsumoto, *Architecting of TOPSTREAM WLAN Heterogeneous Multi-Core for
+  Wireless LAN*: section 2.1 for matched-filter training on the preamble,
+  section 3.4 for the fast Walsh correlation with the largest-metric pick.
