@@ -86,20 +86,35 @@ module cckrx
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  // The ingress FIFO is reset as one unit: each side sees both port resets.
-  cckrx_reset_sync u_fifo_wr_rst (
+  // The ingress FIFO is reset as one unit: each side synchronizes both port
+  // resets in its own clock and stays in reset while either is asserted.
+  logic chip_rst_chip_n;
+  logic core_rst_chip_n;
+  logic chip_rst_core_n;
+
+  cckrx_reset_sync u_chip_rst (
     .clk       (chip_clk),
-    .rst_in_n  (chip_rst_n & core_rst_n),
+    .rst_in_n  (chip_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (fifo_wr_rst_n)
+    .rst_out_n (chip_rst_chip_n)
   );
 
-  cckrx_reset_sync u_fifo_rd_rst (
-    .clk       (core_clk),
-    .rst_in_n  (chip_rst_n & core_rst_n),
+  cckrx_reset_sync u_core_rst_chip (
+    .clk       (chip_clk),
+    .rst_in_n  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (fifo_rd_rst_n)
+    .rst_out_n (core_rst_chip_n)
   );
+
+  cckrx_reset_sync u_chip_rst_core (
+    .clk       (core_clk),
+    .rst_in_n  (chip_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (chip_rst_core_n)
+  );
+
+  assign fifo_wr_rst_n = chip_rst_chip_n & core_rst_chip_n;
+  assign fifo_rd_rst_n = chip_rst_core_n & core_rst_sync_n;
 
   // a chip reset alone is seen by the core as lost samples
   assign ingress_lost = core_rst_sync_n & ~fifo_rd_rst_n;
@@ -143,6 +158,7 @@ module cckrx
   logic [63:0]           pop_data;
 
   cckrx_ingress_fifo u_ingress_fifo (
+    .scan_mode (scan_mode),
     .wr_clk     (chip_clk),
     .wr_rst_n   (fifo_wr_rst_n),
     .smp_valid  (smp_valid),
@@ -169,6 +185,7 @@ module cckrx
   logic [JOB_W-1:0]      job_samples;
 
   cckrx_sample_window u_sample_window (
+    .scan_mode (scan_mode),
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .chan_enable  (cfg_chan_enable & {N_CHAN{cfg_rx_enable}}),
@@ -234,6 +251,7 @@ module cckrx
   logic                  pat_sweep_done;
 
   cckrx_lane_sched u_lane_sched (
+    .scan_mode (scan_mode),
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .train_enable     (cfg_train_enable),
@@ -309,6 +327,7 @@ module cckrx
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
     cckrx_mac_lane #(.LANE(lane)) u_lane (
+      .scan_mode (scan_mode),
       .clk          (core_clk),
       .rst_n        (core_rst_sync_n),
       .slot         (slot),
@@ -405,6 +424,7 @@ module cckrx
   logic [63:0]           chip_ram_rdata [4];
 
   cckrx_chip_buffer u_chip_buffer (
+    .scan_mode (scan_mode),
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .res_valid     (res_valid),
