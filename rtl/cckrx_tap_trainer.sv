@@ -1,0 +1,628 @@
+// Tap trainer. After a detection it correlates six SYNC symbols of the
+// channel with the Barker sequence at eight lags on every chain. A 12-beat
+// delay line holds the samples until each symbol's sign, decided on the locked
+// chain against symbol 0, is known, so the 64 accumulators add every sample
+// once with its final sign. The accumulators then rotate through a constant
+// divider by 66, four tap words go out through the tap port, and the switch
+// is posted with its chip index and angle.
+module cckrx_tap_trainer
+  import cckrx_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [N_CHAN-1:0]     train_enable,
+
+  input  logic                  beat_valid,
+  input  logic [3:0]            beat_chan,
+  input  logic [IDX_W-1:0]      beat_index,
+  input  logic [63:0]           beat_data,
+
+  input  logic                  det_valid,
+  input  logic [3:0]            det_chan,
+  input  logic [1:0]            det_chain,
+  input  logic [IDX_W-1:0]      det_sym_chip,
+  input  logic                  release_valid,
+  input  logic [3:0]            release_chan,
+
+  output logic                  wr_valid,
+  input  logic                  wr_ready,
+  output logic                  wr_first,
+  output logic [1:0]            wr_chain,
+  output logic [TAP_WORD_W-1:0] wr_data,
+
+  output logic                  sw_valid,
+  output logic [3:0]            sw_chan,
+  output logic [IDX_W-1:0]      sw_chip,
+  output logic [3:0]            sw_angle
+);
+
+  // sizes
+  localparam int DELAY = 12;
+  localparam int SYMBOLS = 6;
+  localparam int REF_SAMPLES = SYMBOLS * 11;
+  localparam int SAMPLES = REF_SAMPLES + N_TAPS - 1;
+  localparam int RING = 2 * N_CHAINS * N_TAPS;
+  localparam int ACC_W = 15;
+  localparam int CORR_W = 12;
+  localparam int DEADLINE = 16;
+
+  // chip 0 first, a set bit is -1, padded to 16 entries
+  localparam logic [15:0] BARKER_NEG = 16'b0000_0111_0001_0010;
+
+  typedef enum logic [2:0] {
+    CLEAR,
+    IDLE,
+    WAIT_BEAT,
+    FIND_START,
+    COLLECT,
+    DIVIDE,
+    WRITE,
+    FIND_SWITCH
+  } state_t;
+
+  state_t                   state_q;
+  logic [3:0]               active_q;
+  logic [1:0]               chain_q;
+  logic [IDX_W-1:0]         last_index_q;
+  logic [IDX_W-1:0]         symbol_q;
+  logic [IDX_W-1:0]         first_raw_q;
+  logic [4:0]               count_q;
+  logic [6:0]               step_q;
+  logic [1:0]               word_q;
+  logic                     drop_q;
+
+  // ---------------------------------------------------------------------------
+  // incoming beats
+  // ---------------------------------------------------------------------------
+  // Beats are registered once more here, because the channel compare drives
+  // the enables of the delay line and the accumulators.
+  logic                     in_valid_q;
+  logic [3:0]               in_chan_q;
+  logic [IDX_W-1:0]         in_index_q;
+  logic [63:0]              in_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= beat_valid;
+    end
+    in_chan_q <= beat_chan;
+    in_index_q <= beat_index;
+    in_data_q <= beat_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // queue of detected channels
+  // ---------------------------------------------------------------------------
+  logic [N_CHAN-1:0]        pending_q;
+  logic [IDX_W-1:0]         queued_chip_q [N_CHAN];
+  logic [1:0]               queued_chain_q [N_CHAN];
+  logic [15:0]              enable_wide;
+  logic [3:0]               pick;
+  logic [IDX_W-1:0]         pick_chip;
+  logic [1:0]               pick_chain;
+  logic                     take;
+  logic                     active_beat;
+  logic                     busy;
+  logic                     cancel;
+
+  assign enable_wide = 16'(train_enable);
+  assign busy = state_q != CLEAR && state_q != IDLE;
+  assign active_beat = in_valid_q && in_chan_q == active_q;
+  assign take = state_q == IDLE && |pending_q;
+
+  // A new detection of the channel in training also restarts it.
+  assign cancel = busy
+                  && ((release_valid && release_chan == active_q)
+                      || (det_valid && det_chan == active_q)
+                      || !enable_wide[active_q]);
+
+  always_comb begin
+    pick = '0;
+    for (int c = N_CHAN - 1; c >= 0; c--) begin
+      if (pending_q[c]) begin
+        pick = 4'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_chip = '0;
+    pick_chain = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (pick == 4'(c)) begin
+        pick_chip = queued_chip_q[c];
+        pick_chain = queued_chain_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (!rst_n) begin
+        pending_q[c] <= 1'b0;
+      end else if (det_valid && det_chan == 4'(c) && train_enable[c]) begin
+        pending_q[c] <= 1'b1;
+      end else if ((take && pick == 4'(c))
+                   || (release_valid && release_chan == 4'(c))
+                   || !train_enable[c]) begin
+        pending_q[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (det_valid && det_chan == 4'(c)) begin
+        queued_chip_q[c] <= det_sym_chip;
+        queued_chain_q[c] <= det_chain;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // symbol search against the newest beat
+  // ---------------------------------------------------------------------------
+  logic [IDX_W-1:0]         symbol_margin;
+  logic                     symbol_ahead;
+
+  // wrap compare: symbol_q >= last_index_q + 11
+  assign symbol_margin = symbol_q - last_index_q - IDX_W'(11);
+  assign symbol_ahead = !symbol_margin[IDX_W-1];
+
+  always_ff @(posedge clk) begin
+    if (busy && active_beat) begin
+      last_index_q <= in_index_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // sample counting
+  // ---------------------------------------------------------------------------
+  logic [6:0]               taken_q;
+  logic [6:0]               applied_q;
+  logic [3:0]               ref_chip_q;
+  logic [2:0]               ref_symbol_q;
+  logic [3:0]               apply_chip_q;
+  logic [2:0]               apply_symbol_q;
+  logic                     take_sample;
+  logic                     flush;
+  logic                     launch;
+  logic                     ref_sample;
+
+  assign take_sample = state_q == COLLECT
+                       && active_beat
+                       && taken_q < 7'(SAMPLES)
+                       && (taken_q != '0 || in_index_q == first_raw_q);
+  assign flush = state_q == COLLECT && taken_q == 7'(SAMPLES) && applied_q < 7'(SAMPLES);
+  assign launch = (take_sample && taken_q >= 7'(DELAY)) || flush;
+  assign ref_sample = take_sample && taken_q < 7'(REF_SAMPLES);
+
+  always_ff @(posedge clk) begin
+    if (state_q == FIND_START) begin
+      taken_q <= '0;
+      applied_q <= '0;
+      ref_chip_q <= '0;
+      ref_symbol_q <= '0;
+      apply_chip_q <= '0;
+      apply_symbol_q <= '0;
+    end else begin
+      if (take_sample) begin
+        taken_q <= taken_q + 7'd1;
+      end
+      if (ref_sample) begin
+        ref_chip_q <= ref_chip_q == 4'd10 ? 4'd0 : ref_chip_q + 4'd1;
+        ref_symbol_q <= ref_chip_q == 4'd10 ? ref_symbol_q + 3'd1 : ref_symbol_q;
+      end
+      if (launch) begin
+        applied_q <= applied_q + 7'd1;
+        apply_chip_q <= apply_chip_q == 4'd10 ? 4'd0 : apply_chip_q + 4'd1;
+        apply_symbol_q <= apply_chip_q == 4'd10 ? apply_symbol_q + 3'd1 : apply_symbol_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // delay line
+  // ---------------------------------------------------------------------------
+  logic [63:0]              delay_q [DELAY];
+  logic [63:0]              apply_data_q;
+  logic                     apply_q;
+
+  always_ff @(posedge clk) begin
+    if (take_sample || flush) begin
+      delay_q[0] <= in_data_q;
+      for (int i = 1; i < DELAY; i++) begin
+        delay_q[i] <= delay_q[i-1];
+      end
+    end
+    if (launch) begin
+      apply_data_q <= delay_q[DELAY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_q <= 1'b0;
+    end else begin
+      apply_q <= launch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // reference correlation on the locked chain
+  // ---------------------------------------------------------------------------
+  logic signed [CORR_W-1:0] ref_acc_q [2];
+  logic signed [CORR_W-1:0] ref_q [2];
+  logic signed [CORR_W-1:0] ref_acc_d [2];
+  logic [15:0]              ref_sample_data;
+  logic                     ref_negate;
+
+  assign ref_sample_data = in_data_q[16*chain_q +: 16];
+  assign ref_negate = BARKER_NEG[ref_chip_q];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic signed [CORR_W-1:0] base;
+      logic signed [CORR_W-1:0] sample;
+      base = ref_chip_q == 4'd0 ? '0 : ref_acc_q[p];
+      sample = CORR_W'($signed(ref_sample_data[8*p +: 8]));
+      ref_acc_d[p] = ref_negate ? base - sample : base + sample;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // symbol signs
+  // ---------------------------------------------------------------------------
+  // The sign of Re(z_m * conj(z_0)) takes two cycles, with the multiplier
+  // split at bit 6 of the reference.
+  logic                     mult_go_q;
+  logic [2:0]               mult_symbol_q;
+  logic                     mult_sum_go_q;
+  logic [2:0]               mult_sum_symbol_q;
+  logic signed [18:0]       part_high_q [2];
+  logic signed [18:0]       part_low_q [2];
+  logic                     dot_negative;
+  logic [7:0]               symbol_neg_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (mult_go_q) begin
+        part_high_q[p] <= ref_acc_q[p] * $signed(ref_q[p][CORR_W-1:6]);
+        part_low_q[p] <= ref_acc_q[p] * $signed({1'b0, ref_q[p][5:0]});
+      end
+    end
+  end
+
+  assign dot_negative = ((26'(part_high_q[0]) + 26'(part_high_q[1])) <<< 6)
+                        + 26'(part_low_q[0])
+                        + 26'(part_low_q[1])
+                        < 26'sd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mult_sum_go_q <= 1'b0;
+    end else begin
+      mult_sum_go_q <= mult_go_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mult_sum_symbol_q <= mult_symbol_q;
+    if (state_q == FIND_START) begin
+      symbol_neg_q <= '0;
+    end else if (mult_sum_go_q) begin
+      symbol_neg_q[mult_sum_symbol_q] <= dot_negative;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // accumulator ring
+  // ---------------------------------------------------------------------------
+  // Entry 16k + 2j + p holds chain k, lag j, part p (0 I, 1 Q). During a
+  // training the entries accumulate; in DIVIDE and CLEAR they shift towards
+  // entry 0, which feeds the divider, and the divider refills entry 63.
+  logic signed [ACC_W-1:0]  ring_q [RING];
+  logic [N_TAPS-1:0]        lag_valid_q;
+  logic [N_TAPS-1:0]        lag_negate_q;
+  logic [2:0]               lag_symbol_q [N_TAPS];
+  logic                     ring_shift;
+  logic signed [ACC_W-1:0]  ring_tail;
+  logic signed [8:0]        divide_out_q;
+
+  assign ring_shift = state_q == DIVIDE || state_q == CLEAR;
+  assign ring_tail = state_q == CLEAR ? '0 : ACC_W'(divide_out_q);
+
+  always_ff @(posedge clk) begin
+    if (state_q == FIND_START) begin
+      lag_valid_q <= '0;
+    end else if (launch) begin
+      lag_valid_q <= {lag_valid_q[N_TAPS-2:0], applied_q < 7'(REF_SAMPLES)};
+      lag_symbol_q[0] <= apply_symbol_q;
+      for (int j = 1; j < N_TAPS; j++) begin
+        lag_symbol_q[j] <= lag_symbol_q[j-1];
+      end
+    end
+  end
+
+  // Each lag carries its Barker sign times the symbol sign known so far. A
+  // symbol sign decided later flips the lags that hold that symbol, so the
+  // accumulators read a plain register.
+  logic [N_TAPS-1:0]        lag_negate_d;
+
+  always_comb begin
+    for (int j = 0; j < N_TAPS; j++) begin
+      logic [2:0] symbol;
+      logic       negate;
+      if (!launch) begin
+        symbol = lag_symbol_q[j];
+        negate = lag_negate_q[j];
+      end else if (j == 0) begin
+        symbol = apply_symbol_q;
+        negate = BARKER_NEG[apply_chip_q] ^ symbol_neg_q[apply_symbol_q];
+      end else begin
+        symbol = lag_symbol_q[j-1];
+        negate = lag_negate_q[j-1];
+      end
+      lag_negate_d[j] = negate ^ (mult_sum_go_q && symbol == mult_sum_symbol_q && dot_negative);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lag_negate_q <= lag_negate_d;
+  end
+
+  for (genvar e = 0; e < RING; e++) begin : g_ring
+    localparam int CHAIN = e / (2 * N_TAPS);
+    localparam int LAG = (e / 2) % N_TAPS;
+    localparam int PART = e % 2;
+
+    logic signed [ACC_W-1:0] sample;
+    logic signed [ACC_W-1:0] operand;
+    logic                    negate;
+
+    // A subtraction adds the inverted sample with a carry in. Outside an
+    // apply cycle the operand is zero, so the entry holds without a mux.
+    assign sample = ACC_W'($signed(apply_data_q[16*CHAIN + 8*PART +: 8]));
+    assign negate = apply_q && lag_valid_q[LAG] && lag_negate_q[LAG];
+    assign operand = apply_q && lag_valid_q[LAG] ? sample ^ {ACC_W{negate}} : '0;
+
+    always_ff @(posedge clk) begin
+      if (ring_shift) begin
+        if (e == RING - 1) begin
+          ring_q[e] <= ring_tail;
+        end else begin
+          ring_q[e] <= ring_q[(e + 1) % RING];
+        end
+      end else begin
+        ring_q[e] <= ring_q[e] + operand + ACC_W'(negate);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // division by 66
+  // ---------------------------------------------------------------------------
+  // g = floor((A + 33) / 66) is taken as floor((A + 8481) * 993 / 2^16) - 128,
+  // which is exact for |A| <= 8448. The Q part leaves negated, for the
+  // conjugate of the taps.
+  logic signed [25:0]       head;
+  logic [24:0]              scaled;
+  logic [8:0]               quotient_q;
+  logic                     quotient_part_q;
+
+  assign head = 26'(ring_q[0]);
+  assign scaled = 25'((head <<< 10) - (head <<< 5) + head + 26'sd8421633);
+
+  always_ff @(posedge clk) begin
+    if (ring_shift) begin
+      quotient_q <= 9'(scaled >> 16);
+      quotient_part_q <= step_q[0];
+      divide_out_q <= quotient_part_q ? $signed(9'd128 - quotient_q) : $signed(quotient_q - 9'd128);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // tap words
+  // ---------------------------------------------------------------------------
+  // Entries 48 to 63 hold the chain just divided. Tap i is conj(g[7 - i]) * 256,
+  // and +128 is the one value that saturates.
+  function automatic logic [TAP_W-1:0] tap_value(input logic [8:0] entry);
+    if (entry == 9'd128) begin
+      return 16'h7FFF;
+    end
+    return {entry[7:0], 8'h00};
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < N_TAPS; i++) begin
+      wr_data[32*i +: 16] = tap_value(ring_q[RING - 16 + 2*(N_TAPS - 1 - i)][8:0]);
+      wr_data[32*i + 16 +: 16] = tap_value(ring_q[RING - 16 + 2*(N_TAPS - 1 - i) + 1][8:0]);
+    end
+  end
+
+  assign wr_chain = word_q;
+  assign wr_first = word_q == 2'd0;
+
+  // ---------------------------------------------------------------------------
+  // angle of the reference, by the rule of the decision engine
+  // ---------------------------------------------------------------------------
+  logic [3:0]               angle;
+
+  cckrx_angle16 #(.W(CORR_W)) u_angle (
+    .clk   (clk),
+    .re    (ref_q[0]),
+    .im    (ref_q[1]),
+    .angle (angle)
+  );
+
+  // ---------------------------------------------------------------------------
+  // control
+  // ---------------------------------------------------------------------------
+  state_t                   state_d;
+  logic                     divide_done;
+  logic                     sw_valid_q;
+  logic [3:0]               sw_chan_q;
+  logic [IDX_W-1:0]         sw_chip_q;
+  logic [3:0]               sw_angle_q;
+
+  // the first chain needs two extra steps to fill the divider
+  assign divide_done = step_q == (word_q == 2'd0 ? 7'd17 : 7'd15);
+
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      CLEAR: begin
+        if (step_q == 7'(RING - 1)) begin
+          state_d = IDLE;
+        end
+      end
+
+      IDLE: begin
+        if (take) begin
+          state_d = WAIT_BEAT;
+        end
+      end
+
+      WAIT_BEAT: begin
+        if (active_beat) begin
+          state_d = FIND_START;
+        end
+      end
+
+      FIND_START: begin
+        if (symbol_ahead) begin
+          state_d = COLLECT;
+        end else if (count_q == 5'(DEADLINE)) begin
+          state_d = IDLE;
+        end
+      end
+
+      COLLECT: begin
+        if (applied_q == 7'(SAMPLES) && !apply_q) begin
+          state_d = DIVIDE;
+        end
+      end
+
+      DIVIDE: begin
+        if (divide_done) begin
+          state_d = WRITE;
+        end
+      end
+
+      // a word once offered is held until taken, even when cancelled
+      WRITE: begin
+        if (wr_ready) begin
+          if (drop_q || cancel) begin
+            state_d = CLEAR;
+          end else if (word_q == 2'd3) begin
+            state_d = FIND_SWITCH;
+          end else begin
+            state_d = DIVIDE;
+          end
+        end
+      end
+
+      FIND_SWITCH: begin
+        if (symbol_ahead) begin
+          state_d = CLEAR;
+        end
+      end
+
+      default: begin
+        state_d = CLEAR;
+      end
+    endcase
+
+    // the accumulators are untouched before COLLECT, so no clearing is due
+    if (cancel && (state_q == WAIT_BEAT || state_q == FIND_START)) begin
+      state_d = IDLE;
+    end else if (cancel && state_q != WRITE) begin
+      state_d = CLEAR;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= CLEAR;
+      step_q <= '0;
+      wr_valid <= 1'b0;
+      sw_valid_q <= 1'b0;
+      mult_go_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      if (state_d != state_q) begin
+        step_q <= '0;
+      end else begin
+        step_q <= step_q + 7'd1;
+      end
+      wr_valid <= state_d == WRITE;
+      sw_valid_q <= state_q == FIND_SWITCH && state_d == CLEAR && !cancel;
+      mult_go_q <= ref_sample && ref_chip_q == 4'd10 && ref_symbol_q != 3'd0;
+    end
+  end
+
+  // the word count qualifies the port, so it is defined from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_q == COLLECT) begin
+      word_q <= '0;
+    end else if (state_q == WRITE && wr_ready) begin
+      word_q <= word_q + 2'd1;
+    end
+  end
+
+  // per training
+  always_ff @(posedge clk) begin
+    if (take) begin
+      active_q <= pick;
+      chain_q <= pick_chain;
+      symbol_q <= pick_chip;
+    end
+
+    if (state_q == WAIT_BEAT) begin
+      count_q <= '0;
+    end else if (state_q == FIND_START && !symbol_ahead) begin
+      symbol_q <= symbol_q + IDX_W'(11);
+      count_q <= count_q + 5'd1;
+    end else if (state_q == FIND_START) begin
+      first_raw_q <= symbol_q - IDX_W'(7);
+    end
+
+    if (state_q == COLLECT) begin
+      drop_q <= 1'b0;
+    end else if (state_q == WRITE && cancel) begin
+      drop_q <= 1'b1;
+    end
+
+    // the switch search starts at the symbol after the six
+    if (state_q == WRITE) begin
+      symbol_q <= first_raw_q + IDX_W'(7 + REF_SAMPLES);
+    end else if (state_q == FIND_SWITCH && !symbol_ahead) begin
+      symbol_q <= symbol_q + IDX_W'(11);
+    end
+
+    if (state_q == FIND_SWITCH) begin
+      sw_chan_q <= active_q;
+      sw_chip_q <= symbol_q;
+      sw_angle_q <= 4'd0 - angle;
+    end
+  end
+
+  // reference
+  always_ff @(posedge clk) begin
+    if (ref_sample) begin
+      ref_acc_q <= ref_acc_d;
+    end
+    if (ref_sample && ref_chip_q == 4'd10 && ref_symbol_q == 3'd0) begin
+      ref_q <= ref_acc_d;
+    end
+    mult_symbol_q <= ref_symbol_q;
+  end
+
+  assign sw_valid = sw_valid_q;
+  assign sw_chan = sw_chan_q;
+  assign sw_chip = sw_chip_q;
+  assign sw_angle = sw_angle_q;
+
+endmodule
