@@ -381,6 +381,7 @@ module cckrx
   logic [IDX_W-1:0]      det_sym_chip;
 
   cckrx_tap_trainer u_tap_trainer (
+    .scan_mode (scan_mode),
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .train_enable  (cfg_train_enable),

@@ -1,15 +1,16 @@
 // Tap trainer. After a detection it correlates six SYNC symbols of the
-// channel with the Barker sequence at eight lags on every chain. A 12-beat
-// delay line holds the samples until each symbol's sign, decided on the locked
-// chain against symbol 0, is known, so the 64 accumulators add every sample
-// once with its final sign. The accumulators then rotate through a constant
-// divider by 66, four tap words go out through the tap port, and the switch
-// is posted with its chip index and angle.
+// channel with the Barker sequence at eight lags on every chain. A 14-beat
+// delay line holds the samples until each symbol's sign, decided at lag 2 of
+// the locked chain against symbol 0, is known, so the 64 accumulators add every
+// sample once with its final sign. Each chain then goes through the sidelobe
+// correction and a constant divider by 726, four tap words go out through the
+// tap port, and the switch is posted with its chip index and angle.
 module cckrx_tap_trainer
   import cckrx_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic [N_CHAN-1:0]     train_enable,
 
   input  logic                  beat_valid,
@@ -37,24 +38,31 @@ module cckrx_tap_trainer
 );
 
   // sizes
-  localparam int DELAY = 12;
+  localparam int REF_LAG = 2;
   localparam int SYMBOLS = 6;
   localparam int REF_SAMPLES = SYMBOLS * 11;
   localparam int SAMPLES = REF_SAMPLES + N_TAPS - 1;
   localparam int RING = 2 * N_CHAINS * N_TAPS;
+  localparam int ENTRIES = 2 * N_TAPS;
   localparam int ACC_W = 15;
+  localparam int SUM_W = 17;
   localparam int CORR_W = 12;
   localparam int DEADLINE = 16;
+
+  // A symbol's sign is known two beats after its last reference sample, which
+  // is sample 11m + 10 + REF_LAG, and must be known when sample 11m leaves.
+  localparam int DELAY = 12 + REF_LAG;
 
   // chip 0 first, a set bit is -1, padded to 16 entries
   localparam logic [15:0] BARKER_NEG = 16'b0000_0111_0001_0010;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     CLEAR,
     IDLE,
     WAIT_BEAT,
     FIND_START,
     COLLECT,
+    SUM,
     DIVIDE,
     WRITE,
     FIND_SWITCH
@@ -152,13 +160,25 @@ module cckrx_tap_trainer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < N_CHAN; c++) begin
-      if (det_valid && det_chan == 4'(c)) begin
-        queued_chip_q[c] <= det_sym_chip;
-        queued_chain_q[c] <= det_chain;
-      end
+  for (genvar c = 0; c < N_CHAN; c++) begin : g_queue
+    logic             queue_clk;
+    logic [IDX_W-1:0] chip_q;
+    logic [1:0]       locked_q;
+
+    cckrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (det_valid && det_chan == 4'(c)),
+      .test_enable (scan_mode),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      chip_q <= det_sym_chip;
+      locked_q <= det_chain;
     end
+
+    assign queued_chip_q[c] = chip_q;
+    assign queued_chain_q[c] = locked_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -166,15 +186,21 @@ module cckrx_tap_trainer
   // ---------------------------------------------------------------------------
   logic [IDX_W-1:0]         symbol_margin;
   logic                     symbol_ahead;
+  logic                     index_clk;
 
   // wrap compare: symbol_q >= last_index_q + 11
   assign symbol_margin = symbol_q - last_index_q - IDX_W'(11);
   assign symbol_ahead = !symbol_margin[IDX_W-1];
 
-  always_ff @(posedge clk) begin
-    if (busy && active_beat) begin
-      last_index_q <= in_index_q;
-    end
+  cckrx_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (busy && active_beat),
+    .test_enable (scan_mode),
+    .gclk        (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    last_index_q <= in_index_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -197,7 +223,9 @@ module cckrx_tap_trainer
                        && (taken_q != '0 || in_index_q == first_raw_q);
   assign flush = state_q == COLLECT && taken_q == 7'(SAMPLES) && applied_q < 7'(SAMPLES);
   assign launch = (take_sample && taken_q >= 7'(DELAY)) || flush;
-  assign ref_sample = take_sample && taken_q < 7'(REF_SAMPLES);
+  assign ref_sample = take_sample
+                      && taken_q >= 7'(REF_LAG)
+                      && taken_q < 7'(REF_LAG + REF_SAMPLES);
 
   always_ff @(posedge clk) begin
     if (state_q == FIND_START) begin
@@ -228,17 +256,37 @@ module cckrx_tap_trainer
   // ---------------------------------------------------------------------------
   logic [63:0]              delay_q [DELAY];
   logic [63:0]              apply_data_q;
+  logic [2:0]               lag_symbol_q [N_TAPS];
   logic                     apply_q;
+  logic                     delay_clk;
+  logic                     launch_clk;
 
-  always_ff @(posedge clk) begin
-    if (take_sample || flush) begin
-      delay_q[0] <= in_data_q;
-      for (int i = 1; i < DELAY; i++) begin
-        delay_q[i] <= delay_q[i-1];
-      end
+  cckrx_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (take_sample || flush),
+    .test_enable (scan_mode),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_q[0] <= in_data_q;
+    for (int i = 1; i < DELAY; i++) begin
+      delay_q[i] <= delay_q[i-1];
     end
-    if (launch) begin
-      apply_data_q <= delay_q[DELAY-1];
+  end
+
+  cckrx_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_mode),
+    .gclk        (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    apply_data_q <= delay_q[DELAY-1];
+    lag_symbol_q[0] <= apply_symbol_q;
+    for (int j = 1; j < N_TAPS; j++) begin
+      lag_symbol_q[j] <= lag_symbol_q[j-1];
     end
   end
 
@@ -258,9 +306,13 @@ module cckrx_tap_trainer
   logic signed [CORR_W-1:0] ref_acc_d [2];
   logic [15:0]              ref_sample_data;
   logic                     ref_negate;
+  logic                     ref_done;
+  logic                     ref_acc_clk;
+  logic                     ref_clk;
 
   assign ref_sample_data = in_data_q[16*chain_q +: 16];
   assign ref_negate = BARKER_NEG[ref_chip_q];
+  assign ref_done = ref_sample && ref_chip_q == 4'd10;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -270,6 +322,28 @@ module cckrx_tap_trainer
       sample = CORR_W'($signed(ref_sample_data[8*p +: 8]));
       ref_acc_d[p] = ref_negate ? base - sample : base + sample;
     end
+  end
+
+  cckrx_clock_gate u_ref_acc_gate (
+    .clk         (clk),
+    .enable      (ref_sample),
+    .test_enable (scan_mode),
+    .gclk        (ref_acc_clk)
+  );
+
+  always_ff @(posedge ref_acc_clk) begin
+    ref_acc_q <= ref_acc_d;
+  end
+
+  cckrx_clock_gate u_ref_gate (
+    .clk         (clk),
+    .enable      (ref_done && ref_symbol_q == 3'd0),
+    .test_enable (scan_mode),
+    .gclk        (ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
+    ref_q <= ref_acc_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -285,13 +359,19 @@ module cckrx_tap_trainer
   logic signed [18:0]       part_low_q [2];
   logic                     dot_negative;
   logic [7:0]               symbol_neg_q;
+  logic                     mult_clk;
 
-  always_ff @(posedge clk) begin
+  cckrx_clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (mult_go_q),
+    .test_enable (scan_mode),
+    .gclk        (mult_clk)
+  );
+
+  always_ff @(posedge mult_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (mult_go_q) begin
-        part_high_q[p] <= ref_acc_q[p] * $signed(ref_q[p][CORR_W-1:6]);
-        part_low_q[p] <= ref_acc_q[p] * $signed({1'b0, ref_q[p][5:0]});
-      end
+      part_high_q[p] <= ref_acc_q[p] * $signed(ref_q[p][CORR_W-1:6]);
+      part_low_q[p] <= ref_acc_q[p] * $signed({1'b0, ref_q[p][5:0]});
     end
   end
 
@@ -309,6 +389,7 @@ module cckrx_tap_trainer
   end
 
   always_ff @(posedge clk) begin
+    mult_symbol_q <= ref_symbol_q;
     mult_sum_symbol_q <= mult_symbol_q;
     if (state_q == FIND_START) begin
       symbol_neg_q <= '0;
@@ -321,28 +402,22 @@ module cckrx_tap_trainer
   // accumulator ring
   // ---------------------------------------------------------------------------
   // Entry 16k + 2j + p holds chain k, lag j, part p (0 I, 1 Q). During a
-  // training the entries accumulate; in DIVIDE and CLEAR they shift towards
-  // entry 0, which feeds the divider, and the divider refills entry 63.
+  // training the entries accumulate. In DIVIDE and CLEAR they shift towards
+  // entry 0, which feeds the divider, and zeros come in at entry 63, so the
+  // ring is clear again once the four chains are through.
   logic signed [ACC_W-1:0]  ring_q [RING];
   logic [N_TAPS-1:0]        lag_valid_q;
   logic [N_TAPS-1:0]        lag_negate_q;
-  logic [2:0]               lag_symbol_q [N_TAPS];
+  logic [N_TAPS-1:0]        lag_clk;
   logic                     ring_shift;
-  logic signed [ACC_W-1:0]  ring_tail;
-  logic signed [8:0]        divide_out_q;
 
-  assign ring_shift = state_q == DIVIDE || state_q == CLEAR;
-  assign ring_tail = state_q == CLEAR ? '0 : ACC_W'(divide_out_q);
+  assign ring_shift = state_q == CLEAR || (state_q == DIVIDE && step_q < 7'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (state_q == FIND_START) begin
       lag_valid_q <= '0;
     end else if (launch) begin
       lag_valid_q <= {lag_valid_q[N_TAPS-2:0], applied_q < 7'(REF_SAMPLES)};
-      lag_symbol_q[0] <= apply_symbol_q;
-      for (int j = 1; j < N_TAPS; j++) begin
-        lag_symbol_q[j] <= lag_symbol_q[j-1];
-      end
     end
   end
 
@@ -373,72 +448,176 @@ module cckrx_tap_trainer
     lag_negate_q <= lag_negate_d;
   end
 
+  // a lag clocks only when it shifts or has a valid sample to add
+  for (genvar j = 0; j < N_TAPS; j++) begin : g_lag_gate
+    cckrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_shift || (apply_q && lag_valid_q[j])),
+      .test_enable (scan_mode),
+      .gclk        (lag_clk[j])
+    );
+  end
+
   for (genvar e = 0; e < RING; e++) begin : g_ring
-    localparam int CHAIN = e / (2 * N_TAPS);
+    localparam int CHAIN = e / ENTRIES;
     localparam int LAG = (e / 2) % N_TAPS;
     localparam int PART = e % 2;
 
+    logic signed [ACC_W-1:0] entry_q;
     logic signed [ACC_W-1:0] sample;
-    logic signed [ACC_W-1:0] operand;
     logic                    negate;
 
-    // A subtraction adds the inverted sample with a carry in. Outside an
-    // apply cycle the operand is zero, so the entry holds without a mux.
+    // a subtraction adds the inverted sample with a carry in
     assign sample = ACC_W'($signed(apply_data_q[16*CHAIN + 8*PART +: 8]));
-    assign negate = apply_q && lag_valid_q[LAG] && lag_negate_q[LAG];
-    assign operand = apply_q && lag_valid_q[LAG] ? sample ^ {ACC_W{negate}} : '0;
+    assign negate = lag_negate_q[LAG];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lag_clk[LAG]) begin
       if (ring_shift) begin
         if (e == RING - 1) begin
-          ring_q[e] <= ring_tail;
+          entry_q <= '0;
         end else begin
-          ring_q[e] <= ring_q[(e + 1) % RING];
+          entry_q <= ring_q[(e + 1) % RING];
         end
       end else begin
-        ring_q[e] <= ring_q[e] + operand + ACC_W'(negate);
+        entry_q <= entry_q + (sample ^ {ACC_W{negate}}) + ACC_W'(negate);
+      end
+    end
+
+    assign ring_q[e] = entry_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // sidelobe sums
+  // ---------------------------------------------------------------------------
+  // Entries 0 to 15 hold the next chain. In SUM step t, sum[q][p] adds lag
+  // 2t + q, part p, so after four steps it holds the lags of parity q.
+  logic signed [SUM_W-1:0]  sum_q [2][2];
+  logic signed [ACC_W-1:0]  sum_operand [2][2];
+  logic                     sum_clk;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      for (int p = 0; p < 2; p++) begin
+        sum_operand[q][p] = '0;
+        for (int t = 0; t < 4; t++) begin
+          if (step_q[1:0] == 2'(t)) begin
+            sum_operand[q][p] = ring_q[4*t + 2*q + p];
+          end
+        end
+      end
+    end
+  end
+
+  cckrx_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (state_q == SUM),
+    .test_enable (scan_mode),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int q = 0; q < 2; q++) begin
+      for (int p = 0; p < 2; p++) begin
+        sum_q[q][p] <= (step_q[1:0] == 2'd0 ? '0 : sum_q[q][p]) + SUM_W'(sum_operand[q][p]);
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // division by 66
+  // division by 726
   // ---------------------------------------------------------------------------
-  // g = floor((A + 33) / 66) is taken as floor((A + 8481) * 993 / 2^16) - 128,
-  // which is exact for |A| <= 8448. The Q part leaves negated, for the
+  // g = floor((n + 363) / 726) with n = 10 A + sum. We take
+  // v = (n + 363 + 181 * 726) >> 1, which is never negative, then
+  // g = floor(9v * 41083 / 2^27) - 181 with 41083 = 5 * 2^13 + 123, and the
+  // low product 123 * 9v drops its 13 lowest bits. This is exact for every
+  // 18-bit n, as the unit test checks. The Q part leaves negated, for the
   // conjugate of the taps.
-  logic signed [25:0]       head;
-  logic [24:0]              scaled;
+  function automatic logic [17:0] divide_offset(input logic signed [17:0] numerator);
+    return 18'((19'(numerator) + 19'd131769) >> 1);
+  endfunction
+
+  function automatic logic [20:0] divide_nine(input logic [17:0] half);
+    return {half, 3'b000} + 21'(half);
+  endfunction
+
+  function automatic logic [22:0] divide_five(input logic [20:0] nine);
+    return {nine, 2'b00} + 23'(nine);
+  endfunction
+
+  function automatic logic [14:0] divide_high(input logic [20:0] nine);
+    return 15'(({nine, 7'b0000000} - 28'({nine, 2'b00}) - 28'(nine)) >> 13);
+  endfunction
+
+  function automatic logic [8:0] divide_quotient(input logic [22:0] five, input logic [14:0] high);
+    return 9'((five + 23'(high)) >> 14);
+  endfunction
+
+  function automatic logic [8:0] divide_gain(input logic [8:0] quotient, input logic part);
+    return part ? 9'd181 - quotient : quotient - 9'd181;
+  endfunction
+
+  logic signed [ACC_W-1:0]  head;
+  logic signed [SUM_W-1:0]  correction;
+  logic signed [17:0]       numerator;
+  logic [17:0]              half_q;
+  logic [20:0]              nine_q;
+  logic [22:0]              five_q;
+  logic [14:0]              high_q;
   logic [8:0]               quotient_q;
-  logic                     quotient_part_q;
+  logic                     divide_clk;
 
-  assign head = 26'(ring_q[0]);
-  assign scaled = 25'((head <<< 10) - (head <<< 5) + head + 26'sd8421633);
+  assign head = ring_q[0];
+  assign correction = sum_q[step_q[1]][step_q[0]];
+  assign numerator = (18'(head) <<< 3) + (18'(head) <<< 1) + 18'(correction);
 
-  always_ff @(posedge clk) begin
-    if (ring_shift) begin
-      quotient_q <= 9'(scaled >> 16);
-      quotient_part_q <= step_q[0];
-      divide_out_q <= quotient_part_q ? $signed(9'd128 - quotient_q) : $signed(quotient_q - 9'd128);
-    end
+  cckrx_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (state_q == DIVIDE),
+    .test_enable (scan_mode),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    half_q <= divide_offset(numerator);
+    nine_q <= divide_nine(half_q);
+    five_q <= divide_five(nine_q);
+    high_q <= divide_high(nine_q);
+    quotient_q <= divide_quotient(five_q, high_q);
   end
 
   // ---------------------------------------------------------------------------
   // tap words
   // ---------------------------------------------------------------------------
-  // Entries 48 to 63 hold the chain just divided. Tap i is conj(g[7 - i]) * 256,
-  // and +128 is the one value that saturates.
-  function automatic logic [TAP_W-1:0] tap_value(input logic [8:0] entry);
-    if (entry == 9'd128) begin
-      return 16'h7FFF;
+  // Entry 2j + p of the chain leaves the divider in DIVIDE step 2j + p + 4.
+  // Tap i is conj(g[7 - i]) * 256, saturated.
+  logic [8:0]               gain_q [ENTRIES];
+  logic                     gain_clk;
+
+  cckrx_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (state_q == DIVIDE && step_q >= 7'd4),
+    .test_enable (scan_mode),
+    .gclk        (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain_q[ENTRIES-1] <= divide_gain(quotient_q, step_q[0]);
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      gain_q[i] <= gain_q[i+1];
     end
-    return {entry[7:0], 8'h00};
+  end
+
+  function automatic logic [TAP_W-1:0] tap_value(input logic [8:0] gain);
+    if (gain[8] != gain[7]) begin
+      return gain[8] ? 16'h8000 : 16'h7FFF;
+    end
+    return {gain[7:0], 8'h00};
   endfunction
 
   always_comb begin
     for (int i = 0; i < N_TAPS; i++) begin
-      wr_data[32*i +: 16] = tap_value(ring_q[RING - 16 + 2*(N_TAPS - 1 - i)][8:0]);
-      wr_data[32*i + 16 +: 16] = tap_value(ring_q[RING - 16 + 2*(N_TAPS - 1 - i) + 1][8:0]);
+      wr_data[32*i +: 16] = tap_value(gain_q[2*(N_TAPS - 1 - i)]);
+      wr_data[32*i + 16 +: 16] = tap_value(gain_q[2*(N_TAPS - 1 - i) + 1]);
     end
   end
 
@@ -461,14 +640,11 @@ module cckrx_tap_trainer
   // control
   // ---------------------------------------------------------------------------
   state_t                   state_d;
-  logic                     divide_done;
   logic                     sw_valid_q;
   logic [3:0]               sw_chan_q;
   logic [IDX_W-1:0]         sw_chip_q;
   logic [3:0]               sw_angle_q;
-
-  // the first chain needs two extra steps to fill the divider
-  assign divide_done = step_q == (word_q == 2'd0 ? 7'd17 : 7'd15);
+  logic                     switch_clk;
 
   always_comb begin
     state_d = state_q;
@@ -501,12 +677,18 @@ module cckrx_tap_trainer
 
       COLLECT: begin
         if (applied_q == 7'(SAMPLES) && !apply_q) begin
+          state_d = SUM;
+        end
+      end
+
+      SUM: begin
+        if (step_q == 7'd3) begin
           state_d = DIVIDE;
         end
       end
 
       DIVIDE: begin
-        if (divide_done) begin
+        if (step_q == 7'(ENTRIES + 3)) begin
           state_d = WRITE;
         end
       end
@@ -519,14 +701,14 @@ module cckrx_tap_trainer
           end else if (word_q == 2'd3) begin
             state_d = FIND_SWITCH;
           end else begin
-            state_d = DIVIDE;
+            state_d = SUM;
           end
         end
       end
 
       FIND_SWITCH: begin
         if (symbol_ahead) begin
-          state_d = CLEAR;
+          state_d = IDLE;
         end
       end
 
@@ -535,8 +717,8 @@ module cckrx_tap_trainer
       end
     endcase
 
-    // the accumulators are untouched before COLLECT, so no clearing is due
-    if (cancel && (state_q == WAIT_BEAT || state_q == FIND_START)) begin
+    // the accumulators are clear before COLLECT and after the last chain
+    if (cancel && (state_q == WAIT_BEAT || state_q == FIND_START || state_q == FIND_SWITCH)) begin
       state_d = IDLE;
     end else if (cancel && state_q != WRITE) begin
       state_d = CLEAR;
@@ -558,8 +740,8 @@ module cckrx_tap_trainer
         step_q <= step_q + 7'd1;
       end
       wr_valid <= state_d == WRITE;
-      sw_valid_q <= state_q == FIND_SWITCH && state_d == CLEAR && !cancel;
-      mult_go_q <= ref_sample && ref_chip_q == 4'd10 && ref_symbol_q != 3'd0;
+      sw_valid_q <= state_q == FIND_SWITCH && state_d == IDLE && !cancel;
+      mult_go_q <= ref_done && ref_symbol_q != 3'd0;
     end
   end
 
@@ -601,23 +783,19 @@ module cckrx_tap_trainer
     end else if (state_q == FIND_SWITCH && !symbol_ahead) begin
       symbol_q <= symbol_q + IDX_W'(11);
     end
-
-    if (state_q == FIND_SWITCH) begin
-      sw_chan_q <= active_q;
-      sw_chip_q <= symbol_q;
-      sw_angle_q <= 4'd0 - angle;
-    end
   end
 
-  // reference
-  always_ff @(posedge clk) begin
-    if (ref_sample) begin
-      ref_acc_q <= ref_acc_d;
-    end
-    if (ref_sample && ref_chip_q == 4'd10 && ref_symbol_q == 3'd0) begin
-      ref_q <= ref_acc_d;
-    end
-    mult_symbol_q <= ref_symbol_q;
+  cckrx_clock_gate u_switch_gate (
+    .clk         (clk),
+    .enable      (state_q == FIND_SWITCH),
+    .test_enable (scan_mode),
+    .gclk        (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk) begin
+    sw_chan_q <= active_q;
+    sw_chip_q <= symbol_q;
+    sw_angle_q <= 4'd0 - angle;
   end
 
   assign sw_valid = sw_valid_q;

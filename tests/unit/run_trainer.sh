@@ -35,7 +35,8 @@ run_bench() {
   failed=$((failed + bad))
 }
 
-run_bench tb_tap_trainer "$root/rtl/cckrx_angle16.sv" "$root/rtl/cckrx_tap_trainer.sv"
+run_bench tb_tap_trainer "$root/rtl/cckrx_angle16.sv" "$root/rtl/cckrx_clock_gate.sv" \
+  "$root/rtl/cckrx_tap_trainer.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
 run_bench tb_pattern_builder "$root/rtl/cckrx_pattern_builder.sv"
 
 echo "$passed passed, $failed failed"

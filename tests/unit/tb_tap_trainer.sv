@@ -5,8 +5,14 @@ module tb_tap_trainer;
   localparam int LENGTH = 6000;
   localparam int CANDIDATES = 17;
 
+  // A symbol starts PEAK_LAG chips after its main path, and the training
+  // window opens 7 chips before the start, so the main path sits at lag 2.
+  localparam int PEAK_LAG = 5;
+  localparam int REFERENCE_LAG = 7 - PEAK_LAG;
+
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
+  logic                  scan_mode = 1'b0;
   logic [N_CHAN-1:0]     train_enable = '1;
   logic                  beat_valid = 1'b0;
   logic [3:0]            beat_chan = '0;
@@ -31,6 +37,7 @@ module tb_tap_trainer;
   cckrx_tap_trainer dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .train_enable  (train_enable),
     .beat_valid    (beat_valid),
     .beat_chan     (beat_chan),
@@ -85,11 +92,13 @@ module tb_tap_trainer;
   // ---------------------------------------------------------------------------
   // received samples: Barker DBPSK through a main path and one echo
   // ---------------------------------------------------------------------------
+  // A negative delay puts the echo ahead of the main path.
   int          barker [11] = '{1, -1, 1, 1, -1, 1, 1, 1, -1, -1, -1};
   int          main_re [4] = '{50, -30, 20, -48};
   int          main_im [4] = '{10, 40, -45, -12};
   int          echo_re [4] = '{12, -8, 15, -10};
   int          echo_im [4] = '{-9, 14, 6, -11};
+  int          echo_delays [N_CHAN] = '{1, 2, -1, 3, 5, 4, 1, -2, 2, 3, -1, 1, 4};
   int          echo_delay [N_CHAN];
   int          symbol_sign [N_CHAN][LENGTH / 11 + 1];
   logic [63:0] samples [N_CHAN][LENGTH];
@@ -109,7 +118,7 @@ module tb_tap_trainer;
     symbol_sign[chan] = sign;
     for (int n = 0; n < LENGTH; n++) begin
       int now = sign[n / 11] * barker[n % 11];
-      int late = n >= delay ? sign[(n - delay) / 11] * barker[(n - delay) % 11] : 0;
+      int late = n >= delay && n - delay < LENGTH ? sign[(n - delay) / 11] * barker[(n - delay) % 11] : 0;
       for (int k = 0; k < 4; k++) begin
         int re = main_re[k] * now + echo_scale * echo_re[k] * late + $urandom_range(2 * noise) - noise;
         int im = main_im[k] * now + echo_scale * echo_im[k] * late + $urandom_range(2 * noise) - noise;
@@ -194,6 +203,7 @@ module tb_tap_trainer;
     end
   endtask
 
+  // g = floor((10 A[j] + sum of A[e] over the lags e of j's parity + 363) / 726)
   task automatic compute_expected(input int chan, input int chain, input int s0);
     int z_re [4][6][8];
     int z_im [4][6][8];
@@ -211,22 +221,30 @@ module tb_tap_trainer;
         end
       end
     end
-    reference_re = z_re[chain][0][0];
-    reference_im = z_im[chain][0][0];
+    reference_re = z_re[chain][0][REFERENCE_LAG];
+    reference_im = z_im[chain][0][REFERENCE_LAG];
     for (int m = 0; m < 6; m++) begin
-      int dot = z_re[chain][m][0] * reference_re + z_im[chain][m][0] * reference_im;
+      int dot = z_re[chain][m][REFERENCE_LAG] * reference_re + z_im[chain][m][REFERENCE_LAG] * reference_im;
       sign[m] = dot >= 0 ? 1 : -1;
     end
     for (int k = 0; k < 4; k++) begin
+      int sum_re [8];
+      int sum_im [8];
+      int parity_re [2] = '{0, 0};
+      int parity_im [2] = '{0, 0};
       for (int j = 0; j < 8; j++) begin
-        int sum_re = 0;
-        int sum_im = 0;
+        sum_re[j] = 0;
+        sum_im[j] = 0;
         for (int m = 0; m < 6; m++) begin
-          sum_re += sign[m] * z_re[k][m][j];
-          sum_im += sign[m] * z_im[k][m][j];
+          sum_re[j] += sign[m] * z_re[k][m][j];
+          sum_im[j] += sign[m] * z_im[k][m][j];
         end
-        expect_gain_re[k][j] = floor_divide(sum_re + 33, 66);
-        expect_gain_im[k][j] = floor_divide(sum_im + 33, 66);
+        parity_re[j % 2] += sum_re[j];
+        parity_im[j % 2] += sum_im[j];
+      end
+      for (int j = 0; j < 8; j++) begin
+        expect_gain_re[k][j] = floor_divide(10 * sum_re[j] + parity_re[j % 2] + 363, 726);
+        expect_gain_im[k][j] = floor_divide(10 * sum_im[j] + parity_im[j % 2] + 363, 726);
       end
       for (int i = 0; i < 8; i++) begin
         expect_words[k][32*i +: 16] = tap16(expect_gain_re[k][7 - i]);
@@ -421,21 +439,27 @@ module tb_tap_trainer;
     end
   endtask
 
-  // The estimate follows the channel, times the sign of the first training
-  // symbol: the main path at lag 0 and the echo at its delay. Barker sidelobes
-  // of the main path leave up to |h0| / 5 on the other lags, so those get a
-  // wider margin.
+  // The estimate follows the channel, times the sign of the symbol that the
+  // reference lag lines up with: the main path at lag 2 and the echo at 2 plus
+  // its delay. The correction leaves a bias of at most h / 40, and a path at an
+  // odd distance leaks up to h / 8.6 through the neighbouring symbols, so each
+  // part may be off by 2 plus a seventh of both paths.
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
+  endfunction
+
   task automatic check_channel(input int chan, input int s0);
-    int sign = symbol_sign[chan][(s0 - 7) / 11];
+    int sign = symbol_sign[chan][(s0 - PEAK_LAG) / 11];
+    int echo_lag = REFERENCE_LAG + echo_delay[chan];
     for (int k = 0; k < 4; k++) begin
-      int margin = 3 + (main_re[k] * main_re[k] + main_im[k] * main_im[k]) / (5 * 50);
+      int limit_re = 2 + (magnitude(main_re[k]) + magnitude(echo_re[k])) / 7;
+      int limit_im = 2 + (magnitude(main_im[k]) + magnitude(echo_im[k])) / 7;
       for (int j = 0; j < 8; j++) begin
-        int want_re = sign * (j == 0 ? main_re[k] : j == echo_delay[chan] ? echo_re[k] : 0);
-        int want_im = sign * (j == 0 ? main_im[k] : j == echo_delay[chan] ? echo_im[k] : 0);
+        int want_re = sign * (j == REFERENCE_LAG ? main_re[k] : j == echo_lag ? echo_re[k] : 0);
+        int want_im = sign * (j == REFERENCE_LAG ? main_im[k] : j == echo_lag ? echo_im[k] : 0);
         int off_re = expect_gain_re[k][j] - want_re;
         int off_im = expect_gain_im[k][j] - want_im;
-        int limit = j == 0 ? 4 : margin;
-        if (off_re > limit || off_re < -limit || off_im > limit || off_im < -limit) begin
+        if (magnitude(off_re) > limit_re || magnitude(off_im) > limit_im) begin
           error($sformatf("chain %0d lag %0d estimate %0d %0d, channel %0d %0d",
                           k, j, expect_gain_re[k][j], expect_gain_im[k][j], want_re, want_im));
         end
@@ -461,12 +485,30 @@ module tb_tap_trainer;
     for (int c = 0; c < N_CHAN; c++) begin
       next_index[c] = 0;
       sending[c] = 1'b0;
-      make_channel(c, 1 + c % 7, c % 3, 1);
+      make_channel(c, echo_delays[c], c % 3, 1);
     end
     sending[2] = 1'b1;
     sending[4] = 1'b1;
     sending[7] = 1'b1;
     sending[9] = 1'b1;
+
+    // the divider against floor division for every 18-bit numerator
+    for (int n = -(1 << 17); n < (1 << 17); n++) begin
+      logic [17:0] half;
+      logic [20:0] nine;
+      logic [8:0]  quotient;
+      int          want;
+      half = dut.divide_offset(18'(n));
+      nine = dut.divide_nine(half);
+      quotient = dut.divide_quotient(dut.divide_five(nine), dut.divide_high(nine));
+      want = floor_divide(n + 363, 726);
+      if (int'($signed(dut.divide_gain(quotient, 1'b0))) != want
+          || int'($signed(dut.divide_gain(quotient, 1'b1))) != -want) begin
+        error($sformatf("numerator %0d gives %0d and %0d, want %0d", n,
+                        $signed(dut.divide_gain(quotient, 1'b0)), $signed(dut.divide_gain(quotient, 1'b1)), want));
+      end
+    end
+    report("divider");
 
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -477,7 +519,7 @@ module tb_tap_trainer;
     quiet_chan = 2;
     repeat (4) @(posedge clk);
     latest = next_index[2];
-    det_chip = 11 * (latest / 11 - 3) + 7;
+    det_chip = 11 * (latest / 11 - 3) + PEAK_LAG;
     detect(2, 1, det_chip);
     repeat (50) @(posedge clk);
     force_chan = 2;
@@ -511,16 +553,16 @@ module tb_tap_trainer;
     wait_index(7, 400);
     latest = next_index[7] - 1;
     burst_chan = 7;
-    detect(7, 3, 11 * 36 + 7);
+    detect(7, 3, 11 * 36 + PEAK_LAG);
     wait_switches(1, 20000);
     burst_chan = -1;
     ready_percent = 100;
     if (switch_chan.size() == 1 && words_seen.size() == 4) begin
-      find_training(7, 3, 11 * 36 + 7, 0, found);
+      find_training(7, 3, 11 * 36 + PEAK_LAG, 0, found);
       if (found < 0) begin
         error("tap words match no training start");
       end else begin
-        s0 = 11 * 36 + 7 + 11 * found;
+        s0 = 11 * 36 + PEAK_LAG + 11 * found;
         if (s0 < latest + 11) begin
           error($sformatf("training starts at %0d, before the beat margin %0d", s0, latest + 11));
         end
@@ -539,11 +581,11 @@ module tb_tap_trainer;
       int det2;
       int det4;
       int det9;
-      det2 = 11 * (next_index[2] / 11 - 1) + 7;
+      det2 = 11 * (next_index[2] / 11 - 1) + PEAK_LAG;
       detect(2, 0, det2);
       repeat (20) @(posedge clk);
-      det9 = 11 * (next_index[9] / 11 + 10) + 7;
-      det4 = 11 * (next_index[4] / 11 + 2) + 7;
+      det9 = 11 * (next_index[9] / 11 + 10) + PEAK_LAG;
+      det4 = 11 * (next_index[4] / 11 + 2) + PEAK_LAG;
       detect(9, 3, det9);
       detect(4, 2, det4);
       wait_switches(3, 60000);
@@ -577,8 +619,8 @@ module tb_tap_trainer;
     clear_records();
 
     // a detection older than 16 symbols when its turn comes is dropped
-    detect(4, 0, 11 * (next_index[4] / 11) + 7);
-    detect(9, 0, 11 * (next_index[9] / 11) + 7 - 11 * 10);
+    detect(4, 0, 11 * (next_index[4] / 11) + PEAK_LAG);
+    detect(9, 0, 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 10);
     wait_switches(1, 20000);
     repeat (3000) @(posedge clk);
     if (switch_chan.size() != 1 || words_seen.size() != 4) begin
@@ -590,8 +632,8 @@ module tb_tap_trainer;
     clear_records();
 
     // a release during the collection ends it, and the queue goes on
-    detect(2, 1, 11 * (next_index[2] / 11) + 7);
-    detect(9, 2, 11 * (next_index[9] / 11) + 7);
+    detect(2, 1, 11 * (next_index[2] / 11) + PEAK_LAG);
+    detect(9, 2, 11 * (next_index[9] / 11) + PEAK_LAG);
     wait_index(2, next_index[2] + 30);
     release_channel(2);
     wait_switches(1, 20000);
@@ -606,7 +648,7 @@ module tb_tap_trainer;
 
     // a release while a word waits on the port: that word goes, no more follow
     ready_percent = 0;
-    detect(4, 1, 11 * (next_index[4] / 11) + 7);
+    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG);
     while (!wr_valid) begin
       @(posedge clk);
     end
@@ -622,10 +664,10 @@ module tb_tap_trainer;
 
     // training disabled: a detection is ignored, and clearing the bit cancels
     set_training(7, 1'b0);
-    detect(7, 0, 11 * (next_index[7] / 11) + 7);
+    detect(7, 0, 11 * (next_index[7] / 11) + PEAK_LAG);
     repeat (3000) @(posedge clk);
     set_training(7, 1'b1);
-    detect(7, 0, 11 * (next_index[7] / 11) + 7);
+    detect(7, 0, 11 * (next_index[7] / 11) + PEAK_LAG);
     wait_index(7, next_index[7] + 30);
     set_training(7, 1'b0);
     repeat (3000) @(posedge clk);
@@ -662,7 +704,7 @@ module tb_tap_trainer;
         main_im[0] = im;
         make_channel(11, 1, 0, 0);
         clear_records();
-        det_chip = 11 * (next_index[11] / 11) + 7;
+        det_chip = 11 * (next_index[11] / 11) + PEAK_LAG;
         detect(11, 0, det_chip);
         wait_switches(1, 20000);
         if (switch_chan.size() == 1 && words_seen.size() == 4) begin
