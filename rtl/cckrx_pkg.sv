@@ -2,7 +2,7 @@
 package cckrx_pkg;
 
   // sizing
-  localparam int N_LANES = 6;
+  localparam int N_LANES = 5;
   localparam int N_CHAN = 13;
   localparam int N_CHAINS = 4;
   localparam int N_TAPS = 8;
