@@ -245,7 +245,7 @@ Scan
    * - ``scan_in``
      - in
      - 16
-     - chain inputs. Chain 0 is on ``bus_clk``, 1 on ``chip_clk``, 2 on ``cfg_clk``, 3 to 15 on ``core_clk``
+     - chain inputs. Chains 0 to 11 are on ``core_clk``, 12 on ``cfg_clk``, 13 on ``chip_clk``, 14 and 15 on ``bus_clk``
    * - ``scan_out``
      - out
      - 16
@@ -270,8 +270,8 @@ dropped.
 ``smp_ready`` is low while the ingress FIFO is full, during a reset of
 ``chip_rst_n`` or ``core_rst_n``, and until the core has finished its reset
 sweep. A beat that is offered meanwhile waits. The block takes at most one
-beat per cycle, and the lanes take 6 x 1.125 G / 32 = 211 M beats/s of
-enabled channels at six lanes, above the full-band 143 M beats/s.
+beat per cycle, and the lanes take 5 x 1.125 G / 32 = 176 M beats/s of
+enabled channels at five lanes, above the full-band 143 M beats/s.
 
 
 MAC stream
@@ -296,8 +296,8 @@ and ``m_axis_tvalid`` stay until taken. The only exception is a
 
 A frame is cut when the MAC stalls so long that the block's stream FIFO has
 no room for the channel's next word (about 4 us at full load), and when
-its channel is aborted by an overrun, by a ``chip_rst_n`` reset or by
-clearing its enable. A cut frame that has sent no word yet sends nothing.
+its channel is aborted by an overrun or by a ``chip_rst_n`` reset. A cut
+frame that has sent no word yet sends nothing.
 Otherwise a last word with ``tuser`` follows, which after a stall is the
 word that found no room and after an abort holds the bytes gathered so far.
 The rules are in the CCKRX specification, Back end.
@@ -370,7 +370,7 @@ Map
    * - 0x0010
      - ``DETECT``
      - RW
-     - 0x0040_0004
+     - 0x0040_0002
      - [3:0] ``detect_ratio``, [31:16] ``detect_min``
    * - 0x0014
      - ``STATUS``
@@ -444,16 +444,16 @@ Settings
 --------
 
 ``rx_enable`` low disables all channels, as if ``CHAN_EN`` were zero.
-Clearing a channel's enable bit ends its frame in progress as a cut frame
-and returns the channel to search, and its beats are dropped from then on.
-Setting it again restarts the channel in search.
+Clearing a channel's enable bit drops the channel's beats from then on. It
+does not yet end a frame in progress, which then stays open on the MAC
+stream (CCKRX specification, Known limits).
 
 A channel whose ``TRAIN_EN`` bit is set is trained on each detection. A
 channel whose bit is clear always uses its current tap set with all four
 chains (CCKRX specification, Per-channel lane mode).
 
 ``detect_ratio`` and ``detect_min`` are the search thresholds of the CCKRX
-specification, Search. The defaults are 4 and 64.
+specification, Search. The defaults are 2 and 64.
 
 Counters and interrupts
 -----------------------
@@ -474,9 +474,9 @@ set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and it follows them one
    * - header fail
      - a header fails its CRC, has an unknown SIGNAL or a length of 0 or over 4,095 bytes
    * - drop
-     - a frame is cut short, whether or not it had sent words
+     - a frame is cut short by a MAC stall or a ``chip_rst_n`` reset, whether or not it had sent words
    * - overrun
-     - a half of the chip buffer fills before the previous block of its channel was started
+     - a half of the chip buffer fills before the previous block of its channel was started. A frame that this cuts counts here and not as a drop
    * - tap command done
      - the core has finished a tap command, whether it carried it out or refused it. A command answered at once (core in reset, op 3 or channel over 12) does not set it
 
@@ -487,8 +487,9 @@ Tap commands
 ------------
 
 A write to ``TAP_CMD`` asks the core to carry out one tap operation. The
-write response comes when the core has finished. ``STATUS[1]`` is set from
-the write until the core has finished.
+write response comes when the core has finished. ``STATUS[1]`` is set while
+a ``TAP_CMD`` write whose address and data have both been taken has no
+response yet.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +505,7 @@ the write until the core has finished.
      - ``TAP_DATA0`` to ``TAP_DATA7`` are written as the given chain's word into the channel's pending set. The first write for a channel takes a spare set
      - channel over 12, another channel has a pending set, or this is the channel's first write and no spare set is free
    * - 2, commit
-     - the pending set becomes the channel's current set for jobs dispatched after the response, with all four chains
+     - the pending set becomes the channel's current set, with all four chains, from the next job that the core dispatches, without waiting for a symbol start. This happens before the response
      - the channel has no pending set or not all four chains were written. A refused commit discards the pending set
    * - 3
      - nothing
@@ -565,8 +566,8 @@ ready outputs of the register port rise on the ``cfg_clk`` edge after the
 synchronized release, and a transfer offered from then on is taken. After a
 ``core_rst_n`` reset, ``STATUS`` reads with OKAY from the first ``cfg_clk``
 edge at which the register file sees the core out of reset, with bit 0 low
-until the sweep of 64 core cycles has finished. A ``TAP_CMD`` write in that
-window is taken and waits for the sweep.
+until the sweep of about 320 core cycles has finished. A ``TAP_CMD`` write
+in that window is taken and waits for the sweep.
 
 
 Requests that meet
@@ -591,7 +592,7 @@ Requests that meet
    * - ``core_rst_n`` asserts while a tap command waits
      - SLVERR. The tap store is swept to default taps in any case.
    * - ``cfg_rst_n`` asserts while a tap command waits
-     - No response is given. The core finishes the command if it had seen the request, so the word may or may not have been written. Firmware repeats the command.
+     - No response is given. A command that had reached the tap store, or a commit that the core had taken, is carried out, and any other is dropped, so the word may or may not have been written. Firmware repeats the command.
    * - register access while the core is in reset
      - ``STATUS`` and ``TAP_CMD`` answer SLVERR and do nothing. The other registers work as usual, settings are kept and counters keep their values.
    * - a pattern rebuild while the engine decodes the same channel

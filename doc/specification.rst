@@ -17,7 +17,8 @@ receive bus, which crosses it from west to east. Those stages share nothing
 with the receiver except the outline.
 
 The block is one flat level, ``cckrx``, built in ASAP7 for a 1.125 GHz core
-clock. It has about 51,000 placed cells and ten SRAM macros. Ports and
+clock. With five MAC lanes it has about 104,000 cells and ten SRAM macros
+(see Units for how that figure replaced the planned 51,000). Ports and
 registers are specified in the CCKRX interface description. Standard
 802.11b behaviour is taken from IEEE Std 802.11b-1999, clause 18, and only
 our choices are written down here.
@@ -54,7 +55,8 @@ Units
 -----
 
 All units are written at full size from the first synthesis. The cell
-counts are estimates for six lanes.
+counts come from synthesizing each unit on its own, with registers kept
+and the slow-corner libraries.
 
 .. list-table::
    :header-rows: 1
@@ -67,65 +69,58 @@ counts are estimates for six lanes.
    * - pass-through pipe
      - ``bus_clk``
      - two register stages of the 544-bit bus
-     - 1,200
+     - 2,176
    * - ingress FIFO
      - ``chip_clk``, ``core_clk``
      - 16 beats in flops, Gray-coded pointers
-     - 1,500
+     - 1,972
    * - sample window
      - ``core_clk``
      - 52 streams of 8 samples, job snapshot for a lane
-     - 9,000
+     - 11,111
    * - lane scheduler and tap port
      - ``core_clk``
      - job dispatch, tap slots and arbiter, tap sets, reset sweep
-     - 1,800
+     - 3,819
    * - MAC lanes (``N_LANES``)
      - ``core_clk``
      - complex multiply-accumulate, chain sum, rounding
-     - 2,700 each
+     - 3,346 each
    * - tap trainer
      - ``core_clk``
      - preamble channel estimate, one channel at a time
-     - 5,000
+     - 11,641
    * - chip buffer
      - ``core_clk``
      - control of four SRAMs, pair registers, fill counts
-     - 1,600
-   * - Barker unit
+     - 1,607
+   * - decision engine
      - ``core_clk``
-     - search over 11 offsets, DBPSK and DQPSK decisions
-     - 3,500
-   * - ISI canceller
-     - ``core_clk``
-     - pattern bank mux, rotation, subtraction
-     - 1,000
-   * - fast Walsh correlator
-     - ``core_clk``
-     - four slices of 16 correlations, metric, maximum
-     - 6,000
+     - fast Walsh correlator 13,600, ISI canceller 5,900, channel contexts 4,500, Barker unit 3,800, chip reader 1,200, and the block sequencer
+     - about 32,000
    * - pattern builder
      - ``core_clk``
      - composite response, 64 patterns per channel
-     - 3,000
-   * - channel context
-     - ``core_clk``
-     - 13 engine contexts in flops
-     - 1,500
+     - 5,572
    * - back end
      - ``core_clk``
      - 13 descramblers, SFD, header and CRC, byte packing, stream FIFO
-     - 3,500
+     - 12,350
    * - register file
      - ``cfg_clk``
      - AXI4-Lite slave, settings, counters, tap staging
-     - 3,000
+     - 5,400
 
-The sum is 57,800 cells at six lanes, above the 51,000 that the block is
-planned at. The first synthesis counts the real cells. ``N_LANES`` is then
-set within its accepted range of five to eight to come nearest to 51,000,
-and if the count is still off, the planned size is restated from that
-measurement. No unit is padded or cut to reach a number.
+The plan put the block at 51,000 cells, and that size cannot be reached. The
+first synthesis of the whole design at six lanes gave 108,439 cells, 30,734
+of them registers, and 29,122 um2 with the memories. The lanes are only a
+sixth of the design, so every accepted lane count from five to eight gives
+about twice the planned size. ``N_LANES`` is therefore 5, the accepted count
+nearest to 51,000, and the planned size is restated from the measurement. At
+five lanes the same synthesis gives 103,960 cells, 29,988 registers and
+28,433 um2 with the memories, and its own estimate of the placed design
+(wires, clock tree and port buffers) meets the core clock with 3 ps to
+spare. No unit was padded or cut.
 
 Lane count
 ----------
@@ -135,14 +130,14 @@ and each chip needs 8 taps on each of 4 chains, so the full band needs
 
   13 x 4 x 8 x 11 M = 4.576 G complex MACs/s.
 
-A lane does one complex MAC per cycle, so six lanes give 6 x 1.125 G =
-6.75 G, and the full band keeps them 68% busy. Five lanes would be 81%
-busy, seven 58% and eight 51%.
+A lane does one complex MAC per cycle, so five lanes give 5 x 1.125 G =
+5.625 G, and the full band keeps them 4.576 / 5.625 = 81% busy. Six lanes
+would be 68% busy, seven 58% and eight 51%.
 
 The bench measures the capacity directly. Its workload run saturates the
 sample port and reports ``cmac_gps``, which is 32 complex MACs for each
-accepted beat of an enabled channel, divided by the time in ns. With six
-lanes the figure at saturation is 6.75. The floor is 4.6, just above the
+accepted beat of an enabled channel, divided by the time in ns. With five
+lanes the figure at saturation is 5.625. The floor is 4.6, just above the
 full-band load.
 
 
@@ -178,7 +173,13 @@ complex word holds I in its low half and Q in its high half.
 Three functions are used throughout and must be bit-exact in the RTL
 and the reference model.
 
-The **magnitude** of a complex value is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``.
+The **magnitude** of a complex value is ``max(|I|, |Q|) + floor(min(|I|, |Q|) / 4)``.
+It serves as the metric of the search and of the CCK decision. The weight
+of a quarter was chosen over a half with the reference model. In its
+multipath check (11 Mb/s, long preamble, five paths with the strongest
+second, no noise) a half gave 6 wrong bits of 2,400 and a quarter none, and
+in its ISI check (11 Mb/s over three paths, no noise) a half gave 84 wrong
+bits of 8,000 and a quarter none.
 
 The **angle** ``angle16(I, Q)`` folds the value into the first quadrant with
 ``x = |I|`` and ``y = |Q|`` and counts how many of these four comparisons
@@ -201,18 +202,27 @@ A lane computes, for channel ``c`` and chip index ``n``,
   y[n] = sat16((sum over k = 0..3, i = 0..7 of h_k[i] * x_k[n - i] + 2^9) >>> 10)
 
 where ``x_k`` is chain ``k`` of the channel and the products are complex.
-The 32 products (16 x 8 bits) are summed at full width before the single
-rounding shift. Samples before the first beat after reset count as zero.
-The output chip carries the index ``n`` of the newest sample in it.
+The 32 products (16 x 8 bits, up to 2^23 each) are summed at their full
+width of 30 bits before the single rounding shift. Samples before the first
+beat after reset count as zero. The output chip carries the index ``n`` of
+the newest sample in it, and it leaves the lane 38 cycles after the job
+starts.
 
 The filter keeps one delay convention. The composite peak of filter and
-channel lies at lag 7, both for the default taps and for trained taps, so a
-change of taps does not move a channel's symbol timing. The default taps are a
-unit tap ``h[7] = (16384, 0)`` with the other seven at zero, which gives
-``y[n] = 16 x[n - 7]`` per chain. Trained taps are the conjugate of the
+channel lies at lag 5, both for the default taps and for trained taps, so a
+change of taps does not move a channel's symbol timing. The default taps are
+a unit tap ``h[5] = (16384, 0)`` with the other seven at zero, which gives
+``y[n] = 16 x[n - 5]`` per chain. Trained taps are the conjugate of the
 channel estimate in reverse order, ``h_k[i] = conj(g_k[7 - i])`` scaled,
-which puts the estimate's first path at lag 7 as well. The tap trainer
-section gives the scaling.
+where ``g_k[2]`` is the path that the search locked to. The trained filter
+thus collects two chips before that path and five after it, and its peak
+stays at lag 5. The tap trainer section gives the scaling.
+
+We use lag 5 and not 7 because the strongest path is not always the first.
+With lag 7 the 8-tap window starts at the path that the search found, so
+an earlier path is never collected. In the reference model's multipath
+check (11 Mb/s, long preamble, strongest path second, no noise) lag 7 gave
+102 wrong bits of 2,400, and lag 5 none.
 
 Each job uses one of three tap choices.
 
@@ -244,25 +254,49 @@ Sample window and lane jobs
 ===========================
 
 Each channel has a 16-bit chip counter. The first beat of a channel after
-reset gets index 0. A beat of an enabled channel shifts that channel's four
-streams, so that window sample ``w_k[i] = x_k[n - i]``, and produces one job
+reset gets index 0. Every beat of an enabled channel produces one job
 ``{channel, n, samples}``. Beats of a disabled channel are taken from the
-FIFO and dropped, without a shift and without advancing the counter. Beats
-with ``smp_chan`` 13 to 15 are dropped in the same way.
+FIFO and dropped without advancing the counter. Beats with ``smp_chan`` 13
+to 15 are dropped in the same way.
+
+Nothing in the window shifts. Each channel keeps its seven older beats in
+seven fixed slots, and beat ``m`` of the channel is written into slot
+``m mod 7``, where ``m`` counts the channel's beats since reset. Note that
+``m`` is not the 16-bit chip index, which wraps at 65,536, a count that is
+not a multiple of 7. A job carries the new beat and the seven slots as it
+finds them, and the lane puts them back in time order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - entry ``e`` of chain ``k``
+     - ``job_samples`` bits ``128k + 16e + 15 : 128k + 16e``, I in the low byte
+   * - entry 0
+     - the newest sample ``x_k[n]``
+   * - entry ``1 + s``
+     - slot ``s``, which holds ``x_k[n - i]`` for the ``i`` in 1 to 7 with ``(m - i) mod 7 = s``
+
+For example, beat ``m = 10`` finds ``x[n - 1]`` in slot 2 (entry 3) and
+``x[n - 3]`` in slot 0 (entry 1), and is itself written into slot 3.
 
 Lanes and slots
 ---------------
 
 A free-running counter gives the slot, the core cycle modulo 8. Lane ``L``
 may start a job only in slot ``L``, and it reads the tap store only in that
-slot. A ``JOB_TAPS`` job reads the word of chain ``k`` in the slot at
-the start of its ``k``-th group of eight cycles, and the word arrives in the
-following cycle. A lane can start its next job in its next slot, 32 cycles
-after the last, so a busy lane keeps its slot for itself.
+slot. A ``JOB_TAPS`` job reads the word of chain ``k`` ``8k`` cycles after
+its start, which is always slot ``L``. The tap port registers the request
+before the macro, so the word is on the macro's output two cycles after the
+request, and the lane captures it there. A lane can start its next
+job in its next slot, 32 cycles after the last, so a busy lane keeps its
+slot for itself.
 
-Because each lane starts in its slot and takes 32 cycles, no two
-lanes finish in the same cycle, and the results share one bus to the
-chip buffer.
+Because each lane starts in its slot and every result leaves 38 cycles
+after its start, no two lanes finish in the same cycle, and the results
+share one bus to the chip buffer.
 
 Per-channel lane mode
 ---------------------
@@ -288,7 +322,7 @@ in force at dispatch. Events change the mode for jobs dispatched after them.
      - ``TAPS`` on the trained set, from the first job whose chip index is at or after the switch chip
    * - commit
      - firmware tap command
-     - ``TAPS`` on the committed set, from the next job
+     - ``TAPS`` on the committed set, from the next job dispatched, without waiting for a symbol start
    * - release
      - engine, at frame end or abort
      - ``SEARCH``, and a switch that has not yet taken effect is cancelled
@@ -351,9 +385,11 @@ tap command (``TAP_CMD``).
   A write for another channel while a pending set exists is refused, and so
   is a first write that finds no spare set.
 * A commit needs all four chains of the pending set written, or it is
-  refused. The committed set becomes the channel's base for jobs
-  dispatched after it, the channel's mode becomes ``TAPS``, and a pattern
-  rebuild follows. Any refused commit discards the pending set. Firmware
+  refused. The committed set becomes the channel's base at once, for every
+  job dispatched after it, the channel's mode becomes ``TAPS``, and a
+  pattern rebuild follows. Unlike a trained switch, a commit does not wait
+  for a symbol start, so a symbol in flight on that channel can mix old and
+  new taps. Any refused commit discards the pending set. Firmware
   that has lost track of a sequence (after a ``cfg_rst_n`` reset, for
   example) and finds its first write refused commits that same channel,
   which is refused and clears the way.
@@ -365,14 +401,21 @@ channel's next detection, which locks it to one chain and trains it again.
 Firmware that wants its taps kept clears the channel's ``TRAIN_EN`` bit
 before it commits.
 
+The register file holds its request level (``fw_req``) for the whole
+command. If a ``cfg_rst_n`` reset drops it before the command has reached
+the tap store, the command is dropped. A command that has reached the tap
+store, or a commit that has been taken, is carried out. In neither case is
+``fw_done`` raised for it.
+
 Reset sweep
 -----------
 
 After a core reset the tap port writes the default taps into all 64 words,
-and the pattern builder writes zeros into all 64 words of the five pattern
-banks. The two sweeps run together and take 64 cycles. The core reports
-ready when both are done, and only then does ``smp_ready`` rise. A tap
-command that arrives during the sweep waits until the sweep has finished.
+which takes 64 cycles. At the same time the pattern builder writes zeros
+into the 320 words of the five pattern banks, one word a cycle, so the
+core reports ready about 320 cycles after its reset ends. Only then does
+``smp_ready`` rise. A tap command that arrives during the sweep waits until
+the sweep has finished.
 
 
 Chip buffer
@@ -416,8 +459,9 @@ The engine reads four chips at a time, chips ``4a`` to ``4a + 3`` of one
 half, which is the same address in both banks of that half. The data comes
 two cycles after the read is accepted, chip ``4a`` in bits 31:0.
 
-Writes take priority over reads, and a read waits while a write uses either
-bank of its half. Results arrive at most once per cycle and each lane
+Writes take priority over reads. A read of a half waits in every cycle in
+which a result for that half is in the pair stage, which covers every write
+into its banks. Results arrive at most once per cycle and each lane
 finishes at most once in 32 cycles, so a read waits at most ``N_LANES``
 cycles.
 
@@ -496,6 +540,12 @@ lowest offset on a tie). The block is a candidate when
 needs two candidate blocks in a row with the same ``o*``. The sums are
 cleared at the start of each block.
 
+``detect_ratio`` resets to 2 and ``detect_min`` to 64. The ratio comes from
+the reference model's detection check. Over 399 blocks of noise alone the
+statistic ``11 M[o*] / sum M`` peaked at 1.89, while blocks of a noiseless
+five-path preamble stayed at 3.04 or above. A ratio of 4 lost every frame
+of the model's multipath check.
+
 On detection the channel becomes ``BARKER_1M``. Its first symbol starts at
 the first chip of the next half, or later, whose position modulo 11 is
 ``o*``. The engine sends a lock to the scheduler, naming the chain that the
@@ -520,7 +570,8 @@ and takes ``a = angle16(corr)`` and the difference ``d = (a - last angle) mod 16
 The last angle becomes ``a``, and the last quadrant becomes the quadrant of
 ``a``. Outside the PSDU the engine sends each symbol's bits to the back end
 and waits for its answer before deciding the next symbol, so that a rate
-change takes effect at the very next symbol.
+change takes effect at the very next symbol. The answer comes 6 core cycles
+after the symbol.
 
 CCK codewords
 -------------
@@ -538,29 +589,32 @@ product is a swap or a negation. The codeword index is
 The correlations come from a fast Walsh transform, as in the TOPSTREAM WLAN
 paper (Matsumoto, *Architecting of TOPSTREAM WLAN Heterogeneous Multi-Core
 for Wireless LAN*, section 3.4), which forms all 64 complex correlations of
-eight samples and keeps the largest. We take the same three butterfly
-stages. The first folds chip pairs by ``phi2``, the second by ``phi3``, and
-the third combines the two halves by ``phi4``.
+eight samples and keeps the largest. We take the same butterflies. The
+first stage folds chip pairs by ``phi2``.
 
   a1 = r0 e^{-j phi2} + r1, a2 = r2 e^{-j phi2} - r3,
   b1 = r4 e^{-j phi2} + r5, b2 = r7 - r6 e^{-j phi2}
 
-  A = a1 e^{-j phi3} + a2, B = b1 e^{-j phi3} + b2
+The second and third stages, by ``phi3`` and ``phi4``, are merged into one
+sum of four rotated folds.
 
-  C = A e^{-j phi4} + B
+  C = a1 e^{-j (phi3 + phi4)} + a2 e^{-j phi4} + b1 e^{-j phi3} + b2
 
-The first two stages are common to all codewords. Codewords 16s to 16s + 15
-share ``phi4 = s``, so the last stage splits into four slices of 16
-correlations, one slice a cycle. No value is rounded or saturated inside the
-correlator, each stage adding one bit.
+The first stage is formed once for all four values of ``phi2``. The
+correlator then takes one value of ``phi2`` a cycle and forms its 16
+correlations over ``phi3`` and ``phi4``, so a slice holds every fourth
+codeword (slice 1, for example, holds codewords 1, 5, 9 and so on up to 61).
+No value is rounded or saturated inside the correlator, each addition
+adding one bit.
 
 The metric is the magnitude of ``C``, and the codeword with the largest
-metric wins, the lowest index on a tie. At 5.5 Mb/s only the four codewords
-that the rate sends can win (indices 1, 3, 33 and 35, which are
-``phi3 = 0``, ``phi2`` of 90 or 270 degrees and ``phi4`` of 0 or 180
-degrees). Without that mask, noise would pick unsent codewords about 3 dB
-sooner, because an unsent codeword lies at squared distance 8 from a sent
-one while sent codewords are 16 apart.
+metric wins, the lowest index on a tie. Within a slice, the largest of four
+is taken in each group of equal ``phi4`` and then the largest of the four
+groups. At 5.5 Mb/s only the four codewords that the rate sends can win
+(indices 1, 3, 33 and 35, which are ``phi3 = 0``, ``phi2`` of 90 or 270
+degrees and ``phi4`` of 0 or 180 degrees). Without that mask, noise would
+pick unsent codewords about 3 dB sooner, because an unsent codeword lies at
+squared distance 8 from a sent one while sent codewords are 16 apart.
 
 With ``a = angle16(C)`` of the winner, the differential phase is the quadrant
 of ``(a - last angle) mod 16``, plus two (modulo 4) on odd PSDU symbols,
@@ -611,9 +665,9 @@ and the switch chip is a symbol start, so no symbol mixes the two.
 Codeword loop
 -------------
 
-One CCK decision to the next decision of the same channel takes at most 12
-core cycles. The schedule below uses ten, with cycles 11 and 12 spare.
-Cycle 0 of one codeword is cycle 10 of the one before it.
+One CCK decision to the next decision of the same channel must take at
+most 12 core cycles. As built it takes 11. We number the cycles from the
+cycle in which the previous codeword's decision appears, which is cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -621,37 +675,43 @@ Cycle 0 of one codeword is cycle 10 of the one before it.
 
    * - cycle
      - work
-   * - 0
-     - decision registered: codeword index, angle and absolute quadrant
    * - 1
-     - pattern address (previous codeword) to the five banks, only bank ``c / 3`` enabled
+     - previous decision visible. Pattern address (previous codeword) to the five banks, only bank ``c / 3`` enabled
    * - 2
-     - SRAM read, slot select (``c mod 3``), bank mux, registered
+     - SRAM read, slot select (``c mod 3``) beside each bank, bank mux, registered
    * - 3
-     - rotate the pattern, subtract from chips 0 to 2, the two common butterfly stages, registered
+     - rotate the pattern by the previous quadrant, subtract it from chips 0 to 2, first butterfly stage for all four values of ``phi2``, registered
    * - 4 to 7
-     - one slice a cycle (``phi4`` = 0 to 3), 16 correlations each
+     - one slice a cycle (``phi2`` = 0 to 3), 16 correlations each, registered
    * - 5 to 8
-     - metric, rate mask and the largest of 16 for each slice
+     - metric and rate mask, registered
    * - 6 to 9
-     - best-so-far compare and select, one cycle per slice
-   * - 10
-     - angle, differential phase, bits, next decision registered
+     - largest of four in each group of equal ``phi4``, registered
+   * - 7 to 10
+     - largest of the slice, registered
+   * - 8 to 11
+     - best-so-far compare and select, one slice a cycle. The last one registers the decision
+   * - 12
+     - decision visible, which is cycle 1 of the next codeword
 
-The best-so-far compare and select is a one-cycle loop by design. It keeps
-a candidate only if it is strictly larger, and the slices arrive in index
-order, so the lowest index wins a tie without extra logic.
+The angle of each slice winner is formed in two more cycles, and the final
+angle and absolute quadrant are registered in cycle 13, in time for the
+next codeword's cycle 3 (cycle 14). The differential phase and the bits
+follow outside the loop.
 
-Chip reads cannot be allowed into this loop, since a read can wait up to
-``N_LANES`` cycles behind chip-buffer writes. The engine reads ahead into a
-16-chip prefetch buffer. A block needs 17 reads for its 64 chips and the
-split symbol, and in the 80 or more cycles that a CCK block takes, writes
-use at most 24 (eight lanes in three 32-cycle windows), so the prefetch
-keeps ahead.
+The best-so-far compare and select is a one-cycle loop by design. The
+slices interleave the codewords, so the compare appends the inverted
+codeword index below the metric, and the lowest index wins a tie.
 
-An RTL assertion in the engine measures the distance on each CCK decision.
-At the full load of thirteen channels at 11 Mb/s, the engine spends
-13 x 1.375 M x 12 = 214 M cycles a second on codewords, 19% of its time.
+The engine reads the chip buffer a quad (four chips) at a time, holds up to
+two quads ahead and shifts one chip a cycle into an 11-chip window. The
+window gathers the next codeword's eight chips while the current one is in
+the loop, so in the normal case the next codeword enters the loop in the
+cycle its predecessor's decision appears. An RTL assertion in the engine
+checks every CCK decision of a block against the one before it and fails
+above 12 cycles, whatever held the loop back. At the full load of thirteen
+channels at 11 Mb/s, the engine spends 13 x 1.375 M x 11 = 197 M cycles a
+second on codewords, 17% of its time.
 
 
 Tap trainer
@@ -665,8 +725,8 @@ When the engine posts a detection for a channel with training enabled, the
 trainer takes it if it is free. Otherwise the channel waits, and waiting
 channels are taken lowest number first. A channel that is not taken within
 16 symbols (176 chips) of its detection is not trained, and it stays locked
-on one chain for the rest of the frame. A release cancels the training of
-that channel.
+on one chain for the rest of the frame. A release of the channel, a new
+detection of it or clearing its ``TRAIN_EN`` bit cancels its training.
 
 Estimate
 --------
@@ -679,31 +739,41 @@ accumulates from the raw beats
 
   z_{k,m}[j] = sum over i = 0..10 of b[i] x_k[T_m + i + j],  j = 0..7, k = 0..3.
 
-Each symbol's sign is decided against the first, ``d_0 = +1`` and
-``d_m = +1`` when ``Re(z_{r,m}[0] conj(z_{r,0}[0])) >= 0``, else -1. With
-``A_k[j]`` the sum over ``m`` of ``d_m z_{k,m}[j]``, the channel estimate in
-sample units is
+Lag 2 is the path that the search locked to, because the default taps
+delay it by 5 chips. Each symbol's sign is decided against the first from
+that lag, ``d_0 = +1`` and ``d_m = +1`` when
+``Re(z_{r,m}[2] conj(z_{r,0}[2])) >= 0``, else -1. With ``A_k[j]`` the sum
+over ``m`` of ``d_m z_{k,m}[j]``, the channel estimate in sample units is
 
-  g_k[j] = floor((A_k[j] + 33) / 66)
+  g_k[j] = floor((10 A_k[j] + sum over e = j mod 2 of A_k[e] + 363) / 726)
 
-per component, which divides by 66 (six symbols of 11 chips) and rounds
-half up. The taps are
+per component, where ``e`` runs over the four lags of the same parity as
+``j``, ``j`` included. The Barker sequence has sidelobes of -1 at even
+shifts and 0 at odd ones, so each lag picks up the paths at the other lags
+of its parity, and the sum over those lags removes them to first order.
+Without it the reference model's ISI check at 6 dB SNR gave 28 wrong bits
+of 8,000, and none with it. The taps are
 
-  h_k[i] = sat16(256 conj(g_k[7 - i])).
+  h_k[i] = sat16(256 conj(g_k[7 - i])),
 
-The scale of 256 makes the filter output a quarter of the channel energy
-for a unit chip. The saturation matters only when a tap component would be
-+32,768.
+so a component saturates at 0x7FFF or 0x8000. The scale of 256 makes the
+filter output a quarter of the channel energy for a unit chip.
+
+The trainer adds every sample once, with its final sign, into 64
+accumulators (four chains, eight lags, I and Q). A symbol's sign is known
+two beats after its last lag-2 sample, so the samples wait in a delay line
+of 14 beats. The trainer's registers sit behind 31 clock gates and change
+only while a training runs.
 
 Switch
 ------
 
 The trainer writes the four words into a spare set through the tap port.
-It then picks the switch chip, the first symbol start at or after the latest
-beat index plus 11, and sends it to the scheduler and the engine with the
-switch angle ``(16 - angle16(z_{r,0}[0])) mod 16``. The angle turns the
-engine's last angle into the new frame, in which the main path is real and
-positive. A pattern rebuild for the channel follows.
+It then picks the switch chip, the first symbol start from ``S_6`` on that
+is at or after the latest beat index plus 11, and sends it to the scheduler
+and the engine with the switch angle ``(16 - angle16(z_{r,0}[2])) mod 16``.
+The angle turns the engine's last angle into the new frame, in which the
+main path is real and positive. A pattern rebuild for the channel follows.
 
 The deadline keeps a switch in the preamble. A short preamble has 56 SYNC
 symbols. Detection needs two full blocks of SYNC, at most 3 x 64 chips after
@@ -713,9 +783,9 @@ training symbol comes within 2, the six symbols and the 7-chip spread of the
 lags take 7, and the switch follows within 2 more. The switch therefore
 lands by symbol 47 of the SYNC, 9 symbols before the SFD. A channel that is
 detected late can still switch during the SFD or header, and the switch
-angle keeps that harmless. Its only error
-is the quantization to a sixteenth of a turn, 11.25 degrees at most, well
-inside the 45 degrees of DQPSK.
+angle keeps that harmless. Its only error is the quantization to a
+sixteenth of a turn, 11.25 degrees at most, well inside the 45 degrees of
+DQPSK.
 
 
 Pattern builder
@@ -723,11 +793,11 @@ Pattern builder
 
 The builder computes a channel's ISI patterns from its taps. It works on one
 channel at a time and queues rebuild requests, which come from each switch
-and commit.
+and commit, lowest channel first.
 
-A rebuild clears the channel's pattern-ready bit, reads the four tap words
-of the set the channel is switching to (through the tap port, even if no
-job has used the set yet), and computes the composite post-cursors
+A rebuild clears the channel's pattern-ready bit, reads the tap words of
+the channel's current set, which the switch or commit has just made its
+base, and computes the composite post-cursors
 
   c[d] = (sum over k, i = d..7 of h_k[i] conj(h_k[i - d]) + 2^17) >>> 18,  d = 1..7.
 
@@ -744,12 +814,17 @@ The entry is ``{P2.Q, P2.I, P1.Q, P1.I, P0.Q, P0.I}``, 84 bits with
 slot ``c mod 3`` at bits ``84 slot + 83 : 84 slot``. Bits 255 to 252 are
 zero. Bank 4 holds only channel 12.
 
-A word is shared by three channels and the macro has no write mask, so each
-entry is written by read-modify-write through the engine's pattern port.
+A word holds the entries of three channels and the macro has no write
+mask, so each entry is written by read-modify-write through the engine's
+pattern port.
 The engine's reads have priority. The builder is the only writer, so no
 update is lost. The channel's ready bit is set when all 64 entries are
-written. A rebuild must finish within 2,000 core cycles of its request,
-which is about 20 chip periods.
+written. The builder has one multiplier and reads each tap word once per
+lag, 28 reads in all, so a rebuild takes about 3,000 core cycles, 30 chip
+periods. A request for the channel that arrives during its own rebuild
+keeps it not ready and runs the rebuild again, because the taps may have
+changed under the reads. After a core reset the builder first writes zeros
+into all 320 words of the table.
 
 
 Back end
@@ -769,11 +844,12 @@ short preambles are treated alike.
 
 The SFD is searched in the last 16 descrambled bits, shifted in from the top
 so that a field sent LSB first reads as its value. A long SFD is 0xF3A0 and a
-short SFD is 0x05CF. The compare starts only once 24 bits have been taken
-since lock. The first bit after lock has no phase reference and spoils
-descrambled bits 0, 4 and 7, and a window that starts from zeros could
-otherwise complete a long SFD from that garbage. With no SFD within 256
-symbols of the first symbol, the back end aborts the channel.
+short SFD is 0x05CF. The compare starts at the 24th symbol after lock. At
+lock the descrambler's history is stale and the first bit has no phase
+reference, so descrambled bits 0 to 7 can be wrong, and a window that still
+held them could complete an SFD from that garbage. From the 24th symbol on,
+the window holds bits 8 to 23 or later. With no SFD by the 256th symbol
+after lock, the back end aborts the channel.
 
 A long SFD keeps the header at 1 Mb/s. A short SFD sets 2 Mb/s for the
 header.
@@ -783,25 +859,37 @@ Header
 
 The header is 48 bits, SIGNAL (8), SERVICE (8), LENGTH (16) and CRC (16).
 The first three fields are sent LSB first. The CRC is the CCITT CRC-16
-(``x^16 + x^12 + x^5 + 1``) of clause 18.2.3.6, computed over the 32 field
-bits in the order received, with the register preset to ones. The ones'
-complement of the remainder is sent, highest bit first, and the back end
-compares it bit by bit.
+(``x^16 + x^12 + x^5 + 1``) of clause 18.2.3.6 with the register preset to
+ones, shifted one bit at a time in the order received. The ones' complement
+of the register after the 32 field bits is sent, highest bit first. The
+back end runs the same register on through the 16 CRC bits, and a header
+without error leaves 0x1D0F in it.
 
-The worked example below fixes the bit order for the RTL and the model.
+The worked example below fixes the bit order for the RTL and the model. It
+is a 1 Mb/s header for 16 bytes.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - bits, first received on the left
+     - value, bits with the first received on the left
    * - SIGNAL, SERVICE, LENGTH
-     - *placeholder, to be filled with the back end's figures*
+     - 0x0A, 0x00, 0x0080 (128 us)
+   * - the 32 field bits
+     - 01010000 00000000 00000001 00000000
+   * - CRC register after 32 bits
+     - 0xC2CA
    * - CRC field sent
-     - *placeholder, to be filled with the back end's figures*
+     - 0x3D35, sent as 0011 1101 0011 0101
    * - CRC register after all 48 bits
-     - *placeholder, to be filled with the back end's figures*
+     - 0x1D0F
+
+Fed with each byte highest bit first, the same register gives the standard
+check value 0xD64E (after the complement) over the ASCII string
+``123456789``. The example of clause 18.2.3.6 (SIGNAL 0x0A, SERVICE 0x00,
+LENGTH 192) gives the CRC bits 0101 1011 0101 0111, and the reference
+model's ``crc-example`` command prints both it and the bits above it.
 
 SIGNAL 0x0A, 0x14, 0x37 and 0x6E select 1, 2, 5.5 and 11 Mb/s. The PSDU
 length in bytes follows from LENGTH (in microseconds) and the SERVICE
@@ -863,15 +951,15 @@ Bytes and the MAC stream
 
 PSDU bits are descrambled and packed LSB first into bytes, and four bytes of
 one channel into a stream word, the first byte in bits 7:0. A frame's last
-word can be partial. Words of different channels share one 32-word stream
-FIFO and interleave on the port. The interface description gives the signal
-rules.
+word can be partial. Words of different channels share one stream FIFO of
+32 entries, behind an output register that drives the port, and interleave
+on the port. The interface description gives the signal rules.
 
 The MAC cannot stall the receiver, since samples keep coming. Thirteen
 entries of the stream FIFO are reserved, one per channel, for the word that
 ends a cut frame. A data word, a frame's last word included, enters only
-when more than 13 entries are free. If a channel's word cannot enter, that
-frame is cut. When the frame already has words in the FIFO, the word that
+while fewer than 19 entries are in use, counting a word on its way in. If a
+channel's word cannot enter, that frame is cut. When the frame already has words in the FIFO, the word that
 found no room goes out from the reserve as its last word, with ``tlast`` and
 ``tuser`` set. A frame that has sent nothing yet sends nothing. Either way
 the rest of the frame is dropped and a ``DROP`` event is counted. The
@@ -879,11 +967,12 @@ reserve is enough because a channel has at most one open frame. With 19
 free entries, the MAC can stall for about 4 us at full load (a word every
 224 ns from thirteen channels at 11 Mb/s) before the first frame is cut.
 
-A frame also ends early when its channel is aborted by an overrun, by
-losing its samples (a ``chip_rst_n`` reset) or by being disabled. If words
-of the frame have already entered the FIFO, a last word carrying the bytes
-gathered so far (possibly none, ``tkeep`` = 0) follows with ``tlast`` and
-``tuser``. The frame counts as ``DROP``.
+A frame also ends early when its channel is aborted by an overrun or by
+losing its samples (a ``chip_rst_n`` reset). If words of the frame have
+already entered the FIFO, a last word carrying the bytes gathered so far
+(possibly none, ``tkeep`` = 0) follows with ``tlast`` and ``tuser``. A frame
+cut by lost samples counts as ``DROP``. A frame cut by an overrun counts
+only as ``OVERRUN``, which the engine reports.
 
 Events
 ------
@@ -983,10 +1072,10 @@ take. So a port accepts no transfer while the logic behind it is in
 reset, and no handshake is left half done. ``scan_mode`` holds all
 synchronized resets inactive.
 
-The ingress FIFO is reset as one unit. Its write side is reset by the
-``chip_clk`` synchronizer of ``chip_rst_n AND core_rst_n`` and its read
-side by the ``core_clk`` synchronizer of the same AND, so a reset on either
-side empties both pointers. ``smp_ready`` stays low until the write side is
+The ingress FIFO is reset as one unit. Both port resets are synchronized
+into ``chip_clk`` and into ``core_clk``, and each side of the FIFO is in
+reset while either of its two synchronized resets is asserted, so a reset
+on either side empties both pointers. ``smp_ready`` stays low until the write side is
 out of reset and the core reports, through a two-flop synchronizer, that
 its read side is out of reset and the sweep is done.
 
@@ -999,7 +1088,7 @@ its read side is out of reset and the sweep is done.
    * - ``core_rst_n``
      - All core logic is reset, the ingress FIFO with it. ``smp_ready`` is low until the sweep has finished. ``m_axis_tvalid`` drops, and a frame in progress is abandoned without ``tlast``, so the MAC sees no further word of it. The register file keeps its settings and counters. ``STATUS`` and ``TAP_CMD`` answer SLVERR while the core is in reset, and a tap command that was waiting gets SLVERR. All channels start again in search, on the default taps.
    * - ``cfg_rst_n``
-     - The register file returns to its reset values, so the core sees the default settings at once. The AXI4-Lite ready outputs are low during the reset, counters and interrupt status are cleared and ``irq`` is low. Events reported during the reset are lost. A tap command in progress is finished by the core but gets no response. Decoding goes on.
+     - The register file returns to its reset values, so the core sees the default settings at once. The AXI4-Lite ready outputs are low during the reset, counters and interrupt status are cleared and ``irq`` is low. Events reported during the reset are lost. A tap command that has reached the tap store is carried out, one that has not is dropped, and neither gets a response. Decoding goes on.
    * - ``chip_rst_n``
      - The ingress FIFO is reset on both sides and its contents are lost. While the FIFO's read side is in reset, the engine releases all channels to search, and frames in progress end as described under the back end (``tuser``, ``DROP``). The core is otherwise untouched. Chip counters continue, and the sample windows keep their old samples, which affects only the first seven chips of searching channels.
    * - none (``bus_clk``)
@@ -1017,38 +1106,31 @@ core area.
 Size
 ----
 
-The cell estimate gives the first outline. Flops dominate the area here,
-so we count them separately. Each flop becomes a scan flop
-(``SDFHx1``, 0.365 um2), and we take 0.10 um2 for an average other cell.
+The floorplan script computes the outline from the scan netlist, after it
+has swapped every flop for its scan twin (``SDFHx1``, 0.365 um2). On the
+five-lane synthesis it counts the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - item
-     - count
      - area (um2)
-   * - scan flops (see Scan)
-     - 24,400
-     - 8,900
-   * - other cells
-     - 33,400
-     - 3,340
+   * - standard cells of the scan netlist (29,988 scan flops)
+     - 18,763
    * - tap store and pattern table, 6 x 33.25 x 46.80
-     -
      - 9,337
    * - chip buffer, 4 x 16.72 x 42.00
-     -
      - 2,809
    * - total
-     -
-     - 24,386
+     - 30,909
 
-At 52%, the core area is 24,386 / 0.52 = 46,900 um2. With 1.3:1 that is a
-height of sqrt(46,900 / 1.3) = 190 um and a width of 247 um, which rounds
-to 703 rows of 0.27 um (189.81 um) and 4,569 sites of 0.054 um (246.73 um).
-The first synthesis replaces these figures, and the outline is computed
-again from its scan netlist.
+At 52%, the core area is 30,909 / 0.52 = 59,440 um2. With 1.3:1 that is a
+height of sqrt(59,440 / 1.3) = 213.8 um, which the script rounds up to an
+even number of rows, 792 rows of 0.27 um (213.84 um), and a width of
+5,148 sites of 0.054 um (277.99 um). The die adds a margin of 2.16 um on
+every side. The outline is computed again from the scan netlist at RTL
+freeze and then fixed.
 
 Bands
 -----
@@ -1063,33 +1145,39 @@ The die has three bands that follow the data.
      - height
      - contents
    * - north
-     - 90 um
-     - ingress FIFO under the sample pins, sample window, tap trainer, the tap SRAM in the middle with the lanes and scheduler around its pin edge, the four chip-buffer SRAMs along the band's south side
+     - 84.4 um
+     - ingress FIFO under the sample pins, sample window, tap trainer, lane scheduler and lanes around the tap store, the four chip buffers at the east end along the corridor
    * - corridor
      - 30 um
-     - the two pass-through stages, the first near the west pins and the second near the east pins, and the 544 bus wires between them on M4 and M6
+     - the two pass-through stages, the first at the west edge and the second at the east edge, and the 544 bus wires between them on M4 and M6
    * - south
-     - 70 um
-     - the five pattern SRAMs in one row along the corridor, slot select beside each, bank mux mid-row, the engine south of the row, the back end and register file next to the south pins
+     - 99.4 um
+     - the five pattern banks in one row along the corridor, the engine, pattern builder, back end and register file, which are next to the south pins
 
 The corridor height comes from its tracks. In 30 um there are 625 M4 tracks
 (48 nm pitch) and 468 M6 tracks (64 nm), 1,093 in all, so the 544 bus wires
 take half and leave the other half for signals that cross or stay in the
-corridor. A partial placement blockage caps the corridor at 30% density, so
-the placer does not fill it with logic that would compete for those tracks.
+corridor. Each pass-through stage is placed in a fence that spans the
+corridor and is as wide as its 544 scan flops need at 50% fill, 13.2 um.
 
-The north and south heights share the remaining 160 um so that both reach
-the same standard-cell density outside the macros. The north band holds
-about 7,700 um2 of cells and 4,365 um2 of macros, the south band about
-4,100 um2 of cells and 7,780 um2 of macros. Equal density gives 90 and
-70 um, both at 43% of the free area.
+The north and south bands share the remaining 183.84 um in proportion to
+the cell and macro area that each holds, so that both fill alike. The
+north band holds 9,636 um2 of cells, the tap store and the chip buffers
+(4,365 um2), the south band 8,706 um2 of cells and the pattern banks
+(7,780 um2). That gives 84.4 um and 99.4 um, both at 60% of their area.
+Note that the script takes a macro's band from the first part of its
+instance name, so ``u_tap_ram`` and ``g_chip_ram`` must be listed among the
+north units of the flow settings, like the units that serve them.
 
 Macros
 ------
 
 All macro pins are on M4 on the west edge at R0. Macros are placed at R0 or
 MY, so that the pin edge faces the logic it serves, and are not turned by 90
-degrees, which would put the pins on the wrong layer direction.
+degrees, which would put the pins on the wrong layer direction. A macro
+side either touches the core edge or another macro's back, or leaves a gap
+of at least 16.16 um, which is 14 um of rows for the tap cells plus a
+1.08 um keep-out on each side.
 
 .. list-table::
    :header-rows: 1
@@ -1097,27 +1185,27 @@ degrees, which would put the pins on the wrong layer direction.
 
    * - macros
      - placement
-   * - tap store
-     - middle of the north band, R0, with the lanes west of its pin edge
-   * - chip buffer 0 to 3
-     - one row along the south side of the north band, pairs facing each other (MY, R0, MY, R0) across two channels that hold the read and write registers
    * - pattern banks 0 to 4
-     - one row along the south side of the corridor, MY, R0, MY, R0, MY from west to east. Banks 0 and 1 face a common channel, banks 2 and 3 face the channel that also holds the bank mux, and bank 4 faces east into the engine
+     - one row along the south side of the corridor from the west edge, MY, R0, MY, R0, MY. Banks 0 and 1, and 2 and 3, face each other across a channel. Banks 1 and 2, and 3 and 4, stand back to back. Bank 4 faces the open east end of the row
+   * - chip buffer 0 to 3
+     - one row along the north side of the corridor, ending at the east edge, MY, R0, MY, R0, as two facing pairs back to back
+   * - tap store
+     - R0, half-way up the north band, its back against chip buffer 0 and its pins facing west into the lanes
 
-The pattern row is 5 x 33.25 = 166 um of macro plus three channels of about
-12 um, 202 um in all, which fits the 247 um width with room at both ends.
+The pattern row is 5 x 33.25 um of macro plus two channels of 16.16 um,
+198.6 um in all, which leaves 79.4 um of the 278 um width east of it.
 Facing one point from both sides instead, the five macros would need a
-column of three, 140 um high, which the south band does not have.
+column of three, 140 um high, which the south band does not have. The chip
+buffer row is 4 x 16.72 um plus two channels, 99.2 um.
 
-Macros either touch the core edge or leave at least 14 um of rows to it, so
-that each row is long enough for its tap cells. Each macro has a 1 um
-halo on all sides, and a 4 um soft blockage in front of its pin edge that
-global placement leaves free for the hold buffers. The 4 um come from the
-hold fixing on the early-clocked macros (see Clocking). A 64x256 macro has
-264 input pins on a 46.8 um edge, and five ``HB1xp67`` buffers
-(0.058 um2 each) on each pin need 77 um2, which is 1.6 um of depth at full
-density or 4 um at 40%. The channels between macros get soft blockages too,
-so that only the logic of those macros is placed there.
+Every macro has a keep-out of 1.08 um for rows. In front of each pin edge,
+beyond the keep-out and two tap cells (1.30 um out), a soft blockage keeps
+room for the hold buffers of the early-clocked macros (see Clocking). It is
+deep enough for five ``BUFx2`` buffers (0.0729 um2 each) per input pin at
+50% fill. A 64x256 macro has 265 input pins on a 46.8 um edge, which gives
+4.1 um, and a 256x64 macro 75 pins on 42 um, which gives 1.3 um. The
+channels between facing macros are soft blockages too, so that only
+buffers go there.
 
 Pins
 ----
@@ -1131,30 +1219,27 @@ Pins
      - contents
    * - north
      - 71
-     - samples and ``chip_clk``
+     - samples and ``chip_clk``, over the west part of the edge (10% to 45% of the die width)
    * - west
      - 545
-     - ``pt_in`` and ``bus_clk``
+     - ``pt_in`` and ``bus_clk``, within the corridor's 30 um, in bit order
    * - east
      - 544
-     - ``pt_out``
+     - ``pt_out``, within the corridor's 30 um, in bit order
    * - south
      - 198
-     - AXI4-Lite and ``irq``, MAC stream, ``core_clk``, ``cfg_clk``, the three resets, scan
+     - AXI4-Lite and ``irq``, MAC stream, ``core_clk``, ``cfg_clk``, the three resets, scan, over 5% to 95% of the die width
 
-On the west and east edges the bus pins alternate between M4 and M6, 272 on
-each, three M4 tracks (0.144 um) and two M6 tracks (0.128 um) apart. Each
-side's pins therefore span about 39 um, centred on the corridor. North and
-south pins are on M5.
+West and east pins are on M4 and M6, north and south pins on M5 and M7.
 
 Routing and supply
 ------------------
 
 Signals use M1 to M7, and the supply is a mesh on M8 and M9. Below the mesh
 the grid has only the M1 and M2 rails and M5 straps, which also cross each
-macro to reach its M4 supply pins. The block's supply pins are on M9. The macros block M1 to
-M4 only, so chip-buffer reads cross the corridor and the pattern row on M5
-and above.
+macro to reach its M4 supply pins. The block's supply pins are on M9. The
+macros block M1 to M4 only, so chip-buffer reads cross the corridor and the
+pattern row on M5 and above.
 
 Static IR drop is at most 3% per rail, 21 mV of the 0.7 V supply, with each
 SRAM counted at 2 mW and the cells at the activity of the workload run. The
@@ -1173,7 +1258,7 @@ balanced to each other, since paths between them are timed. Unscheduled
 Critical paths
 --------------
 
-Two paths set the clock, and both start at an SRAM.
+Two paths were planned to set the clock, and both start at an SRAM.
 
 The first is the pattern read in cycle 2 of the codeword loop. The SRAM
 model gives 218 ps from clock to output, typical only, so we derate it by
@@ -1181,8 +1266,13 @@ model gives 218 ps from clock to output, typical only, so we derate it by
 spread over 200 um to the bank mux and the mux itself.
 
 The second is the tap store's 256-bit word, which fans out to the tap
-register of each lane, 1,536 endpoints at six lanes, through a buffer tree
-across the lane area.
+register of each lane, 1,280 endpoints at five lanes, and to the firmware
+and pattern-builder registers, through a buffer tree across the lane area.
+
+In the layout estimate of the five-lane synthesis the latest path is a
+third one, cycle 3 of the codeword loop, from the correlator's quadrant
+register into the canceller's fold registers. It meets the clock with 3 ps
+to spare.
 
 .. list-table::
    :header-rows: 1
@@ -1231,10 +1321,11 @@ that ratio with the measured one.
 An early SRAM clock moves hold onto the SRAM inputs. Their derated hold time
 is 55 ps, plus 8 ps of uncertainty and up to 50 ps of early clock at FF,
 against roughly 35 ps of flop clock to output. About 78 ps must come from
-hold buffers, which is five of about 16 ps each on all input pins of the
-six early macros, or about 7,900 buffers and 460 um2. The hold-buffer limit
-is 10% of standard-cell area, about 1,220 um2 at the first estimate, so the
-SRAM inputs use less than 40% of it. Hold buffers of both modes count.
+hold buffers. The floorplan keeps room for five ``BUFx2`` on every input
+pin of the six early macros, 7,950 buffers and 580 um2. The hold-buffer
+limit is 10% of the standard-cell area, 1,876 um2 for the five-lane scan
+netlist, so the SRAM inputs may take 31% of it. Hold buffers of both modes
+count.
 
 
 Scan
@@ -1247,9 +1338,9 @@ gates are the kit's ICG with the test enable on ``scan_mode``. In the RTL, ``sca
 ``scan_out`` is tied low until the chains are stitched after the first
 global placement.
 
-There are 16 chains, and each stays in one clock domain. We give each small
-domain one chain and the core the rest, which keeps the chains about equally
-long.
+There are 16 chains, and each stays in one clock domain. We give each
+small domain its own chains and the core the rest. The flop counts come
+from the five-lane synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -1260,33 +1351,33 @@ long.
      - flops
      - chains
      - per chain
+   * - ``core_clk``
+     - sample window 6,687, engine 5,873, lanes 5 x 1,154, back end 2,949, trainer 2,868, pattern builder 832, scheduler and tap port 754, chip buffer 676
+     - about 26,500
+     - 0 to 11
+     - about 2,210
+   * - ``cfg_clk``
+     - register file
+     - 1,278
+     - 12
+     - 1,278
+   * - ``chip_clk``
+     - FIFO storage 16 x 68 bits, pointers, synchronizers
+     - 1,117
+     - 13
+     - 1,117
    * - ``bus_clk``
      - two stages of 544
      - 1,088
-     - 0
-     - 1,088
-   * - ``chip_clk``
-     - FIFO storage 16 x 68 bits, pointers
-     - 1,110
-     - 1
-     - 1,110
-   * - ``cfg_clk``
-     - staging 256, counters 52 x 16, settings
-     - 1,250
-     - 2
-     - 1,250
-   * - ``core_clk``
-     - sample window 6,656, lanes 6 x 870, trainer 2,200, back end and stream FIFO 3,200, engine and chip buffer 2,900, others 800
-     - 20,980
-     - 3 to 15
-     - 1,610
+     - 14 and 15
+     - 544
 
-The figures are estimates. The longest chain, about 1,600 flops, shifts in
-16 us at 100 MHz. Within a domain, chains are stitched by location and
-ordered by clock-offset group first, with a lockup latch where a chain
-enters a group offset by 100 ps or more. In ``func`` mode ``scan_in`` and
-``scan_out`` carry a false path, because they are used only in scan shift.
-A simulation of all chains in scan shift flushes them.
+The longest chain, about 2,210 flops, shifts in 22 us at 100 MHz. Within a
+domain, chains are stitched by location and ordered by clock-offset group
+first, with a lockup latch where a chain enters a group offset by 100 ps or
+more. In ``func`` mode ``scan_in`` and ``scan_out`` carry a false path,
+because they are used only in scan shift. A simulation of all chains in
+scan shift flushes them.
 
 
 Main sizes and margins
@@ -1300,17 +1391,17 @@ Main sizes and margins
      - derivation
      - value
    * - lane load at full band
-     - 4.576 G / (6 x 1.125 G)
-     - 68%
+     - 4.576 G / (5 x 1.125 G)
+     - 81%
    * - sample port load at full band
      - 143 M beats/s / 308 MHz
      - 46%
    * - codeword loop
-     - 10 cycles scheduled of 12
-     - 2 spare
+     - 11 cycles of 12
+     - 1 spare
    * - engine time on codewords
-     - 13 x 1.375 M x 12 / 1.125 G
-     - 19%
+     - 13 x 1.375 M x 11 / 1.125 G
+     - 17%
    * - tap port wait
      - three turns of slot 7, or the last read of a lane job at eight lanes
      - 24 or 26 cycles
@@ -1326,21 +1417,24 @@ Main sizes and margins
    * - switch after SYNC start, short preamble
      - 20 + 16 + 2 + 7 + 2 symbols
      - 47 of 56
+   * - pattern rebuild
+     - 28 tap reads, 7 lags, 64 read-modify-writes
+     - about 3,000 cycles
    * - core outline
-     - 24,386 um2 / 0.52, 1.3:1
-     - 247 x 190 um
+     - 30,909 um2 / 0.52, 1.3:1
+     - 278.0 x 213.8 um
    * - corridor
      - 544 wires on half of 1,093 tracks
      - 30 um
    * - pin-edge soft blockage
-     - 5 hold buffers per pin at 40%
-     - 4 um
+     - 5 ``BUFx2`` per input pin at 50%
+     - 4.1 um or 1.3 um
    * - hold buffers on SRAM inputs
-     - 7,900 x 0.058 um2 of 1,220 um2
-     - under 40% of the limit
+     - 7,950 x 0.0729 um2 of 1,876 um2
+     - 31% of the limit
    * - longest scan chain
-     - 1,610 flops at 10 ns
-     - 16 us
+     - 2,210 flops at 10 ns
+     - 22 us
 
 
 Known limits
@@ -1356,7 +1450,19 @@ than about 120 bytes exceeds, and a 1,500-byte frame at 1 Mb/s drifts by
 5.3 chips.
 
 Only post-cursor ISI on the first three chips of a codeword is removed.
-Paths that arrive before the strongest one are outside the trained filter.
+The trained filter collects paths from two chips before the strongest one
+to five after it, and paths outside that span are lost.
+
+The trainer serves one channel at a time and gives up on a channel that
+waits more than 16 symbols. When more than about five preambles start
+together, the later channels are not trained and are decoded on their one
+lock chain.
+
+Clearing a channel's enable bit stops its beats, but the engine does not
+yet release the channel, so a frame in progress is not ended. It stays
+open on the MAC stream without ``tlast``, and if the bit is set again, the
+channel carries on from the samples that then arrive. Ending the frame as a
+cut frame and returning the channel to search is planned.
 
 PBCC frames (SERVICE bit 3 set) are decoded as CCK, so their bytes are wrong
 and only the frame check sequence in the MAC catches them.
