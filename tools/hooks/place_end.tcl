@@ -1,0 +1,2 @@
+# laypnr: anneal the legal placement for wire length, timing and routing room
+improve_placement

@@ -1,0 +1,55 @@
+# Commands of the tools, their options and the recipes that call them
+
+THREADS := 4
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+
+# synthesis: $(1) list of RTL files, $(2) output folder
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
+
+# a layout stage: $(1) script, $(2) input folder, $(3) output folder,
+# $(4) netlist where the stage reads one
+pnr_run = FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_NETLIST=$(4) FLOW_HOOKS=tools/hooks \
+  $(PNR) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(3)/$(basename $(notdir $(1))).log 2>&1
+
+# simulation: $(1) file list, $(2) top, $(3) seed, $(4) log
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# Equivalence of a netlist with the RTL: $(1) list of RTL files, $(2) netlist,
+# $(3) work folder, a real path, $(4) synthesis stages that guide the search.
+# The checker refuses inputs through links or in its own folder, so they are
+# copied one folder below. The reference comes from synthesis. scan_en
+# and scan_mode are held low, and scan_out, which only the stitched netlist
+# drives, is taken off both sides. Reads past the end of an array give x in
+# the reference, which the netlist may fill with any value.
+equiv_run = cd $(3) && \
+  $(SYNTH) ref --top cckrx $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+    -o in/reference.v $$(sed 's|^\([^/]\)|$(CURDIR)/\1|' $(abspath $(1))) > reference.log 2>&1 && \
+  python3 $(CURDIR)/tools/strip_scan_out.py $(abspath $(2)) in/netlist.v && \
+  cp -r $(abspath $(4)) in/stages && \
+  { echo "input_paths:"; \
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+    echo "verilog_design1_top: 'cckrx'"; \
+    echo "verilog_design2_top: 'cckrx'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+    echo "mode: replace"; \
+    echo "golden_x: dont_care"; \
+    echo "coarse_cells: true"; \
+    echo "control_rule: off"; \
+    echo "clock: [core_clk, cfg_clk, chip_clk, bus_clk]"; \
+    echo "constants: {scan_en: 0, scan_mode: 0}"; \
+    echo "hints: ['in/stages']"; \
+    echo "threads: $(THREADS)"; \
+    echo "budget_wall_s: 3000"; } > job.yaml && \
+  $(EQUIV) --config job.yaml > equiv.log 2>&1
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
