@@ -1,0 +1,96 @@
+# cckrx: synthesis and layout
+
+include tools/tools.mk
+
+B ?= build
+DESIGN_JSON ?= design.json
+SHELL := /bin/bash
+
+$(shell test -e $(B) || mkdir -p $(B))
+
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc)
+EQUIV_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
+
+.PHONY: all ci synth floorplan place report check-floorplan early equiv cts route signoff FORCE
+all: place report
+
+# Each stage reruns only when the content of its inputs changes: the stamp
+# holds their hashes and the tool's version, and is rewritten only when
+# these differ.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES)
+synth: $(B)/synth/cckrx.v
+
+$(B)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(B)/synth/cckrx.v: $(B)/synth/inputs.sha256
+	printf '%s\n' $(RTL_FILES) > $(B)/synth/rtl_files.txt
+	$(call synth_run,$(B)/synth/rtl_files.txt,$(B)/synth)
+	@grep -h "FLOW-040" $(B)/synth/synth.log
+
+# floorplan, scan swap, taps, power grid and pins
+FLOORPLAN_INPUTS = $(B)/synth/cckrx.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/floorplan_*.tcl)
+floorplan: $(B)/floorplan/cckrx.odb
+
+$(B)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+
+$(B)/floorplan/cckrx.odb: $(B)/floorplan/inputs.sha256
+	$(call pnr_run,flow/floorplan.tcl,,$(B)/floorplan,$(B)/synth/cckrx.v)
+	@grep -h "^floorplan:" $(B)/floorplan/floorplan.log
+
+# placement with scan stitching and repair
+PLACE_INPUTS = $(B)/floorplan/cckrx.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/place_*.tcl)
+place: $(B)/place/cckrx.odb
+
+$(B)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(B)/place/cckrx.odb: $(B)/place/inputs.sha256
+	$(call pnr_run,flow/place.tcl,$(B)/floorplan,$(B)/place,)
+	@grep -h "^scan_stitch:\|^worst slack\|^tns" $(B)/place/place.log
+
+# timing at SS, utilization and a picture of the placed design
+report: $(B)/place/report/timing.txt
+
+$(B)/place/report/inputs.sha256: $(B)/place/cckrx.odb flow/report.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(shell openroad -version 2>/dev/null))
+
+$(B)/place/report/timing.txt: $(B)/place/report/inputs.sha256
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(B)/place FLOW_OUT=$(B)/place/report \
+	  openroad -no_splash -threads $(THREADS) -exit flow/report.tcl > $(B)/place/report/report.log 2>&1 < /dev/null
+	@cat $(B)/place/report/clocks.txt
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(B)/place/cckrx.odb
+	python3 scripts/check_floorplan.py --def $(B)/place/cckrx.def --settings flow/settings.tcl --stitched
+
+# constraints and taps of the placed design, before any routing
+early: $(B)/place/cckrx.odb
+	signoff run signoff/cckrx.toml --early $(B)/place/cckrx.def
+
+# the placed netlist against the RTL
+equiv: $(B)/place/cckrx.odb
+	rm -rf $(B)/equiv && mkdir -p $(B)/equiv/in
+	$(call equiv_run,$(B)/synth/rtl_files.txt,$(B)/place/cckrx.v,$(realpath $(B))/equiv,$(B)/synth/stages)
+	@tail -3 $(B)/equiv/equiv.log
+
+# landing checks: sources and bench, then the flow through placement
+ci:
+	signoff run signoff/cckrx.toml --only lock,design,bench
+	$(MAKE) place check-floorplan early equiv
+
+cts route signoff:
+	@echo "$@: this stage is not written yet"
+	@exit 1
+
+FORCE:
