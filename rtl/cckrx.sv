@@ -182,6 +182,7 @@ module cckrx
   logic                  job_ready;
   logic [3:0]            job_chan;
   logic [IDX_W-1:0]      job_chip;
+  logic [2:0]            job_residue;
   logic [JOB_W-1:0]      job_samples;
 
   cckrx_sample_window u_sample_window (
@@ -201,6 +202,7 @@ module cckrx
     .job_ready    (job_ready),
     .job_chan     (job_chan),
     .job_chip     (job_chip),
+    .job_residue  (job_residue),
     .job_samples  (job_samples)
   );
 
@@ -212,6 +214,7 @@ module cckrx
   logic [N_LANES-1:0]    lane_busy;
   logic [3:0]            lane_job_chan;
   logic [IDX_W-1:0]      lane_job_chip;
+  logic [2:0]            lane_job_residue;
   logic [JOB_W-1:0]      lane_job_samples;
   logic [1:0]            lane_job_mode;
   logic [1:0]            lane_job_chain;
@@ -260,12 +263,14 @@ module cckrx
     .job_ready        (job_ready),
     .job_chan         (job_chan),
     .job_chip         (job_chip),
+    .job_residue      (job_residue),
     .job_samples      (job_samples),
     .slot             (slot),
     .lane_start       (lane_start),
     .lane_busy        (lane_busy),
     .lane_job_chan    (lane_job_chan),
     .lane_job_chip    (lane_job_chip),
+    .lane_job_residue (lane_job_residue),
     .lane_job_samples (lane_job_samples),
     .lane_job_mode    (lane_job_mode),
     .lane_job_chain   (lane_job_chain),
@@ -334,6 +339,7 @@ module cckrx
       .start        (lane_start[lane]),
       .job_chan     (lane_job_chan),
       .job_chip     (lane_job_chip),
+      .job_residue  (lane_job_residue),
       .job_samples  (lane_job_samples),
       .job_mode     (lane_job_mode),
       .job_chain    (lane_job_chain),

@@ -19,6 +19,7 @@ module cckrx_lane_sched
   output logic                  job_ready,
   input  logic [3:0]            job_chan,
   input  logic [IDX_W-1:0]      job_chip,
+  input  logic [2:0]            job_residue,
   input  logic [JOB_W-1:0]      job_samples,
 
   output logic [2:0]            slot,
@@ -26,6 +27,7 @@ module cckrx_lane_sched
   input  logic [LANES-1:0]      lane_busy,
   output logic [3:0]            lane_job_chan,
   output logic [IDX_W-1:0]      lane_job_chip,
+  output logic [2:0]            lane_job_residue,
   output logic [JOB_W-1:0]      lane_job_samples,
   output logic [1:0]            lane_job_mode,
   output logic [1:0]            lane_job_chain,
@@ -171,6 +173,7 @@ module cckrx_lane_sched
   assign job_ready = |lane_start;
   assign lane_job_chan = job_chan;
   assign lane_job_chip = job_chip;
+  assign lane_job_residue = job_residue;
   assign lane_job_samples = job_samples;
   assign lane_job_mode = info_mode_q;
   assign lane_job_chain = info_chain_q;
@@ -215,6 +218,7 @@ module cckrx_lane_sched
   logic       fw_other;
   logic       fw_reject;
   logic       fw_finish;
+  logic       fw_discard;
 
   // Commands wait for the sweep, and a commit skips a cycle in which a job
   // starts so that only one base change happens at a time.
@@ -246,6 +250,10 @@ module cckrx_lane_sched
       endcase
     end
   end
+
+  // A refused commit gives the pending set back, so that firmware which lost
+  // track of its sequence (after a cfg reset) can start again.
+  assign fw_discard = fw_start & (fw_op == TAP_OP_COMMIT) & fw_reject & fw_pending_q;
 
   // a command ends here once its port access or commit is done
   assign fw_finish = ((fw_state_q == FW_PORT) & fw_grant & fw_we_q)
@@ -449,6 +457,9 @@ module cckrx_lane_sched
     if (commit) begin
       retired[base_q[fw_chan]] = 1'b1;
     end
+    if (fw_discard) begin
+      freed[fw_set_q] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -467,7 +478,7 @@ module cckrx_lane_sched
       end
       if (fw_alloc) begin
         fw_pending_q <= 1'b1;
-      end else if (commit) begin
+      end else if (commit || fw_discard) begin
         fw_pending_q <= 1'b0;
       end
     end

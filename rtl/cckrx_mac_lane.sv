@@ -16,6 +16,7 @@ module cckrx_mac_lane
   input  logic                  start,
   input  logic [3:0]            job_chan,
   input  logic [IDX_W-1:0]      job_chip,
+  input  logic [2:0]            job_residue,
   input  logic [JOB_W-1:0]      job_samples,
   input  logic [1:0]            job_mode,
   input  logic [1:0]            job_chain,
@@ -121,18 +122,6 @@ module cckrx_mac_lane
     return {carry, a ^ b ^ c};
   endfunction
 
-  // chip index mod 7, from its octal digits since 8 mod 7 = 1
-  function automatic logic [2:0] mod7(input logic [IDX_W-1:0] chip);
-    logic [5:0] digits;
-    logic [3:0] folded;
-    logic [3:0] once_more;
-    digits = 6'(chip[2:0]) + 6'(chip[5:3]) + 6'(chip[8:6]) + 6'(chip[11:9])
-           + 6'(chip[14:12]) + 6'(chip[15]);
-    folded = 4'(digits[2:0]) + 4'(digits[5:3]);
-    once_more = 4'(folded[2:0]) + 4'(folded[3]);
-    return (once_more >= 4'd7) ? 3'(once_more - 4'd7) : once_more[2:0];
-  endfunction
-
   // Job entry of chain step[4:3], tap step[2:0]: tap 0 is entry 0 (the newest
   // sample) and tap i holds x[n - i], kept in entry 1 + (n - i) mod 7.
   function automatic logic [4:0] sample_entry(input logic [4:0] step, input logic [2:0] residue);
@@ -174,7 +163,7 @@ module cckrx_mac_lane
     chip_q <= job_chip;
     chain_q <= job_chain;
     set_q <= job_set;
-    residue_q <= mod7(job_chip);
+    residue_q <= job_residue;
     taps_q <= job_mode == JOB_TAPS;
   end
 

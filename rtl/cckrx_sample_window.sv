@@ -26,6 +26,7 @@ module cckrx_sample_window
   input  logic              job_ready,
   output logic [3:0]        job_chan,
   output logic [IDX_W-1:0]  job_chip,
+  output logic [2:0]        job_residue,
   output logic [JOB_W-1:0]  job_samples
 );
 
@@ -189,6 +190,7 @@ module cckrx_sample_window
   always_ff @(posedge job_clk) begin
     job_chan <= beat_chan_q;
     job_chip <= chip;
+    job_residue <= residue;
     for (int chain = 0; chain < N_CHAINS; chain++) begin
       job_samples[chain*N_TAPS*SAMPLE_W +: SAMPLE_W] <= beat_data_q[chain*SAMPLE_W +: SAMPLE_W];
       for (int slot = 0; slot < SLOTS; slot++) begin

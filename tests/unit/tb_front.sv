@@ -34,6 +34,7 @@ module tb_front;
   logic                  job_ready;
   logic [3:0]            job_chan;
   logic [IDX_W-1:0]      job_chip;
+  logic [2:0]            job_residue;
   logic [JOB_W-1:0]      job_samples;
 
   cckrx_sample_window u_window (
@@ -53,6 +54,7 @@ module tb_front;
     .job_ready   (job_ready),
     .job_chan    (job_chan),
     .job_chip    (job_chip),
+    .job_residue (job_residue),
     .job_samples (job_samples)
   );
 
@@ -61,6 +63,7 @@ module tb_front;
   logic [LANES-1:0]      lane_busy;
   logic [3:0]            lane_job_chan;
   logic [IDX_W-1:0]      lane_job_chip;
+  logic [2:0]            lane_job_residue;
   logic [JOB_W-1:0]      lane_job_samples;
   logic [1:0]            lane_job_mode;
   logic [1:0]            lane_job_chain;
@@ -114,12 +117,14 @@ module tb_front;
     .job_ready        (job_ready),
     .job_chan         (job_chan),
     .job_chip         (job_chip),
+    .job_residue      (job_residue),
     .job_samples      (job_samples),
     .slot             (slot),
     .lane_start       (lane_start),
     .lane_busy        (lane_busy),
     .lane_job_chan    (lane_job_chan),
     .lane_job_chip    (lane_job_chip),
+    .lane_job_residue (lane_job_residue),
     .lane_job_samples (lane_job_samples),
     .lane_job_mode    (lane_job_mode),
     .lane_job_chain   (lane_job_chain),
@@ -185,6 +190,7 @@ module tb_front;
       .start       (lane_start[lane]),
       .job_chan    (lane_job_chan),
       .job_chip    (lane_job_chip),
+      .job_residue (lane_job_residue),
       .job_samples (lane_job_samples),
       .job_mode    (lane_job_mode),
       .job_chain   (lane_job_chain),
@@ -745,6 +751,12 @@ module tb_front;
     firmware(int'(TAP_OP_WRITE), 7, 1, fw_taps[511:256], 1'b0, word);
     firmware(int'(TAP_OP_WRITE), 8, 0, fw_taps[255:0], 1'b1, word);
     firmware(int'(TAP_OP_COMMIT), 7, 0, '0, 1'b1, word);
+
+    // the refused commit gave the set back, so the sequence starts again
+    firmware(int'(TAP_OP_WRITE), 7, 2, fw_taps[767:512], 1'b0, word);
+    firmware(int'(TAP_OP_COMMIT), 7, 0, '0, 1'b1, word);
+    firmware(int'(TAP_OP_WRITE), 7, 0, fw_taps[255:0], 1'b0, word);
+    firmware(int'(TAP_OP_WRITE), 7, 1, fw_taps[511:256], 1'b0, word);
     firmware(int'(TAP_OP_WRITE), 7, 2, fw_taps[767:512], 1'b0, word);
     firmware(int'(TAP_OP_WRITE), 7, 3, fw_taps[1023:768], 1'b0, word);
     firmware(int'(TAP_OP_WRITE), 14, 3, fw_taps[1023:768], 1'b1, word);

@@ -28,6 +28,7 @@ module tb_mac_lane;
   logic                  start = 1'b0;
   logic [3:0]            job_chan = '0;
   logic [IDX_W-1:0]      job_chip = '0;
+  logic [2:0]            job_residue = '0;
   logic [JOB_W-1:0]      job_samples = '0;
   logic [1:0]            job_mode = '0;
   logic [1:0]            job_chain = '0;
@@ -50,6 +51,7 @@ module tb_mac_lane;
     .start       (start),
     .job_chan    (job_chan),
     .job_chip    (job_chip),
+    .job_residue (job_residue),
     .job_samples (job_samples),
     .job_mode    (job_mode),
     .job_chain   (job_chain),
@@ -238,6 +240,7 @@ module tb_mac_lane;
     start = 1'b1;
     job_chan = 4'(job.chan);
     job_chip = 16'(chip);
+    job_residue = 3'(chip % 7);
     job_samples = pack_job(window, chip);
     job_mode = 2'(mode);
     job_chain = 2'(chain);
