@@ -53,3 +53,10 @@ equiv_run = cd $(3) && \
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# unit testbench: $(1) file list, $(2) top, $(3) parameters of the top as
+# NAME=VALUE, $(4) log. Sources without a time unit get 1 ps, which the benches
+# were written for under Verilator. One simulation thread runs these small
+# benches faster than several.
+unit_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps --threads 1 \
+  --build-threads $(THREADS) $(foreach param,$(3),-G$(param)) > $(4) 2>&1
