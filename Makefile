@@ -84,6 +84,45 @@ equiv: $(B)/place/cckrx.odb
 	$(call equiv_run,$(B)/synth/rtl_files.txt,$(B)/place/cckrx.v,$(realpath $(B))/equiv,$(B)/synth/stages)
 	@tail -3 $(B)/equiv/equiv.log
 
+# unit testbenches, each run named after its bench or a variant of it
+UNIT_RUNS := tb_ingress_fifo tb_chip_buffer tb_mac_lane tb_front tb_front_8_lanes \
+  engine_walsh_tb engine_barker_tb engine_frames_tb tb_tap_trainer tb_pattern_builder \
+  cckrx_back_end_tb cckrx_reg_file_tb
+UNIT_BENCH_tb_front_8_lanes := tb_front
+UNIT_PARAMS_tb_front_8_lanes := LANES=8
+UNIT_LISTS ?= tests/unit
+unit_bench = $(or $(UNIT_BENCH_$(1)),$(1))
+
+# the line each bench prints when all of its checks passed
+UNIT_PASS_tb_ingress_fifo := TEST PASS tb_ingress_fifo
+UNIT_PASS_tb_chip_buffer := TEST PASS tb_chip_buffer
+UNIT_PASS_tb_mac_lane := TEST PASS tb_mac_lane
+UNIT_PASS_tb_front := TEST PASS tb_front
+UNIT_PASS_tb_front_8_lanes := TEST PASS tb_front
+UNIT_PASS_engine_walsh_tb := PASS engine_walsh: .*
+UNIT_PASS_engine_barker_tb := PASS engine_barker: .*
+UNIT_PASS_engine_frames_tb := PASS engine_frames: .*
+UNIT_PASS_tb_tap_trainer := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_tb_pattern_builder := [1-9][0-9]* passed, 0 failed
+UNIT_PASS_cckrx_back_end_tb := back end: 0 failed
+UNIT_PASS_cckrx_reg_file_tb := register file: 0 failed
+
+.PHONY: unit
+unit: $(UNIT_RUNS:%=$(B)/unit/%.result)
+	@echo "$$(cat $^ | grep -c '^PASS') passed, $$(cat $^ | grep -c '^FAIL') failed"
+	@! grep -q '^FAIL' $^
+
+# A run passes when the simulator exits 0, the log holds the bench's pass line
+# and no line of it names a failure.
+$(B)/unit/%.result: FORCE
+	@mkdir -p $(@D)
+	@if $(call unit_run,$(UNIT_LISTS)/$(call unit_bench,$*).f,$(call unit_bench,$*),$(UNIT_PARAMS_$*),$(@D)/$*.log) && \
+	  grep -qxE '$(UNIT_PASS_$*)' $(@D)/$*.log && ! grep -qw FAIL $(@D)/$*.log; then \
+	  echo "PASS $*" | tee $@; \
+	else \
+	  echo "FAIL $*, see $(@D)/$*.log" | tee $@; \
+	fi
+
 # landing checks: sources and bench, then the flow through placement
 ci:
 	signoff run signoff/cckrx.toml --only lock,design,bench

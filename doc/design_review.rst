@@ -28,27 +28,27 @@ list, and the flow scripts named below have not run yet.
      - A chip-buffer word holds two chips and the macro has no write mask. Channel 4's chip 10 is written to word 5, and chip 11 overwrites it about 100 cycles later.
      - high
      - A pair register per channel keeps the first chip of a pair and writes the whole word when the second arrives, in either order.
-     - ``chip_buffer`` in ``run_front.sh`` (passes), ``test=workload`` against the model (passes)
+     - ``chip_buffer`` in ``make unit`` (passes), ``test=workload`` against the model (passes)
    * - R2
      - With write pointer 21 and read pointer 18, a 40-cycle core reset clears the read pointer while ``smp_ready`` stays high and 5 more beats are taken. The core then pops 26 beats, 18 of them stale. A chip reset alone makes the Gray pointer jump by five bits. A tap write during a core reset either hangs the write response or answers OKAY for a lost write.
      - high
      - The ingress FIFO is reset as one unit from both resets. ``smp_ready`` stays low until both sides are out of reset and the sweep is done. Core-backed registers answer SLVERR while the core is in reset.
-     - ``ingress_fifo`` in ``run_front.sh`` (passes), ``test=resets`` (passes), ``test=registers`` (fails)
+     - ``ingress_fifo`` in ``make unit`` (passes), ``test=resets`` (passes), ``test=registers`` (fails)
    * - R3
      - Preamble and header take 2,112 or 1,056 chips, so the PSDU starts anywhere in a 64-chip half. A block that reads the rate at its start decodes CCK chips as Barker, and a context written back at block end loses the rate that the back end set. Eleven-chip symbols never fill a half evenly.
      - high
      - A block is the symbols whose last chip falls in the half, and a split symbol reads its first chips from the other half. Each context field has one writer. The back end answers each symbol before the PSDU, so the rate changes at the next symbol. The first CCK codeword takes its ISI from the last Barker chips.
-     - ``test=rates_long`` and ``test=rates_short`` at all rates with PSDU offsets 0, 5, 37 and 63 (pass), ``test=hdrfail`` (passes), ``engine_frames`` in ``run_engine.sh`` and ``run_backend.sh`` (pass), model check ``offsets`` (passes)
+     - ``test=rates_long`` and ``test=rates_short`` at all rates with PSDU offsets 0, 5, 37 and 63 (pass), ``test=hdrfail`` (passes), ``engine_frames`` in ``make unit`` (pass), model check ``offsets`` (passes)
    * - R4
      - Search finds the symbol offset through the default taps, but trained taps ``conj(h[7-k])`` move the composite peak 7 chips later. Each later Barker correlation lands on a sidelobe and the SFD is not found. After reset the tap store is undefined, and a job that overlaps the four tap-word writes mixes old and new taps.
      - high
      - One delay convention, with the composite peak at the same lag for default and trained taps (lag 5 since R16). A reset sweep writes default taps and zero patterns. New taps go to a spare set, and the channel's base moves at a chip boundary.
-     - ``test=multipath`` with the strongest path not first (passes), ``front`` in ``run_front.sh`` (passes), four-state simulation after reset with samples flowing (planned)
+     - ``test=multipath`` with the strongest path not first (passes), ``front`` in ``make unit`` (passes), four-state simulation after reset with samples flowing (planned)
    * - R5
      - Tap reads use slots of the cycle modulo 8, one per lane. Eight lanes leave no slot, so trainer, pattern builder and firmware never reach the tap store and the register bus hangs. A firmware read-modify-write racing a trainer write restores old taps.
      - medium
      - Other requesters take any slot without a lane read, through one arbiter with a bounded wait. While a request waits, no lane starts a job that reads taps, so at eight lanes a slot is free within 25 cycles. Tap writes are whole words into sets that no lane uses.
-     - ``front_8_lanes`` in ``run_front.sh``, built at ``N_LANES`` = 8, with the RTL assertion on the wait bound (passes), ``test=fwtaps`` (fails)
+     - ``front_8_lanes`` in ``make unit``, built at ``N_LANES`` = 8, with the RTL assertion on the wait bound (passes), ``test=fwtaps`` (fails)
    * - R6
      - Tap store clock 150 ps early and tap registers 150 ps late give 300 ps of skew against about 196 ps of derated SRAM clock to output at FF. Hold fails by about 120 ps on 1,536 endpoints, and scan links into the late flops see up to 230 ps.
      - medium
@@ -83,7 +83,7 @@ list, and the flow scripts named below have not run yet.
      - Switching to trained taps jumps the carrier phase. With thirteen preambles at once the trainer falls behind, and the last switch can land in the SFD or header and corrupt it.
      - high
      - Training must start within 16 symbols of detection or is skipped, which keeps the switch in the SYNC field. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Channels beyond about five that start together stay untrained, a known limit.
-     - ``test=simultaneous`` (passes), ``run_trainer.sh`` (passes)
+     - ``test=simultaneous`` (passes), ``make unit`` (passes)
    * - R13
      - An asynchronously asserted reset drops ``smp_ready`` or ``m_axis_tvalid`` between the neighbour's clock edges, and the neighbour counts a transfer that was never taken.
      - high
@@ -93,7 +93,7 @@ list, and the flow scripts named below have not run yet.
      - A MAC stall has no defined outcome. Back-pressure into the engine stalls the chip buffer, whose unread chips are then overwritten for all channels.
      - high
      - The MAC cannot stall the receiver. The stream FIFO keeps one entry per channel for a frame's last word. A data word that finds no room cuts its frame, which ends with ``tlast`` and ``tuser`` and counts as a drop.
-     - ``test=backpressure`` (passes), ``run_backend.sh`` (passes)
+     - ``test=backpressure`` (passes), ``make unit`` (passes)
    * - R15
      - Firmware tap writes can be mixed with trained taps of the same channel, or erased by the reset sweep.
      - medium
@@ -103,4 +103,4 @@ list, and the flow scripts named below have not run yet.
      - With the composite peak at lag 7, the trained filter's eight taps start at the path that the search locked to, which is the strongest one. An earlier path is never collected. At 11 Mb/s over five paths with the strongest second and no noise, the reference model decoded 102 wrong bits of 2,400.
      - high
      - Architecture change: the peak lag is 5. The default tap is ``h[5]``, and the trainer opens its window 7 chips before each symbol and takes its reference at lag 2, so the filter spans two chips before the locked path and five after it. The estimate gets a Barker sidelobe correction. The model then decodes the case without error.
-     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath`` (passes), ``run_trainer.sh`` and ``front`` in ``run_front.sh`` (pass)
+     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath`` (passes), ``make unit`` and ``front`` in ``make unit`` (pass)

@@ -1,9 +1,9 @@
 // Unit testbench of the back end: PLCP bit streams through to the MAC stream
 module cckrx_back_end_tb;
-  import cckrx_pkg::*;
-
   timeunit 1ps;
   timeprecision 1ps;
+
+  import cckrx_pkg::*;
 
   logic clk = 1'b0;
 

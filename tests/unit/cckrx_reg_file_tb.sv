@@ -1,9 +1,9 @@
 // Unit testbench of the register file with a stub of the core's tap port
 module cckrx_reg_file_tb;
-  import cckrx_pkg::*;
-
   timeunit 1ps;
   timeprecision 1ps;
+
+  import cckrx_pkg::*;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;

@@ -321,7 +321,7 @@ module engine_frames_tb;
   // chip buffer: a 128-chip ring per channel, halves announced when full
   // ---------------------------------------------------------------------------
   logic [31:0] ring [N_CHAN][128];
-  int          produced [N_CHAN];
+  int          produced [N_CHAN] = '{default: 0};
   int          tick = 0;
   logic [127:0] read_data_1;
   logic [127:0] read_data_2;
@@ -528,7 +528,6 @@ module engine_frames_tb;
     inject_index = 1'b0;
     ack_valid = 1'b0;
     for (int c = 0; c < N_CHAN; c++) begin
-      produced[c] = 0;
       releases[c] = 0;
       locked[c] = 1'b0;
       for (int i = 0; i < LEN; i++) begin

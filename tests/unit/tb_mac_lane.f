@@ -1,0 +1,7 @@
+rtl/cckrx_pkg.sv
+rtl/cckrx_clock_gate.sv
+rtl/cckrx_sram_64x256.sv
+rtl/cckrx_mac_lane.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/fakeram7_64x256.sv
+tests/unit/tb_mac_lane.sv
