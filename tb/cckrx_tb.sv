@@ -1,0 +1,1679 @@
+// CCKRX top-level self-checking testbench
+`timescale 1ns/1ps
+
+module cckrx_tb;
+  import cckrx_tb_pkg::*;
+
+  localparam int PT_W = cckrx_pkg::PT_W;
+  localparam int SCAN_CHAINS = cckrx_pkg::SCAN_CHAINS;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_CHAN_EN = 16'h0008;
+  localparam logic [15:0] REG_TRAIN_EN = 16'h000C;
+  localparam logic [15:0] REG_DETECT = 16'h0010;
+  localparam logic [15:0] REG_STATUS = 16'h0014;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0018;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h001C;
+  localparam logic [15:0] REG_TAP_CMD = 16'h0020;
+  localparam logic [15:0] REG_TAP_DATA = 16'h0040;
+  localparam logic [15:0] REG_FRAMES_OK = 16'h0100;
+  localparam logic [15:0] REG_HDR_FAIL = 16'h0104;
+  localparam logic [15:0] REG_DROPPED = 16'h0108;
+  localparam logic [15:0] REG_OVERRUN = 16'h010C;
+
+  localparam logic [31:0] ID_VALUE = 32'h0CC0_0B01;
+  localparam logic [31:0] DETECT_DEFAULT = 32'h0040_0002;
+
+  // The matched filter's composite peak lies 5 chips after the strongest
+  // path, for the default taps (a unit tap h[5]) and trained taps alike.
+  localparam int PEAK_LAG = 5;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_COMMIT = 2;
+
+  // IRQ_STATUS bits
+  localparam int IRQ_FRAME_OK = 0;
+  localparam int IRQ_HDR_FAIL = 1;
+  localparam int IRQ_DROP = 2;
+  localparam int IRQ_TAP_DONE = 4;
+
+  // A port may still complete a transfer on the first four edges after its
+  // raw reset falls (three synchronizer stages and the port flop), and it
+  // stays closed for four edges after the raw reset rises.
+  localparam int RST_CLOSE_EDGES = 5;
+  localparam int RST_OPEN_EDGES = 4;
+
+  // levels used by most runs, in sample units
+  localparam real AMPLITUDE = 40.0;
+  localparam real SIGMA = 3.0;
+
+  // One beat of every channel at 11 Mchip/s, against 308 MHz. Runs that
+  // need no real-time interleave offer a beat on every edge instead, and
+  // the lanes set the pace.
+  localparam real FULL_BAND_RATE = 143.0 / 308.0;
+  localparam real OFFER_ALL = 1.0;
+
+  // Idle after a frame fills the half that holds its last chip. That half
+  // ends at most 63 + PEAK_LAG + 7 stream chips after the frame.
+  localparam int TAIL_CHIPS = 128;
+
+  // ---------------------------------------------------------------------------
+  // clocks and resets
+  // ---------------------------------------------------------------------------
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic chip_clk = 1'b0;
+  logic bus_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic chip_rst_n = 1'b0;
+
+  real core_period_ns = 0.888889;
+
+  // cfg_clk rises on every second rising edge of core_clk, in the same step
+  initial begin : core_and_cfg_clocks
+    real half;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    half = core_period_ns / 2.0;
+    forever begin
+      #(half);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(half);
+      core_clk = 1'b0;
+    end
+  end
+
+  // 3246.753 ps, asynchronous to the core
+  initial begin : chip_clock
+    #(1.379);
+    forever begin
+      chip_clk = 1'b1;
+      #(1.623);
+      chip_clk = 1'b0;
+      #(1.624);
+    end
+  end
+
+  initial begin : bus_clock
+    #(0.25);
+    forever begin
+      bus_clk = 1'b1;
+      #(0.5);
+      bus_clk = 1'b0;
+      #(0.5);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // design
+  // ---------------------------------------------------------------------------
+  logic                   smp_valid = 1'b0;
+  logic                   smp_ready;
+  logic [3:0]             smp_chan = '0;
+  logic [63:0]            smp_data = '0;
+
+  logic                   s_axil_awvalid = 1'b0;
+  logic                   s_axil_awready;
+  logic [15:0]            s_axil_awaddr = '0;
+  logic                   s_axil_wvalid = 1'b0;
+  logic                   s_axil_wready;
+  logic [31:0]            s_axil_wdata = '0;
+  logic [3:0]             s_axil_wstrb = '0;
+  logic                   s_axil_bvalid;
+  logic                   s_axil_bready = 1'b0;
+  logic [1:0]             s_axil_bresp;
+  logic                   s_axil_arvalid = 1'b0;
+  logic                   s_axil_arready;
+  logic [15:0]            s_axil_araddr = '0;
+  logic                   s_axil_rvalid;
+  logic                   s_axil_rready = 1'b0;
+  logic [31:0]            s_axil_rdata;
+  logic [1:0]             s_axil_rresp;
+  logic                   irq;
+
+  logic                   m_axis_tvalid;
+  logic                   m_axis_tready = 1'b0;
+  logic [31:0]            m_axis_tdata;
+  logic [3:0]             m_axis_tkeep;
+  logic                   m_axis_tlast;
+  logic [3:0]             m_axis_tid;
+  logic                   m_axis_tuser;
+
+  logic [PT_W-1:0]        pt_in = '0;
+  logic [PT_W-1:0]        pt_out;
+
+  logic                   scan_en = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  cckrx dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .chip_clk       (chip_clk),
+    .bus_clk        (bus_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .chip_rst_n     (chip_rst_n),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .smp_chan       (smp_chan),
+    .smp_data       (smp_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // results
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("%0.1f ns  ERROR: %s", $realtime, message);
+    if (errors == 40) $display("further errors are counted only");
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns  %s", $realtime, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // reset windows seen from the ports
+  // ---------------------------------------------------------------------------
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int cfg_low_edges = 0;
+  int cfg_high_edges = 0;
+  int fifo_low_edges = 0;
+  int fifo_high_edges = 0;
+  int core_since_low = 0;
+
+  // Outputs are judged only once each domain's first reset has acted.
+  bit core_armed = 0;
+  bit cfg_armed = 0;
+  bit fifo_armed = 0;
+
+  function automatic bit closed(logic raw_n, int low_edges, int high_edges);
+    return (!raw_n && low_edges >= RST_CLOSE_EDGES) || (raw_n && high_edges <= RST_OPEN_EDGES);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // sample driver
+  // ---------------------------------------------------------------------------
+  chip_stream streams [N_CHAN];
+  real smp_rate = FULL_BAND_RATE;
+  real smp_credit = 0.0;
+  int rr_next = 0;
+  int junk_every = 0;
+  int junk_count = 0;
+  longint beats_accepted = 0;
+  longint beats_held = 0;
+
+  always @(posedge chip_clk) begin : sample_driver
+    if (chip_rst_n && core_rst_n) begin
+      fifo_high_edges++;
+      fifo_low_edges = 0;
+    end else begin
+      fifo_low_edges++;
+      fifo_high_edges = 0;
+      if (fifo_low_edges >= RST_CLOSE_EDGES) fifo_armed = 1;
+    end
+
+    if (fifo_armed && smp_valid && smp_ready) begin
+      if (closed(chip_rst_n & core_rst_n, fifo_low_edges, fifo_high_edges))
+        fail("sample beat accepted while the ingress FIFO is in reset");
+      beats_accepted++;
+      if (show_beats) $display("B %0d %h", smp_chan, smp_data);
+    end
+    if (fifo_armed && smp_ready && closed(chip_rst_n & core_rst_n, fifo_low_edges, fifo_high_edges))
+      fail("smp_ready high while the ingress FIFO is in reset");
+
+    if (!smp_valid || smp_ready) begin
+      int chosen;
+      smp_valid <= 1'b0;
+      smp_credit += smp_rate;
+      chosen = -1;
+      if (smp_credit >= 1.0) begin
+        for (int i = 0; i < N_CHAN; i++) begin
+          int c;
+          c = (rr_next + i) % N_CHAN;
+          if (chosen < 0 && streams[c] != null && streams[c].has_chip()) chosen = c;
+        end
+      end
+      if (chosen < 0 && smp_credit > 1.0) smp_credit = 1.0;
+      if (chosen >= 0) begin
+        smp_credit -= 1.0;
+        junk_count++;
+        if (junk_every > 0 && junk_count % junk_every == 0) begin
+          // channels 13 to 15 are accepted and ignored
+          smp_valid <= 1'b1;
+          smp_chan <= 4'(13 + junk_count % 3);
+          smp_data <= {$urandom, $urandom};
+        end else begin
+          rr_next = (chosen + 1) % N_CHAN;
+          smp_valid <= 1'b1;
+          smp_chan <= 4'(chosen);
+          smp_data <= streams[chosen].next_beat($realtime);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // stream monitor
+  // ---------------------------------------------------------------------------
+  rx_book books [N_CHAN];
+  int tready_percent = 100;
+  bit tready_hold_low = 0;
+  longint words_seen = 0;
+  bit axis_pending = 0;
+  logic [31:0] axis_last_data = '0;
+  logic [3:0] axis_last_keep = '0;
+  logic axis_last_last = 1'b0;
+  logic [3:0] axis_last_id = '0;
+  logic axis_last_user = 1'b0;
+
+  function automatic bit keep_ok(logic [3:0] keep, bit allow_empty);
+    return keep == 4'h1 || keep == 4'h3 || keep == 4'h7 || keep == 4'hF || (allow_empty && keep == 4'h0);
+  endfunction
+
+  function automatic int keep_count(logic [3:0] keep);
+    return int'(keep[0]) + int'(keep[1]) + int'(keep[2]) + int'(keep[3]);
+  endfunction
+
+  // Does the word fit frame f as its word number index?
+  function automatic bit word_fits(rx_expect f, int index, logic [31:0] data, logic [3:0] keep,
+                                   logic last, logic user, output string why);
+    int left;
+    left = f.size() - 4 * index;
+    why = "";
+    if (left <= 0) begin
+      why = "word beyond the end of the frame";
+      return 0;
+    end
+    if (user) begin
+      if (!f.may_drop) begin
+        why = "tuser set on a frame that must arrive whole";
+        return 0;
+      end
+      if (!last) begin
+        why = "tuser without tlast";
+        return 0;
+      end
+      if (!keep_ok(keep, 1) || keep_count(keep) > left) begin
+        why = $sformatf("tkeep %h on a cut word with %0d bytes left", keep, left);
+        return 0;
+      end
+    end else if (left > 4) begin
+      if (keep != 4'hF || last) begin
+        why = $sformatf("tkeep %h tlast %0d where %0d bytes remain", keep, last, left);
+        return 0;
+      end
+    end else if (keep != 4'((1 << left) - 1) || !last) begin
+      why = $sformatf("tkeep %h tlast %0d on the last word of %0d bytes", keep, last, left);
+      return 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (keep[i] && data[8 * i +: 8] != f.at(4 * index + i)) begin
+        why = $sformatf("byte %0d is %h, expected %h", 4 * index + i, data[8 * i +: 8], f.at(4 * index + i));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void take_word(logic [31:0] data, logic [3:0] keep, logic last, logic [3:0] id, logic user);
+    rx_book book;
+    rx_expect f;
+    string why;
+    words_seen++;
+    if (show_words) $display("%0.1f ns  WORD %0d %h %h %0d %0d", $realtime, id, data, keep, last, user);
+    if (id >= N_CHAN) begin
+      fail($sformatf("stream word with tid %0d", id));
+      return;
+    end
+    book = books[id];
+    if (book.current == null) begin
+      while (book.pending.size() > 0 && book.current == null) begin
+        f = book.pending[0];
+        if (word_fits(f, 0, data, keep, last, user, why)) begin
+          book.current = f;
+          void'(book.pending.pop_front());
+        end else if (f.required) begin
+          // the next required frame must be this one, read with errors
+          fail($sformatf("channel %0d: word %h keep %h does not start %s (%s)", id, data, keep,
+                         f.frame.describe(), why));
+          f.corrupt = 1;
+          book.current = f;
+          void'(book.pending.pop_front());
+        end else begin
+          if (show_words) $display("%0.1f ns  channel %0d skips %s: %s", $realtime, id, f.frame.describe(), why);
+          void'(book.pending.pop_front());
+        end
+      end
+      if (book.current == null) begin
+        fail($sformatf("channel %0d: word %h keep %h last %0d user %0d belongs to no frame", id, data, keep,
+                       last, user));
+        return;
+      end
+      book.current.started = 1;
+    end
+
+    // After its first mismatch a frame is taken without checks up to its
+    // tlast, so that one decoding error is reported once.
+    f = book.current;
+    if (!f.corrupt && !word_fits(f, f.words, data, keep, last, user, why)) begin
+      fail($sformatf("channel %0d, %s, word %0d: %s", id, f.frame.describe(), f.words, why));
+      f.corrupt = 1;
+    end
+    f.words++;
+    if (last) begin
+      f.finished = 1;
+      book.current = null;
+      if (user) begin
+        f.dropped = 1;
+        book.drop_count++;
+      end else begin
+        book.ok_count++;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : stream_monitor
+    if (core_rst_n) begin
+      core_high_edges++;
+      core_low_edges = 0;
+      core_since_low++;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+      core_since_low = 0;
+      if (core_low_edges >= RST_CLOSE_EDGES) core_armed = 1;
+    end
+
+    if (core_armed && closed(core_rst_n, core_low_edges, core_high_edges)) begin
+      if (m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
+    end else if (core_armed && core_since_low > 8) begin
+      if (axis_pending && !m_axis_tvalid)
+        fail("m_axis_tvalid fell before the word was taken");
+      if (axis_pending && m_axis_tvalid &&
+          {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser} !=
+          {axis_last_data, axis_last_keep, axis_last_last, axis_last_id, axis_last_user})
+        fail("m_axis word changed before it was taken");
+    end
+
+    if (core_armed && m_axis_tvalid && m_axis_tready && !closed(core_rst_n, core_low_edges, core_high_edges))
+      take_word(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+
+    axis_pending = m_axis_tvalid && !m_axis_tready;
+    axis_last_data = m_axis_tdata;
+    axis_last_keep = m_axis_tkeep;
+    axis_last_last = m_axis_tlast;
+    axis_last_id = m_axis_tid;
+    axis_last_user = m_axis_tuser;
+
+    if (tready_hold_low)
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= ($urandom_range(0, 99) < tready_percent);
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master and protocol checks
+  // ---------------------------------------------------------------------------
+  localparam int AXIL_TIMEOUT = 20000;
+
+  // one write and one read in flight, as the slave sees them
+  bit aw_open = 0;
+  bit w_open = 0;
+  bit r_open = 0;
+  logic [15:0] aw_addr_open = '0;
+  logic [15:0] ar_addr_open = '0;
+  int write_wait = -1;
+  int read_wait = -1;
+  bit b_hold = 0;
+  bit r_hold = 0;
+  longint axil_transfers = 0;
+  logic [1:0] b_hold_resp = '0;
+  logic [33:0] r_hold_value = '0;
+
+  // The write response and read data come two edges after the handshake
+  // that completes the request, a counter read one edge later at most.
+  // TAP_CMD waits for the core and is not timed here.
+  always @(posedge cfg_clk) begin : axil_monitor
+    if (cfg_rst_n) begin
+      cfg_high_edges++;
+      cfg_low_edges = 0;
+    end else begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (cfg_low_edges >= RST_CLOSE_EDGES) cfg_armed = 1;
+    end
+
+    if (cfg_armed && closed(cfg_rst_n, cfg_low_edges, cfg_high_edges)) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("AXI4-Lite ready high while the register file is in reset");
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail("AXI4-Lite response valid while the register file is in reset");
+      if (!cfg_rst_n) begin
+        aw_open = 0;
+        w_open = 0;
+        r_open = 0;
+        write_wait = -1;
+        read_wait = -1;
+        b_hold = 0;
+        r_hold = 0;
+      end
+    end else if (cfg_armed) begin
+      // responses
+      if (s_axil_bvalid && !(aw_open && w_open))
+        fail("BVALID without a written address and data");
+      if (s_axil_rvalid && !r_open)
+        fail("RVALID without a read address");
+      if (b_hold && (!s_axil_bvalid || s_axil_bresp != b_hold_resp))
+        fail("write response changed before it was taken");
+      if (r_hold && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_hold_value))
+        fail("read response changed before it was taken");
+      if (s_axil_rvalid && s_axil_rresp != RESP_OKAY && s_axil_rdata != 0)
+        fail($sformatf("read data %h with an error response", s_axil_rdata));
+
+      // ready on the edge after the synchronized release, so high when
+      // sampled on the fifth edge
+      if (cfg_high_edges == RST_OPEN_EDGES + 1 && !aw_open && !w_open && !r_open &&
+          !(s_axil_awready && s_axil_wready && s_axil_arready))
+        fail("AXI4-Lite ready outputs still low five edges after cfg_rst_n rose");
+
+      // one transfer outstanding
+      if (aw_open && s_axil_awready) fail("AWREADY high while a write is outstanding");
+      if (w_open && s_axil_wready) fail("WREADY high while a write is outstanding");
+      if (r_open && s_axil_arready) fail("ARREADY high while a read is outstanding");
+
+      // latency
+      if (write_wait >= 0) begin
+        write_wait++;
+        if (s_axil_bvalid)
+          write_wait = -1;
+        else if (write_wait > 2 && aw_addr_open != REG_TAP_CMD)
+          fail($sformatf("no write response two edges after the write to %h", aw_addr_open));
+      end
+      if (read_wait >= 0) begin
+        read_wait++;
+        if (s_axil_rvalid)
+          read_wait = -1;
+        else if (read_wait > (ar_addr_open >= REG_FRAMES_OK ? 3 : 2))
+          fail($sformatf("no read data two edges after the read of %h", ar_addr_open));
+      end
+
+      // handshakes of this edge
+      if (show_axi) begin
+        if (s_axil_awvalid && s_axil_awready) $display("%0.1f ns  AW %h", $realtime, s_axil_awaddr);
+        if (s_axil_wvalid && s_axil_wready) $display("%0.1f ns  W %h %h", $realtime, s_axil_wdata, s_axil_wstrb);
+        if (s_axil_bvalid && s_axil_bready) $display("%0.1f ns  B %b", $realtime, s_axil_bresp);
+        if (s_axil_arvalid && s_axil_arready) $display("%0.1f ns  AR %h", $realtime, s_axil_araddr);
+        if (s_axil_rvalid && s_axil_rready) $display("%0.1f ns  R %b %h", $realtime, s_axil_rresp, s_axil_rdata);
+      end
+      if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) axil_transfers++;
+      if (s_axil_bvalid && s_axil_bready) begin
+        aw_open = 0;
+        w_open = 0;
+        write_wait = -1;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        r_open = 0;
+        read_wait = -1;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        aw_open = 1;
+        aw_addr_open = s_axil_awaddr;
+        if (w_open) write_wait = 0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        w_open = 1;
+        if (aw_open) write_wait = 0;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        r_open = 1;
+        ar_addr_open = s_axil_araddr;
+        read_wait = 0;
+      end
+      b_hold = s_axil_bvalid && !s_axil_bready;
+      b_hold_resp = s_axil_bresp;
+      r_hold = s_axil_rvalid && !s_axil_rready;
+      r_hold_value = {s_axil_rresp, s_axil_rdata};
+    end
+    if (!cfg_rst_n && cfg_low_edges >= RST_CLOSE_EDGES && irq)
+      fail("irq high while the register file is in reset");
+  end
+
+  // Register accesses drive 100 ps after the cfg_clk edge at which they
+  // sampled the slave, because Verilator runs a nonblocking assignment in a
+  // task like a blocking one and the slave would see it on that same edge.
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, input int order = -1);
+    int lead;
+    if (order < 0) order = $urandom_range(0, 2);
+    lead = $urandom_range(1, 3);
+    fork
+      begin
+        if (order == 2) repeat (lead) @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = addr;
+        for (int n = 0; n < AXIL_TIMEOUT; n++) begin
+          @(posedge cfg_clk);
+          if (s_axil_awready) break;
+          if (n == AXIL_TIMEOUT - 1) fail($sformatf("AWREADY never came for %h", addr));
+        end
+        #(DRIVE_DELAY);
+        s_axil_awvalid = 1'b0;
+      end
+      begin
+        if (order == 1) repeat (lead) @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = data;
+        s_axil_wstrb = strb;
+        for (int n = 0; n < AXIL_TIMEOUT; n++) begin
+          @(posedge cfg_clk);
+          if (s_axil_wready) break;
+          if (n == AXIL_TIMEOUT - 1) fail($sformatf("WREADY never came for %h", addr));
+        end
+        #(DRIVE_DELAY);
+        s_axil_wvalid = 1'b0;
+      end
+    join
+    repeat ($urandom_range(0, 2)) @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b1;
+    resp = 2'bxx;
+    for (int n = 0; n < AXIL_TIMEOUT; n++) begin
+      @(posedge cfg_clk);
+      if (s_axil_bvalid) begin
+        resp = s_axil_bresp;
+        break;
+      end
+      if (n == AXIL_TIMEOUT - 1) fail($sformatf("no write response for %h", addr));
+    end
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    #(DRIVE_DELAY);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = addr;
+    for (int n = 0; n < AXIL_TIMEOUT; n++) begin
+      @(posedge cfg_clk);
+      if (s_axil_arready) break;
+      if (n == AXIL_TIMEOUT - 1) fail($sformatf("ARREADY never came for %h", addr));
+    end
+    #(DRIVE_DELAY);
+    s_axil_arvalid = 1'b0;
+    repeat ($urandom_range(0, 2)) @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b1;
+    data = 'x;
+    resp = 2'bxx;
+    for (int n = 0; n < AXIL_TIMEOUT; n++) begin
+      @(posedge cfg_clk);
+      if (s_axil_rvalid) begin
+        data = s_axil_rdata;
+        resp = s_axil_rresp;
+        break;
+      end
+      if (n == AXIL_TIMEOUT - 1) fail($sformatf("no read response for %h", addr));
+    end
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data,
+                           input logic [1:0] want = RESP_OKAY);
+    logic [1:0] resp;
+    @(posedge cfg_clk);
+    axil_write(addr, data, 4'hF, resp);
+    if (resp !== want) fail($sformatf("write %h to %h answered %b, expected %b", data, addr, resp, want));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    @(posedge cfg_clk);
+    axil_read(addr, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("read of %h answered %b", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] want,
+                            input logic [1:0] want_resp = RESP_OKAY, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    logic [1:0] resp;
+    @(posedge cfg_clk);
+    axil_read(addr, data, resp);
+    if (resp !== want_resp)
+      fail($sformatf("read of %h answered %b, expected %b", addr, resp, want_resp));
+    else if (want_resp != RESP_OKAY && data !== 0)
+      fail($sformatf("read of %h gave %h with an error response", addr, data));
+    else if (want_resp == RESP_OKAY && (data & mask) !== (want & mask))
+      fail($sformatf("read of %h gave %h, expected %h", addr, data, want));
+  endtask
+
+  // The core must be out of its sweep before a tap command or traffic.
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int n = 0; n < 2000; n++) begin
+      @(posedge cfg_clk);
+      axil_read(REG_STATUS, data, resp);
+      if (resp === RESP_OKAY && data[0]) return;
+      repeat (8) @(posedge cfg_clk);
+    end
+    fail("STATUS never showed the core ready");
+  endtask
+
+  // A tap command: the staging word first, then TAP_CMD, whose response
+  // comes when the core has done it. While samples flow that takes at most
+  // 64 cfg_clk cycles, and the handshakes add six.
+  localparam int TAP_CMD_CYCLES = 70;
+
+  bit samples_flowing = 0;
+
+  task automatic tap_command(input int op, input int chan, input int chain, input bit [255:0] word,
+                             input logic [1:0] want);
+    realtime start;
+    if (op == OP_WRITE)
+      for (int i = 0; i < 8; i++) reg_write(REG_TAP_DATA + 16'(4 * i), word[32 * i +: 32]);
+    start = $realtime;
+    reg_write(REG_TAP_CMD, 32'(op) | (32'(chain) << 4) | (32'(chan) << 8), want);
+    if (samples_flowing && $realtime - start > TAP_CMD_CYCLES * 2.0 * core_period_ns)
+      fail($sformatf("tap command %0d on channel %0d took %0.0f ns", op, chan, $realtime - start));
+  endtask
+
+  task automatic tap_read_word(input int chan, input int chain, output bit [255:0] word);
+    logic [31:0] data;
+    tap_command(OP_READ, chan, chain, '0, RESP_OKAY);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_TAP_DATA + 16'(4 * i), data);
+      word[32 * i +: 32] = data;
+    end
+  endtask
+
+  // Check irq against IRQ_STATUS and IRQ_ENABLE while no event arrives.
+  task automatic check_irq();
+    logic [31:0] status;
+    logic [31:0] enable;
+    reg_read(REG_IRQ_STATUS, status);
+    reg_read(REG_IRQ_ENABLE, enable);
+    repeat (4) @(posedge cfg_clk);
+    if (irq !== ((status & enable & 32'h1F) != 0))
+      fail($sformatf("irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, status, enable));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pass-through bus: pt_out follows pt_in by two bus_clk edges
+  // ---------------------------------------------------------------------------
+  logic [PT_W-1:0] pt_sampled [2];
+  int pt_edges = 0;
+  longint pt_checked = 0;
+
+  logic [PT_W-1:0] pt_next;
+
+  initial for (int i = 0; i < PT_W / 32; i++) pt_next[32 * i +: 32] = $urandom;
+
+  always @(posedge bus_clk) begin : pass_through
+    if (pt_edges >= 3) begin
+      pt_checked++;
+      if (pt_out !== pt_sampled[1]) fail("pt_out differs from pt_in two bus_clk edges earlier");
+    end
+    pt_sampled[1] = pt_sampled[0];
+    pt_sampled[0] = pt_in;
+    pt_edges++;
+    pt_next = {pt_next[PT_W-2:0], pt_next[PT_W-1] ^ pt_next[PT_W-6] ^ pt_next[PT_W-11] ^ pt_next[PT_W-101]};
+    pt_in <= pt_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stimulus helpers
+  // ---------------------------------------------------------------------------
+  int next_frame_id = 1;
+  bit show_frames = 0;
+  bit show_words = 0;
+  bit show_beats = 0;
+  bit show_axi = 0;
+  int hdr_fail_expected [N_CHAN];
+
+  function automatic plcp_frame make_frame(tx_rate_t rate, bit short_preamble, int bytes);
+    plcp_frame f;
+    f = new(rate, short_preamble, bytes, next_frame_id);
+    next_frame_id++;
+    return f;
+  endfunction
+
+  // Queue a built frame on a channel after some idle chips. Frames with a
+  // bad header are counted, not expected.
+  function automatic rx_expect send_frame(int chan, plcp_frame f, int idle_before, bit idle_noise = 1);
+    stream_item item;
+    rx_expect e;
+    f.build();
+    if (show_frames) begin
+      string bytes;
+      bytes = "";
+      foreach (f.psdu[i]) bytes = {bytes, $sformatf("%02x", f.psdu[i])};
+      $display("FRAME %0d %0d %0d %0d %s", chan, f.id, f.rate, f.header_good(), bytes);
+    end
+    if (idle_before > 0) void'(streams[chan].add(null, idle_before, idle_noise));
+    item = streams[chan].add(f, 0, 1'b1);
+    e = new(chan, f, item);
+    if (f.header_good())
+      books[chan].expect_frame(e);
+    else
+      hdr_fail_expected[chan]++;
+    return e;
+  endfunction
+
+  function automatic void send_idle(int chan, int chips, bit noise_on = 1);
+    void'(streams[chan].add(null, chips, noise_on));
+  endfunction
+
+  // Idle chips before f so that its first PSDU chip lands at the given
+  // offset within a 64-chip half. The combined chip that carries stream
+  // chip n has index n + PEAK_LAG + L, L being the strongest path's delay.
+  function automatic int idle_for_offset(int chan, plcp_frame f, int offset, int least);
+    longint psdu_chip;
+    int lead;
+    f.build();
+    lead = streams[chan].channel.strongest_delay();
+    psdu_chip = streams[chan].chips_planned + least + f.psdu_start + PEAK_LAG + lead;
+    return least + int'((64 + offset - psdu_chip % 64) % 64);
+  endfunction
+
+  function automatic void set_channel(int chan, real amplitude, real sigma, real d0, real d1, real d2, real d3);
+    real degrees [N_CHAINS];
+    degrees = '{d0, d1, d2, d3};
+    streams[chan].channel.set_flat(amplitude, degrees);
+    streams[chan].channel.sigma = sigma;
+  endfunction
+
+  // Strongest path second, chip 2; weaker paths before and after it.
+  function automatic void set_multipath_mild(int chan, real sigma);
+    real flip [N_CHAINS];
+    real scale [N_CHAINS];
+    flip = '{0.0, 180.0, 0.0, 180.0};
+    scale = '{1.0, 0.9, 0.8, 1.1};
+    for (int k = 0; k < N_CHAINS; k++) begin
+      streams[chan].channel.add_path(k, 0, AMPLITUDE * scale[k] * 0.2, flip[k] + 28.6 + 40.0 * k);
+      streams[chan].channel.add_path(k, 2, AMPLITUDE * scale[k], flip[k]);
+      streams[chan].channel.add_path(k, 4, AMPLITUDE * scale[k] * 0.2, flip[k] - 57.3 + 25.0 * k);
+      streams[chan].channel.add_path(k, 6, AMPLITUDE * scale[k] * 0.1, flip[k] + 114.6);
+    end
+    streams[chan].channel.sigma = sigma;
+  endfunction
+
+  // Strongest path second, chip 1, with strong echoes 3 and 4 chips after it.
+  // At 11 Mb/s they leave ISI on the next codeword's first chips.
+  function automatic void set_multipath_strong(int chan, real sigma);
+    real flip [N_CHAINS];
+    real scale [N_CHAINS];
+    flip = '{0.0, 180.0, 0.0, 180.0};
+    scale = '{1.0, 0.9, 0.8, 1.1};
+    for (int k = 0; k < N_CHAINS; k++) begin
+      streams[chan].channel.add_path(k, 0, AMPLITUDE * scale[k] * 0.15, flip[k] + 28.6);
+      streams[chan].channel.add_path(k, 1, AMPLITUDE * scale[k], flip[k]);
+      streams[chan].channel.add_path(k, 4, AMPLITUDE * scale[k] * 0.45, flip[k] - 57.3);
+      streams[chan].channel.add_path(k, 5, AMPLITUDE * scale[k] * 0.25, flip[k] + 114.6);
+    end
+    streams[chan].channel.sigma = sigma;
+  endfunction
+
+  function automatic bit streams_busy();
+    for (int c = 0; c < N_CHAN; c++)
+      if (streams[c].items.size() > 0) return 1;
+    return 0;
+  endfunction
+
+  // pad every stream to the same length so the band stays full to the end
+  function automatic void equalize_streams();
+    longint longest;
+    longest = 0;
+    for (int c = 0; c < N_CHAN; c++)
+      if (streams[c].chips_planned > longest) longest = streams[c].chips_planned;
+    for (int c = 0; c < N_CHAN; c++)
+      if (streams[c].chips_planned < longest) send_idle(c, int'(longest - streams[c].chips_planned));
+  endfunction
+
+  // A core reset ends the frames on their way out without tlast.
+  function automatic void abandon_open_frames();
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (books[c].current != null) begin
+        if (!books[c].current.may_abandon)
+          fail($sformatf("channel %0d: %s was open at a core reset", c, books[c].current.frame.describe()));
+        books[c].current.finished = 1;
+        books[c].current = null;
+      end
+    end
+  endfunction
+
+  function automatic bit frames_outstanding();
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (books[c].current != null) return 1;
+      foreach (books[c].pending[i])
+        if (books[c].pending[i].required) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Let every planned chip go out, then give the receiver time to finish.
+  task automatic wait_traffic_done(realtime grace_ns = 30000.0);
+    realtime streams_end;
+    while (streams_busy()) repeat (64) @(posedge core_clk);
+    streams_end = $realtime;
+    while (frames_outstanding() && $realtime - streams_end < grace_ns) repeat (64) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  task automatic wait_chips(stream_item item, int chips);
+    while (item.sent < chips && item.last_time == 0) @(posedge chip_clk);
+  endtask
+
+  task automatic wait_words(rx_expect e, int count, realtime limit_ns = 60000.0);
+    realtime start;
+    start = $realtime;
+    while (e.words < count && !e.finished) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("channel %0d: %s gave %0d words, %0d awaited", e.chan, e.frame.describe(), e.words, count));
+        return;
+      end
+    end
+  endtask
+
+  // Counters against what the monitor saw. Reads clear nothing.
+  task automatic check_counters(bit exact_drops = 1);
+    logic [31:0] value;
+    for (int c = 0; c < N_CHAN; c++) begin
+      reg_read(REG_FRAMES_OK + 16'(16 * c), value);
+      if (value[15:0] != 16'(books[c].ok_count))
+        fail($sformatf("FRAMES_OK[%0d] is %0d, the MAC saw %0d", c, value[15:0], books[c].ok_count));
+      reg_read(REG_HDR_FAIL + 16'(16 * c), value);
+      if (value[15:0] != 16'(hdr_fail_expected[c]))
+        fail($sformatf("HDR_FAIL[%0d] is %0d, expected %0d", c, value[15:0], hdr_fail_expected[c]));
+      reg_read(REG_DROPPED + 16'(16 * c), value);
+      if (exact_drops ? value[15:0] != 16'(books[c].drop_count) : value[15:0] < 16'(books[c].drop_count))
+        fail($sformatf("DROPPED[%0d] is %0d, the MAC saw %0d cut frames", c, value[15:0], books[c].drop_count));
+      reg_read(REG_OVERRUN + 16'(16 * c), value);
+      if (value[15:0] != 0)
+        fail($sformatf("OVERRUN[%0d] is %0d", c, value[15:0]));
+    end
+    note("counters of all thirteen channels read against the stream");
+  endtask
+
+  // Every required frame came, and every frame that began also ended.
+  function automatic void check_frames();
+    int delivered;
+    int cut;
+    delivered = 0;
+    cut = 0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (books[c].current != null && !books[c].current.may_abandon)
+        fail($sformatf("channel %0d: %s stopped after %0d words", c, books[c].current.frame.describe(),
+                       books[c].current.words));
+      foreach (books[c].pending[i])
+        if (books[c].pending[i].required)
+          fail($sformatf("channel %0d: %s never reached the MAC", c, books[c].pending[i].frame.describe()));
+      delivered += books[c].ok_count;
+      cut += books[c].drop_count;
+    end
+    note($sformatf("checked %0d frames delivered whole and %0d cut frames against the transmitted PSDUs",
+                   delivered, cut));
+  endfunction
+
+  // A cut frame that had sent no word sends nothing but still counts.
+  function automatic void require_dropped(rx_expect e);
+    if (!e.started)
+      books[e.chan].drop_count++;
+    else if (!e.dropped)
+      fail($sformatf("channel %0d: %s was not cut with tuser", e.chan, e.frame.describe()));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // runs
+  // ---------------------------------------------------------------------------
+  // all resets low for 120 ns, then released apart
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    chip_rst_n = 1'b0;
+    #(120.0);
+    cfg_rst_n = 1'b1;
+    #(3.1);
+    chip_rst_n = 1'b1;
+    #(2.3);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // Full band on all thirteen channels, then the sample port saturated.
+  task automatic run_workload();
+    tx_rate_t rates [3];
+    realtime band_start;
+    realtime band_end;
+    longint band_beats;
+    longint band_held;
+    realtime window_start;
+    longint window_beats;
+    real window_ns;
+    real figure;
+
+    rates = '{TX_2M, TX_5M5, TX_11M};
+    power_on();
+    note("full band: thirteen channels at 11 Mchip/s, short preambles, rates 2, 5.5 and 11 Mb/s");
+    tready_percent = 90;
+    smp_rate = FULL_BAND_RATE;
+    for (int c = 0; c < N_CHAN; c++) begin
+      tx_rate_t rate;
+      int bytes;
+      set_channel(c, AMPLITUDE, SIGMA, 15.0 * c, 90.0 + 15.0 * c, 200.0, 300.0 - 10.0 * c);
+      rate = rates[c % 3];
+      bytes = rate == TX_2M ? 6 : rate == TX_5M5 ? 16 : 32;
+      void'(send_frame(c, make_frame(rate, 1'b1, bytes), 8 + 5 * c));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    equalize_streams();
+    band_start = $realtime;
+    band_beats = beats_accepted;
+    band_held = beats_held;
+    while (streams_busy()) @(posedge chip_clk);
+    band_end = $realtime;
+    band_beats = beats_accepted - band_beats;
+    band_held = beats_held - band_held;
+    wait_traffic_done();
+    figure = real'(band_beats) / (band_end - band_start);
+    $display("FIGURE fullband_start_ns %0.1f", band_start);
+    $display("FIGURE fullband_end_ns %0.1f", band_end);
+    $display("FIGURE fullband_beats_per_ns %0.5f", figure);
+    $display("FIGURE fullband_cmac_gps %0.4f", 32.0 * figure);
+    note($sformatf("%0d beats in the full band, held back by smp_ready on %0d chip_clk edges", band_beats, band_held));
+
+    // saturate: every channel idle with noise, a beat offered on every chip_clk edge
+    note("saturating the sample port with noise on all thirteen channels");
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < N_CHAN; c++) streams[c].keep_alive = 1;
+    repeat (2000) @(posedge core_clk);
+    window_start = $realtime;
+    window_beats = beats_accepted;
+    repeat (6000) @(posedge core_clk);
+    window_ns = $realtime - window_start;
+    window_beats = beats_accepted - window_beats;
+    $display("FIGURE saturation_start_ns %0.1f", window_start);
+    $display("FIGURE saturation_end_ns %0.1f", $realtime);
+    $display("FIGURE cmac_gps %0.4f", 32.0 * real'(window_beats) / window_ns);
+    for (int c = 0; c < N_CHAN; c++) streams[c].keep_alive = 0;
+    smp_rate = FULL_BAND_RATE;
+    repeat (500) @(posedge core_clk);
+
+    check_frames();
+    check_counters();
+  endtask
+
+  // Rates with PSDU start offsets 0, 5, 37 and 63 within a half, one frame
+  // a channel. Short preambles take every offset at 2, 5.5 and 11 Mb/s, and
+  // long ones every offset at 1 Mb/s. The thirteen long preambles of the
+  // simultaneous run carry the other rates.
+  task automatic run_rates(bit short_preamble);
+    tx_rate_t rates [$];
+    int offsets [$];
+
+    if (short_preamble) begin
+      rates = '{TX_2M, TX_2M, TX_2M, TX_2M, TX_5M5, TX_5M5, TX_5M5, TX_5M5, TX_11M, TX_11M, TX_11M, TX_11M};
+      offsets = '{0, 5, 37, 63, 0, 5, 37, 63, 0, 5, 37, 63};
+    end else begin
+      rates = '{TX_1M, TX_1M, TX_1M, TX_1M};
+      offsets = '{0, 5, 37, 63};
+    end
+    power_on();
+    tready_percent = 70;
+    junk_every = 37;
+    smp_rate = OFFER_ALL;
+    foreach (rates[c]) begin
+      plcp_frame f;
+      int bytes;
+      set_channel(c, AMPLITUDE, SIGMA, 23.0 * c, 180.0 - 11.0 * c, 95.0, 270.0 + 7.0 * c);
+      streams[c].idle_noise = c[0];
+      case (rates[c])
+        TX_1M: bytes = 1 + c % 4;
+        TX_2M: bytes = 2 + c % 4;
+        TX_5M5: bytes = 5 + c % 4;
+        default: bytes = 9 + c % 4;
+      endcase
+      f = make_frame(rates[c], short_preamble, bytes);
+      void'(send_frame(c, f, idle_for_offset(c, f, offsets[c], 8 + 2 * c), c[0]));
+      send_idle(c, TAIL_CHIPS, c[0]);
+      note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[c]));
+    end
+
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+  endtask
+
+  // Multipath whose strongest path is not the first, chain phases 0, 180,
+  // 0, 180 degrees, decoded after training.
+  task automatic run_multipath();
+    tx_rate_t rates [4];
+
+    rates = '{TX_1M, TX_2M, TX_5M5, TX_11M};
+    power_on();
+    tready_percent = 80;
+    smp_rate = OFFER_ALL;
+
+    note("mild multipath, every rate, long and short preambles");
+    for (int c = 0; c < 4; c++) begin
+      set_multipath_mild(c, 2.0);
+      void'(send_frame(c, make_frame(rates[c], c == 1 || c == 2, c == 0 ? 3 : 24), 30 + 17 * c));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    note("strong late echoes at 11 Mb/s, which leave ISI on the next codeword for the canceller");
+    for (int c = 4; c < 7; c++) begin
+      set_multipath_strong(c, 2.0);
+      void'(send_frame(c, make_frame(TX_11M, c[0], 48), 25 + 19 * c));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+  endtask
+
+  // 5.5 Mb/s with noise of sigma 16 on an amplitude of 40 per chain, about
+  // 5 dB per chain. From sigma 18 on, the reference model itself loses a
+  // byte now and then, and a design that rounds differently loses other
+  // ones, so the run stays below that.
+  task automatic run_noise55();
+    power_on();
+    tready_percent = 80;
+    smp_rate = OFFER_ALL;
+    reg_write(REG_TRAIN_EN, 32'h1FFF & ~32'h30);
+    note("5.5 Mb/s, sigma 16 on an amplitude of 40 per chain; channels 0 to 3 trained, 4 and 5 on default taps");
+    for (int c = 0; c < 6; c++) begin
+      if (c < 4)
+        set_channel(c, AMPLITUDE, 16.0, 10.0 * c, 70.0, 160.0 + 5.0 * c, 250.0);
+      else
+        set_channel(c, AMPLITUDE, 16.0, 30.0 * c, 30.0 * c, 30.0 * c, 30.0 * c);
+      void'(send_frame(c, make_frame(TX_5M5, c[0], 48), 20 + 11 * c, 1'b0));
+      send_idle(c, 40, 1'b1);
+      send_idle(c, TAIL_CHIPS, 1'b0);
+    end
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+  endtask
+
+  // Each reset alone in mid-traffic, and an access in the first cycle after
+  // it ends.
+  task automatic run_resets();
+    rx_expect round [$];
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+
+    power_on();
+    tready_percent = 85;
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < 3; c++) set_channel(c, AMPLITUDE, SIGMA, 40.0 * c, 0.0, 90.0, 180.0);
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+
+    // core reset
+    note("core reset alone, in the PSDU of three frames");
+    for (int c = 0; c < 3; c++) begin
+      rx_expect e;
+      e = send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 30 + 21 * c);
+      e.required = 0;
+      e.may_abandon = 1;
+      round.push_back(e);
+    end
+    wait_words(round[0], 3);
+    // raw resets change 370 ps after an edge, clear of every clock's edges
+    #(0.37);
+    core_rst_n = 1'b0;
+    repeat (12) @(posedge cfg_clk);
+    abandon_open_frames();
+    reg_expect(REG_STATUS, 0, RESP_SLVERR);
+    reg_expect(REG_IRQ_ENABLE, 32'h1F);
+    reg_write(REG_TAP_CMD, 32'(OP_READ), RESP_SLVERR);
+    #(30.0);
+    core_rst_n = 1'b1;
+    for (int c = 0; c < 3; c++) streams[c].cut_current();
+    // read at once, while the core may still be in reset or sweeping
+    @(posedge cfg_clk);
+    axil_read(REG_STATUS, data, resp);
+    if (!(resp === RESP_SLVERR || (resp === RESP_OKAY && data[0] == 1'b0)))
+      fail($sformatf("STATUS read just after a core reset answered %b with %h", resp, data));
+    wait_core_ready();
+    reg_expect(REG_IRQ_ENABLE, 32'h1F);
+    reg_expect(REG_CHAN_EN, 32'h1FFF);
+    round.delete();
+    for (int c = 0; c < 3; c++) begin
+      void'(send_frame(c, make_frame(TX_11M, 1'b1, 24), 40 + 13 * c));
+      round.push_back(send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 60));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    // cfg reset: traffic must go on untouched
+    wait_words(round[1], 2);
+    note("cfg reset alone, in the PSDU of three frames that must arrive whole");
+    #(0.37);
+    cfg_rst_n = 1'b0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      books[c].ok_count = 0;
+      books[c].drop_count = 0;
+      hdr_fail_expected[c] = 0;
+    end
+    // A read and a write offered once the port has closed wait through the
+    // reset and are the accesses of the first cycle after it.
+    repeat (RST_CLOSE_EDGES) @(posedge cfg_clk);
+    fork
+      axil_read(REG_CTRL, data, resp);
+      axil_write(REG_IRQ_ENABLE, 32'h3, 4'hF, write_resp, 0);
+      begin
+        #(40.0);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (resp !== RESP_OKAY || data !== 32'h1) fail($sformatf("CTRL read across a cfg reset gave %b %h", resp, data));
+    if (write_resp !== RESP_OKAY) fail("write held across a cfg reset was refused");
+    reg_expect(REG_IRQ_ENABLE, 32'h3);
+    reg_expect(REG_DETECT, DETECT_DEFAULT);
+    reg_expect(REG_TAP_DATA, 32'h0);
+    for (int c = 0; c < N_CHAN; c++) reg_expect(REG_FRAMES_OK + 16'(16 * c), books[c].ok_count, RESP_OKAY, 32'hFFFF);
+    foreach (round[i]) wait_words(round[i], (round[i].size() + 3) / 4);
+
+    // chip reset
+    round.delete();
+    for (int c = 0; c < 3; c++) begin
+      rx_expect e;
+      e = send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 50 + 9 * c);
+      e.required = 0;
+      e.may_drop = 1;
+      round.push_back(e);
+    end
+    wait_words(round[0], 3);
+    note("chip reset alone, in the PSDU of three frames");
+    #(0.37);
+    chip_rst_n = 1'b0;
+    #(40.0);
+    chip_rst_n = 1'b1;
+    for (int c = 0; c < 3; c++) streams[c].cut_current();
+    // the beat held on smp_valid is the first-cycle access
+    for (int c = 0; c < 3; c++) begin
+      void'(send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, 12 + c), 100 + 7 * c));
+      send_idle(c, TAIL_CHIPS);
+    end
+    wait_traffic_done();
+    foreach (round[i])
+      if (round[i].started && !round[i].finished)
+        fail($sformatf("channel %0d: %s was left open by the chip reset", round[i].chan, round[i].frame.describe()));
+    check_frames();
+    check_counters(0);
+  endtask
+
+  // MAC back-pressure long enough for the drop rule.
+  task automatic run_backpressure();
+    rx_expect stalled [$];
+    rx_expect later [$];
+
+    power_on();
+    tready_percent = 100;
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < 6; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 120.0, 240.0, 33.0 * c);
+
+    // four long frames fill the stream FIFO while tready is low
+    for (int c = 0; c < 4; c++) begin
+      rx_expect e;
+      e = send_frame(c, make_frame(TX_11M, 1'b1, 64), 20 + 9 * c);
+      e.required = 0;
+      e.may_drop = 1;
+      stalled.push_back(e);
+      send_idle(c, 300);
+      later.push_back(send_frame(c, make_frame(TX_11M, 1'b1, 20), 0));
+      send_idle(c, TAIL_CHIPS);
+    end
+    // these start their PSDU after the stall
+    for (int c = 4; c < 6; c++) begin
+      send_idle(c, 900, c == 4);
+      later.push_back(send_frame(c, make_frame(c == 4 ? TX_11M : TX_2M, 1'b1, 24), 0));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    // hold tready low from the first PSDU chip until 12 words per channel are due
+    wait_chips(stalled[0].item, stalled[0].frame.psdu_start);
+    note("tready held low while four 11 Mb/s frames run");
+    tready_hold_low = 1;
+    foreach (stalled[i]) wait_chips(stalled[i].item, stalled[i].frame.psdu_start + 12 * 32 + 200);
+    tready_hold_low = 0;
+    note("tready released");
+    wait_traffic_done();
+    foreach (stalled[i]) require_dropped(stalled[i]);
+    check_frames();
+    check_counters();
+  endtask
+
+  // Header CRC failures, an unknown SIGNAL and lengths out of range.
+  task automatic run_hdrfail();
+    plcp_frame f;
+    logic [31:0] status;
+
+    power_on();
+    tready_percent = 75;
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < 8; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 45.0 * c, 90.0, 270.0);
+
+    // A failed frame's Barker PSDU can be found again by the search, which
+    // then holds the channel for up to 256 symbols, so this one is short.
+    f = make_frame(TX_2M, 1'b0, 1);
+    f.crc_error = 1;
+    void'(send_frame(0, f, 30));
+    f = make_frame(TX_11M, 1'b1, 8);
+    f.signal_override = 'h1E;
+    void'(send_frame(1, f, 45));
+    f = make_frame(TX_11M, 1'b1, 8);
+    f.crc_error = 1;
+    void'(send_frame(2, f, 60));
+    f = make_frame(TX_11M, 1'b1, 8);
+    f.length_override = 0;
+    void'(send_frame(3, f, 75));
+    f = make_frame(TX_11M, 1'b1, 8);
+    f.length_override = 'hFFFF;
+    void'(send_frame(4, f, 90));
+    f = make_frame(TX_5M5, 1'b1, 8);
+    f.signal_override = 'h6F;
+    void'(send_frame(5, f, 105));
+    note("bad headers: CRC on channels 0 and 2, SIGNAL 0x1E and 0x6F on 1 and 5, LENGTH 0 and 0xFFFF on 3 and 4");
+    void'(send_frame(6, make_frame(TX_11M, 1'b1, 8), 50));
+    void'(send_frame(7, make_frame(TX_1M, 1'b0, 3), 50));
+
+    // each channel decodes again after its failure
+    for (int c = 0; c < 6; c++) void'(send_frame(c, make_frame(TX_11M, 1'b1, 9 + c), 200));
+    for (int c = 0; c < 8; c++) send_idle(c, TAIL_CHIPS);
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_FRAME_OK] !== 1'b1 || status[IRQ_HDR_FAIL] !== 1'b1 || status[IRQ_DROP] !== 1'b0)
+      fail($sformatf("IRQ_STATUS %h after good and bad headers", status));
+    check_irq();
+  endtask
+
+  // Firmware taps: writes, commits, reads, refused commands, training off.
+  task automatic run_fwtaps();
+    bit [255:0] word;
+    bit [255:0] unit;
+    bit [255:0] flipped;
+    logic [31:0] status;
+    rx_expect e;
+
+    unit = '0;
+    unit[32 * PEAK_LAG +: 16] = 16'd16384;
+    flipped = '0;
+    flipped[32 * PEAK_LAG +: 16] = 16'hC000;
+
+    // staging word and training bits set while the core is still in reset
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    chip_rst_n = 1'b0;
+    #(120.0);
+    cfg_rst_n = 1'b1;
+    chip_rst_n = 1'b1;
+    reg_write(REG_TRAIN_EN, 32'h1FFF & ~32'h1C);
+    for (int i = 0; i < 8; i++) reg_write(REG_TAP_DATA + 16'(4 * i), unit[32 * i +: 32]);
+    #(0.37);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    note("tap write to channel 2 chain 0 issued during the reset sweep");
+    reg_write(REG_TAP_CMD, 32'(OP_WRITE) | (32'd0 << 4) | (32'd2 << 8));
+    wait_core_ready();
+    tready_percent = 90;
+    smp_rate = OFFER_ALL;
+
+    set_channel(0, AMPLITUDE, SIGMA, 0.0, 90.0, 180.0, 270.0);
+    set_channel(1, AMPLITUDE, SIGMA, 10.0, 190.0, 10.0, 190.0);
+    set_channel(2, AMPLITUDE, SIGMA, 0.0, 180.0, 0.0, 180.0);
+    set_multipath_mild(3, SIGMA);
+    set_channel(4, AMPLITUDE, SIGMA, 60.0, 60.0, 60.0, 60.0);
+    for (int c = 0; c < 5; c++) streams[c].keep_alive = 1;
+    samples_flowing = 1;
+    tap_read_word(5, 0, word);
+    if (word !== unit) fail($sformatf("default tap word of channel 5 reads %h", word));
+
+    note("channel 4: training off, default taps, equal chain phases");
+    void'(send_frame(4, make_frame(TX_11M, 1'b1, 30), 20));
+    note("channel 2: training off, chains at 0, 180, 0, 180 degrees cancel on default taps");
+    e = send_frame(2, make_frame(TX_11M, 1'b1, 30), 20);
+    e.required = 0;
+    void'(send_frame(0, make_frame(TX_11M, 1'b1, 30), 40));
+    void'(send_frame(1, make_frame(TX_2M, 1'b1, 10), 40));
+    wait_chips(e.item, e.frame.chips.size());
+    repeat (3000) @(posedge core_clk);
+    if (e.started) fail("channel 2 decoded a frame through cancelling default taps");
+
+    note("channel 2 taps completed and committed while trained channels run");
+    tap_command(OP_WRITE, 3, 0, streams[3].channel.matched_word(0, PEAK_LAG), RESP_SLVERR);
+    tap_command(OP_WRITE, 2, 1, flipped, RESP_OKAY);
+    tap_command(OP_WRITE, 2, 2, unit, RESP_OKAY);
+    tap_command(OP_WRITE, 2, 3, unit, RESP_OKAY);
+    tap_command(OP_WRITE, 2, 3, flipped, RESP_OKAY);
+    tap_command(OP_COMMIT, 2, 0, '0, RESP_OKAY);
+    tap_read_word(2, 0, word);
+    if (word !== unit) fail($sformatf("channel 2 chain 0 taps read back %h, the sweep-time write was lost", word));
+    tap_read_word(2, 1, word);
+    if (word !== flipped) fail($sformatf("channel 2 chain 1 taps read back %h", word));
+    tap_read_word(2, 3, word);
+    if (word !== flipped) fail($sformatf("channel 2 chain 3 taps read back %h, not the later write", word));
+
+    note("refused: a commit with no pending set, a commit of an incomplete set, which discards it");
+    tap_command(OP_COMMIT, 4, 0, '0, RESP_SLVERR);
+    tap_command(OP_WRITE, 3, 0, streams[3].channel.matched_word(0, PEAK_LAG), RESP_OKAY);
+    tap_command(OP_WRITE, 3, 1, streams[3].channel.matched_word(1, PEAK_LAG), RESP_OKAY);
+    tap_command(OP_COMMIT, 3, 0, '0, RESP_SLVERR);
+    tap_command(OP_WRITE, 3, 2, streams[3].channel.matched_word(2, PEAK_LAG), RESP_OKAY);
+    tap_command(OP_WRITE, 3, 3, streams[3].channel.matched_word(3, PEAK_LAG), RESP_OKAY);
+    tap_command(OP_COMMIT, 3, 0, '0, RESP_SLVERR);
+    for (int k = 0; k < 4; k++) tap_command(OP_WRITE, 3, k, streams[3].channel.matched_word(k, PEAK_LAG), RESP_OKAY);
+    tap_command(OP_COMMIT, 3, 0, '0, RESP_OKAY);
+    for (int k = 0; k < 4; k++) begin
+      tap_read_word(3, k, word);
+      if (word !== streams[3].channel.matched_word(k, PEAK_LAG))
+        fail($sformatf("channel 3 chain %0d taps read back %h", k, word));
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_TAP_DONE] !== 1'b1) fail("IRQ_STATUS shows no finished tap command");
+    note("firmware taps committed on channels 2 (sign flips) and 3 (matched to its multipath)");
+
+    void'(send_frame(2, make_frame(TX_11M, 1'b1, 30), 30));
+    void'(send_frame(3, make_frame(TX_11M, 1'b0, 60), 30));
+    void'(send_frame(3, make_frame(TX_1M, 1'b0, 4), 200));
+    void'(send_frame(0, make_frame(TX_5M5, 1'b1, 20), 30));
+    for (int c = 0; c < 5; c++) begin
+      send_idle(c, TAIL_CHIPS);
+      streams[c].keep_alive = 0;
+    end
+    samples_flowing = 0;
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+    check_irq();
+  endtask
+
+  // Thirteen long preambles starting on the same chip.
+  task automatic run_simultaneous();
+    tx_rate_t rates [4];
+    rates = '{TX_11M, TX_5M5, TX_2M, TX_1M};
+    power_on();
+    tready_percent = 90;
+    smp_rate = OFFER_ALL;
+    note("thirteen long preambles starting together; a channel whose training misses its deadline decodes on one chain");
+    for (int c = 0; c < N_CHAN; c++) begin
+      tx_rate_t rate;
+      rate = rates[c % 4];
+      set_channel(c, AMPLITUDE, SIGMA, 0.0, 90.0 + 7.0 * c, 180.0, 270.0 - 7.0 * c);
+      void'(send_frame(c, make_frame(rate, 1'b0, rate == TX_1M ? 1 : rate == TX_2M ? 2 : 8), 48));
+      send_idle(c, TAIL_CHIPS);
+    end
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+  endtask
+
+  // Register map: reset values, access types and responses.
+  task automatic run_registers();
+    logic [31:0] read_value;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    logic [15:0] unmapped [8];
+    rx_expect e;
+    rx_expect cut;
+    plcp_frame f;
+
+    power_on();
+    note("reset values");
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_CHAN_EN, 32'h1FFF);
+    reg_expect(REG_TRAIN_EN, 32'h1FFF);
+    reg_expect(REG_DETECT, DETECT_DEFAULT);
+    reg_expect(REG_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    for (int i = 0; i < 8; i++) reg_expect(REG_TAP_DATA + 16'(4 * i), 32'h0);
+    for (int c = 0; c < N_CHAN; c++)
+      for (int k = 0; k < 4; k++) reg_expect(REG_FRAMES_OK + 16'(16 * c + 4 * k), 32'h0);
+    if (irq !== 1'b0) fail("irq high after reset");
+
+    note("read-write fields and their widths");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_write(REG_CHAN_EN, 32'hFFFF_FFFF);
+    reg_expect(REG_CHAN_EN, 32'h1FFF);
+    reg_write(REG_CHAN_EN, 32'h0000_0A5A);
+    reg_expect(REG_CHAN_EN, 32'h0000_0A5A);
+    reg_write(REG_TRAIN_EN, 32'hFFFF_E5A5);
+    reg_expect(REG_TRAIN_EN, 32'h0000_05A5);
+    reg_write(REG_DETECT, 32'hFFFF_FFFF);
+    reg_expect(REG_DETECT, 32'hFFFF_000F);
+    reg_write(REG_DETECT, 32'h1234_5678);
+    reg_expect(REG_DETECT, 32'h1234_0008);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h1F);
+    for (int i = 0; i < 8; i++) reg_write(REG_TAP_DATA + 16'(4 * i), 32'h9E37_79B9 * (i + 1));
+    for (int i = 0; i < 8; i++) reg_expect(REG_TAP_DATA + 16'(4 * i), 32'h9E37_79B9 * (i + 1));
+
+    note("write strobes: all zero writes nothing, any other writes the word");
+    @(posedge cfg_clk);
+    axil_write(REG_TAP_DATA, 32'h0BAD_F00D, 4'h0, resp);
+    if (resp !== RESP_OKAY) fail("write with no strobe was refused");
+    reg_expect(REG_TAP_DATA, 32'h9E37_79B9);
+    @(posedge cfg_clk);
+    axil_write(REG_TAP_DATA, 32'h1234_5678, 4'h2, resp);
+    reg_expect(REG_TAP_DATA, 32'h1234_5678);
+
+    note("SLVERR for writes to read-only registers, DECERR for unmapped addresses");
+    reg_write(REG_ID, 32'h0, RESP_SLVERR);
+    reg_write(REG_STATUS, 32'h0, RESP_SLVERR);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1);
+    unmapped = '{16'h0024, 16'h0030, 16'h003C, 16'h0060, 16'h00FC, 16'h01D0, 16'h4000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_expect(unmapped[i], 0, RESP_DECERR);
+      reg_write(unmapped[i], 32'hFFFF_FFFF, RESP_DECERR);
+    end
+    note("DECERR for addresses off the word grid, SLVERR for reading TAP_CMD");
+    reg_expect(REG_CHAN_EN + 16'h2, 0, RESP_DECERR);
+    reg_write(REG_IRQ_ENABLE + 16'h1, 32'h1F, RESP_DECERR);
+    reg_expect(REG_IRQ_ENABLE, 32'h1F);
+    reg_expect(REG_TAP_CMD, 0, RESP_SLVERR);
+    note("tap commands refused at once: op 3, channel 13");
+    reg_write(REG_TAP_CMD, 32'h3, RESP_SLVERR);
+    reg_write(REG_TAP_CMD, 32'h1 | (32'd13 << 8), RESP_SLVERR);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+
+    note("read and write meeting on one register");
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    @(posedge cfg_clk);
+    fork
+      axil_write(REG_IRQ_ENABLE, 32'hA, 4'hF, resp, 0);
+      axil_read(REG_IRQ_ENABLE, read_value, read_resp);
+    join
+    if (resp !== RESP_OKAY || read_resp !== RESP_OKAY || read_value !== 32'h5)
+      fail($sformatf("read taken with a write of the same register gave %h (%b, %b)", read_value, resp, read_resp));
+    reg_expect(REG_IRQ_ENABLE, 32'hA);
+    @(posedge cfg_clk);
+    fork
+      axil_write(REG_TAP_DATA + 16'h4, 32'hCAFE_0001, 4'hF, resp, 1);
+      axil_read(REG_TAP_DATA + 16'h8, read_value, read_resp);
+    join
+    if (read_value !== 32'h9E37_79B9 * 3) fail($sformatf("TAP_DATA2 read beside a write gave %h", read_value));
+    reg_expect(REG_TAP_DATA + 16'h4, 32'hCAFE_0001);
+
+    // defaults back, then events
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_TRAIN_EN, 32'h1FFF);
+    reg_write(REG_DETECT, DETECT_DEFAULT);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_CHAN_EN, 32'h1FFF & ~32'h4);
+    note("a good frame, a bad header, a frame on a disabled channel and one whose channel is disabled mid-PSDU");
+    tready_percent = 60;
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < 4; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 10.0, 20.0, 30.0);
+    void'(send_frame(0, make_frame(TX_11M, 1'b1, 8), 20));
+    f = make_frame(TX_2M, 1'b1, 8);
+    f.crc_error = 1;
+    void'(send_frame(1, f, 20));
+    e = send_frame(2, make_frame(TX_11M, 1'b1, 8), 20);
+    e.required = 0;
+    cut = send_frame(3, make_frame(TX_11M, 1'b1, 120), 40);
+    cut.required = 0;
+    cut.may_drop = 1;
+    for (int c = 0; c < 4; c++) send_idle(c, TAIL_CHIPS);
+    wait_words(cut, 4);
+    reg_write(REG_CHAN_EN, 32'h1FFF & ~32'hC);
+    wait_traffic_done();
+    if (e.started) fail("a disabled channel delivered a frame");
+    require_dropped(cut);
+    check_frames();
+    check_counters();
+
+    note("IRQ_STATUS is write-one-to-clear and irq follows the enabled bits");
+    reg_expect(REG_IRQ_STATUS, 32'h7);
+    check_irq();
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    check_irq();
+    if (irq !== 1'b1) fail("irq low with a header failure enabled");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h5);
+    check_irq();
+    if (irq !== 1'b0) fail("irq high after its status bit was cleared");
+
+    note("a write clears a counter");
+    reg_write(REG_FRAMES_OK, 32'h0);
+    reg_expect(REG_FRAMES_OK, 32'h0);
+    reg_write(REG_HDR_FAIL + 16'h10, 32'hFFFF);
+    reg_expect(REG_HDR_FAIL + 16'h10, 32'h0);
+
+    note("rx_enable low stops every channel, enable bits set again restart them");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CHAN_EN, 32'h1FFF);
+    e = send_frame(0, make_frame(TX_11M, 1'b1, 8), 20);
+    e.required = 0;
+    send_idle(0, TAIL_CHIPS);
+    wait_traffic_done(3000.0);
+    repeat (3000) @(posedge core_clk);
+    if (e.started) fail("a frame came through with rx_enable low");
+    reg_write(REG_CTRL, 32'h1);
+    void'(send_frame(3, make_frame(TX_5M5, 1'b1, 6), 20));
+    send_idle(3, TAIL_CHIPS);
+    wait_traffic_done();
+    check_frames();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // main
+  // ---------------------------------------------------------------------------
+  // every run ends within 250 us of simulated time
+  realtime watchdog_ns = 400_000.0;
+
+  initial begin : watchdog
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    show_frames = $test$plusargs("show_frames");
+    show_words = $test$plusargs("show_words");
+    show_beats = $test$plusargs("show_beats");
+    show_axi = $test$plusargs("show_axi");
+    void'($urandom(seed));
+    for (int c = 0; c < N_CHAN; c++) begin
+      streams[c] = new(seed * 64 + c);
+      books[c] = new();
+      hdr_fail_expected[c] = 0;
+    end
+    note($sformatf("run %s, seed %0d, core period %0.6f ns", test_name, seed, core_period_ns));
+
+    case (test_name)
+      "workload": run_workload();
+      "rates_long": run_rates(1'b0);
+      "rates_short": run_rates(1'b1);
+      "multipath": run_multipath();
+      "noise55": run_noise55();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "hdrfail": run_hdrfail();
+      "fwtaps": run_fwtaps();
+      "simultaneous": run_simultaneous();
+      "registers": run_registers();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    note($sformatf("%0d beats accepted, %0d stream words, %0d register accesses, %0d pass-through words compared",
+                   beats_accepted, words_seen, axil_transfers, pt_checked));
+    $display("FIGURE cycles %0d", longint'($realtime / core_period_ns));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
