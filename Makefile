@@ -123,10 +123,10 @@ $(B)/unit/%.result: FORCE
 	  echo "FAIL $*, see $(@D)/$*.log" | tee $@; \
 	fi
 
-# landing checks: sources and bench, then the flow through placement
+# landing checks: model, documents, unit benches, the sign-off bench, and the
+# flow through placement with its floorplan, early and equivalence checks
 ci:
-	signoff run signoff/cckrx.toml --only lock,design,bench
-	$(MAKE) place check-floorplan early equiv
+	bash scripts/ci.sh
 
 cts route signoff:
 	@echo "$@: this stage is not written yet"

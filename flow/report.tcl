@@ -54,6 +54,6 @@ proc layout_picture {file} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 800}] $file
+  save_image -resolution [expr {$height / 400}] $file
 }
 gui::show "layout_picture $out/cckrx.png" false
