@@ -611,6 +611,8 @@ module cckrx
     .ack_count      (ack_count),
     .ovr_valid      (ovr_valid),
     .ovr_chan       (ovr_chan),
+    .release_valid  (release_valid),
+    .release_chan   (release_chan),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tdata   (m_axis_tdata),

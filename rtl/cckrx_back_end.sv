@@ -24,6 +24,8 @@ module cckrx_back_end
   output logic [IDX_W-1:0] ack_count,
   input  logic             ovr_valid,
   input  logic [3:0]       ovr_chan,
+  input  logic             release_valid,
+  input  logic [3:0]       release_chan,
 
   // bytes to the MAC
   output logic             m_axis_tvalid,
@@ -60,12 +62,13 @@ module cckrx_back_end
   // pick the operation: a symbol, else a pending abort
   // ---------------------------------------------------------------------------
   logic [N_CHAN-1:0] overrun_pending;
-  logic [N_CHAN-1:0] lost_pending;
+  logic [N_CHAN-1:0] cut_pending;
   logic              lost_seen;
   logic [N_CHAN-1:0] pending;
   logic [N_CHAN-1:0] pending_first;
   logic [N_CHAN-1:0] sym_onehot;
   logic [N_CHAN-1:0] ovr_onehot;
+  logic [N_CHAN-1:0] release_onehot;
   logic [3:0]        pending_chan;
   logic              take_sym;
   logic              take_abort;
@@ -75,10 +78,11 @@ module cckrx_back_end
     for (int c = 0; c < N_CHAN; c++) begin
       sym_onehot[c] = sym_chan == 4'(c);
       ovr_onehot[c] = ovr_valid && ovr_chan == 4'(c);
+      release_onehot[c] = release_valid && release_chan == 4'(c);
     end
   end
 
-  assign pending = overrun_pending | lost_pending;
+  assign pending = overrun_pending | cut_pending;
   assign pending_first = pending & ~(pending - 1'b1);
 
   always_comb begin
@@ -92,6 +96,12 @@ module cckrx_back_end
 
   // A symbol of a channel with an abort waiting was decided before the engine
   // gave the channel up, so it is dropped and the abort goes first.
+  //
+  // Lost samples and every release of the engine cut the channel's frame. The
+  // engine also releases a channel after the last symbol of a frame and
+  // together with each overrun. The frame is then over, or the overrun wins
+  // the pick for that channel, so such a cut finds the channel in SFD search
+  // and changes nothing.
   assign take_sym = sym_valid && !ingress_lost && (sym_onehot & ~pending) != '0;
   assign take_abort = !take_sym && pending != '0;
   assign abort_overrun = (pending_first & overrun_pending) != '0;
@@ -99,13 +109,13 @@ module cckrx_back_end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overrun_pending <= '0;
-      lost_pending <= '0;
+      cut_pending <= '0;
       lost_seen <= 1'b0;
     end else begin
       lost_seen <= ingress_lost;
       overrun_pending <= (overrun_pending & ~(take_abort && abort_overrun ? pending_first : '0)) | ovr_onehot;
-      lost_pending <= (lost_pending & ~(take_abort && !abort_overrun ? pending_first : '0))
-                      | {N_CHAN{ingress_lost && !lost_seen}};
+      cut_pending <= (cut_pending & ~(take_abort && !abort_overrun ? pending_first : '0))
+                     | {N_CHAN{ingress_lost && !lost_seen}} | release_onehot;
     end
   end
 

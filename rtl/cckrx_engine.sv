@@ -219,6 +219,8 @@ module cckrx_engine
   logic [N_CHAN-1:0] overrun;
   logic              lost_q;
   logic              lost_rise;
+  logic [N_CHAN-1:0] enable_q;
+  logic [N_CHAN-1:0] enable_fall;
 
   assign arrival = (half_valid && half_chan < 4'(N_CHAN) && !ingress_lost)
                  ? chan_enable & (N_CHAN'(1) << half_chan) : '0;
@@ -230,7 +232,7 @@ module cckrx_engine
     if (!rst_n || ingress_lost) begin
       pending <= '0;
     end else begin
-      pending <= ((pending & ~pick) | arrival) & ~overrun;
+      pending <= ((pending & ~pick) | arrival) & ~overrun & chan_enable;
     end
   end
 
@@ -247,6 +249,19 @@ module cckrx_engine
       lost_q <= 1'b0;
     end else begin
       lost_q <= ingress_lost;
+    end
+  end
+
+  // A channel whose enable falls is aborted, held in search and released. The
+  // fall is registered once more so that the release reaches the back end a
+  // cycle after the last symbol that the aborted block let through.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      enable_fall <= '0;
+    end else begin
+      enable_q <= chan_enable;
+      enable_fall <= enable_q & ~chan_enable;
     end
   end
 
@@ -625,7 +640,7 @@ module cckrx_engine
       block_abort <= 1'b0;
     end else if (state == S_IDLE) begin
       block_abort <= 1'b0;
-    end else if (ingress_lost || |(overrun & cur_mask) || stale_abort) begin
+    end else if (ingress_lost || |(overrun & cur_mask) || stale_abort || |(cur_mask & ~enable_q)) begin
       block_abort <= 1'b1;
     end
   end
@@ -841,8 +856,9 @@ module cckrx_engine
   assign closing = state == S_CLOSE && !(lock_request && release_pending_cur);
   assign write_back = closing && !block_abort;
 
+  // a disabled channel is held in search
   always_comb begin
-    clear = overrun;
+    clear = overrun | ~enable_q;
     if (ingress_lost) begin
       clear = '1;
     end
@@ -858,7 +874,7 @@ module cckrx_engine
   logic [N_CHAN-1:0] overrun_set;
 
   always_comb begin
-    release_set = overrun;
+    release_set = overrun | enable_fall;
     overrun_set = overrun;
     if (lost_rise) begin
       release_set = '1;

@@ -23,6 +23,8 @@ module cckrx_back_end_tb;
   logic [IDX_W-1:0] ack_count;
   logic             ovr_valid;
   logic [3:0]       ovr_chan;
+  logic             release_valid;
+  logic [3:0]       release_chan;
   logic             m_axis_tvalid;
   logic             m_axis_tready;
   logic [31:0]      m_axis_tdata;
@@ -50,6 +52,8 @@ module cckrx_back_end_tb;
     .ack_count     (ack_count),
     .ovr_valid     (ovr_valid),
     .ovr_chan      (ovr_chan),
+    .release_valid (release_valid),
+    .release_chan  (release_chan),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
@@ -238,7 +242,9 @@ module cckrx_back_end_tb;
 
   // ---------------------------------------------------------------------------
   // engine model: one symbol a cycle at most, waits for the answer to every
-  // symbol before the PSDU
+  // symbol before the PSDU. Like the engine, it releases a channel after the
+  // last symbol of a frame, with each overrun, on lost samples and when the
+  // channel is disabled, one release a cycle, lowest channel first.
   // ---------------------------------------------------------------------------
   localparam int ENG_IDLE = 0;
   localparam int ENG_PREAMBLE = 1;
@@ -260,6 +266,15 @@ module cckrx_back_end_tb;
   int race_delay [N_CHAN];
   int race_timer [N_CHAN];
   bit eng_hold [N_CHAN];
+  int release_due [N_CHAN];
+  int end_release_delay = -1;
+  int disable_request = -1;
+  int disable_pos [N_CHAN];
+
+  // extra cycles from the last symbol of a frame to its release
+  function automatic int end_release();
+    return end_release_delay >= 0 ? end_release_delay : int'($urandom_range(0, 8));
+  endfunction
 
   function automatic bit can_send(input int c);
     if (eng_pos[c] + eng_nbits[c] > tx_bits[c].size()) begin
@@ -301,6 +316,7 @@ module cckrx_back_end_tb;
           ACK_ABORT: begin
             eng_phase[c] = ENG_DONE;
             eng_abort_pos[c] = eng_pos[c];
+            release_due[c] = end_release();
           end
           default: begin
           end
@@ -310,6 +326,7 @@ module cckrx_back_end_tb;
 
     sym_valid <= 1'b0;
     ovr_valid <= 1'b0;
+    release_valid <= 1'b0;
 
     // an overrun timed against the header's last symbol
     for (int k = 0; k < N_CHAN; k++) begin
@@ -318,6 +335,7 @@ module cckrx_back_end_tb;
         ovr_chan <= 4'(k);
         eng_phase[k] = ENG_DONE;
         race_timer[k] = -1;
+        release_due[k] = 0;
       end else if (race_timer[k] > 0) begin
         race_timer[k]--;
       end
@@ -327,6 +345,7 @@ module cckrx_back_end_tb;
       ovr_valid <= 1'b1;
       ovr_chan <= 4'(overrun_request);
       eng_phase[overrun_request] = ENG_DONE;
+      release_due[overrun_request] = 0;
       overrun_request = -1;
     end
 
@@ -337,9 +356,42 @@ module cckrx_back_end_tb;
         if (eng_phase[k] != ENG_IDLE) begin
           eng_phase[k] = ENG_DONE;
         end
+        if (!ingress_lost) begin
+          release_due[k] = 0;
+        end
       end
     end else begin
       ingress_lost <= 1'b0;
+    end
+
+    // a disabled channel sends nothing more and is released
+    if (disable_request >= 0) begin
+      if (eng_phase[disable_request] != ENG_IDLE) begin
+        eng_phase[disable_request] = ENG_DONE;
+      end
+      disable_pos[disable_request] = eng_pos[disable_request];
+      release_due[disable_request] = 0;
+      disable_request = -1;
+    end
+
+    if (!rst_n) begin
+      for (int k = 0; k < N_CHAN; k++) begin
+        release_due[k] = -1;
+      end
+    end
+
+    for (int k = 0; k < N_CHAN; k++) begin
+      if (release_due[k] == 0) begin
+        release_valid <= 1'b1;
+        release_chan <= 4'(k);
+        release_due[k] = -1;
+        break;
+      end
+    end
+    for (int k = 0; k < N_CHAN; k++) begin
+      if (release_due[k] > 0) begin
+        release_due[k]--;
+      end
     end
 
     if (lost_request == 0 && $urandom_range(99) >= eng_gap) begin
@@ -365,6 +417,7 @@ module cckrx_back_end_tb;
             eng_left[c]--;
             if (eng_left[c] == 0) begin
               eng_phase[c] = ENG_DONE;
+              release_due[c] = end_release();
             end
           end else begin
             eng_wait[c] = 1'b1;
@@ -784,6 +837,124 @@ module cckrx_back_end_tb;
     finish_test("abort_races");
   endtask
 
+  // waits until channel c has sent the given number of bits past a mark
+  task automatic wait_bits(input int c, input int mark, input int bits);
+    int waited;
+    waited = 0;
+    while (eng_pos[c] < mark + bits && eng_phase[c] != ENG_DONE && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(eng_pos[c] >= mark + bits && eng_phase[c] != ENG_DONE,
+          $sformatf("chan %0d: bit %0d not reached", c, mark + bits));
+  endtask
+
+  task automatic disable_channel(input int c);
+    disable_request = c;
+    @(negedge clk);
+  endtask
+
+  // Channel 4 (11 Mb/s) is disabled with nine words out and three bytes of
+  // the tenth gathered, channel 8 (2 Mb/s) with three words out and three
+  // symbols into its 13th byte. Each frame ends in a cut word holding the
+  // whole bytes gathered, which for channel 8 is a word with tkeep 0.
+  task automatic test_disable_mid_psdu();
+    int delivered;
+    int decided;
+    int chans [2];
+    clear_events();
+    mac_ready_pct = 50;
+    tx_frame(4, 1'b1, RATE_11M, 60, 20, -1, -1, 1'b0);
+    tx_frame(8, 1'b0, RATE_2M, 30, 50, -1, -1, 1'b0);
+    start_engine(4);
+    start_engine(8);
+    wait_bits(4, tx_header_end[4], 39 * 8);
+    disable_channel(4);
+    wait_bits(8, tx_header_end[8], 12 * 8 + 6);
+    disable_channel(8);
+    wait_engines(40000);
+    chans = '{4, 8};
+    foreach (chans[i]) begin
+      decided = (disable_pos[chans[i]] - tx_header_end[chans[i]]) / 8;
+      expect_cut_frame(chans[i], delivered);
+      check(delivered == decided, $sformatf("chan %0d: cut frame carried %0d bytes, %0d were decided",
+                                            chans[i], delivered, decided));
+      expect_no_words(chans[i]);
+      expect_event(EVT_DROP, chans[i], 1);
+      expect_no_other_events(chans[i], EVT_DROP);
+    end
+    mac_ready_pct = 100;
+    finish_test("disable_mid_psdu");
+  endtask
+
+  // Channel 5 is disabled 20 bits into its header and leaves no trace.
+  // Channel 6 is disabled two bytes into its PSDU, before its first word:
+  // nothing reaches the MAC, and the frame counts as dropped.
+  task automatic test_disable_before_words();
+    clear_events();
+    tx_frame(5, 1'b0, RATE_1M, 20, 40, -1, -1, 1'b0);
+    tx_frame(6, 1'b1, RATE_11M, 20, 30, -1, -1, 1'b0);
+    start_engine(5);
+    wait_bits(5, tx_sfd_end[5], 20);
+    disable_channel(5);
+    start_engine(6);
+    wait_bits(6, tx_header_end[6], 16);
+    disable_channel(6);
+    wait_engines(20000);
+    expect_no_words(5);
+    expect_no_other_events(5, -1);
+    expect_no_words(6);
+    expect_event(EVT_DROP, 6, 1);
+    expect_no_other_events(6, EVT_DROP);
+    finish_test("disable_before_words");
+  endtask
+
+  // Channel 9 is released one to eight cycles after the last symbol of a frame,
+  // while the MAC is slow and the frame's last word still waits, and then
+  // disabled once more. Every frame arrives whole.
+  task automatic test_disable_after_end();
+    clear_events();
+    mac_ready_pct = 20;
+    for (int d = 0; d < 8; d++) begin
+      end_release_delay = d;
+      tx_frame(9, 1'b1, RATE_11M, 13, 30, -1, -1, 1'b0);
+      start_engine(9);
+      wait_engines(20000);
+      disable_channel(9);
+      repeat (100) @(negedge clk);
+      expect_frame(9);
+      expect_no_words(9);
+    end
+    expect_event(EVT_FRAME_OK, 9, 8);
+    expect_no_other_events(9, EVT_FRAME_OK);
+    end_release_delay = -1;
+    mac_ready_pct = 100;
+    finish_test("disable_after_end");
+  endtask
+
+  // The channels disabled above are enabled again and find new frames from
+  // SFD search.
+  task automatic test_reenable();
+    int chans [4];
+    clear_events();
+    tx_frame(4, 1'b0, RATE_5M5, 15, 40, -1, -1, 1'b0);
+    tx_frame(5, 1'b1, RATE_2M, 9, 20, -1, -1, 1'b0);
+    tx_frame(6, 1'b0, RATE_11M, 22, 60, -1, -1, 1'b0);
+    tx_frame(8, 1'b1, RATE_1M, 5, 10, -1, -1, 1'b0);
+    chans = '{4, 5, 6, 8};
+    foreach (chans[i]) begin
+      start_engine(chans[i]);
+    end
+    wait_engines(40000);
+    foreach (chans[i]) begin
+      expect_frame(chans[i]);
+      expect_no_words(chans[i]);
+      expect_event(EVT_FRAME_OK, chans[i], 1);
+      expect_no_other_events(chans[i], EVT_FRAME_OK);
+    end
+    finish_test("reenable");
+  endtask
+
   // A reset in the middle of a frame abandons it without tlast. The first
   // symbol of a new frame is taken on the first edge out of reset.
   task automatic test_reset_mid_frame();
@@ -823,6 +994,7 @@ module cckrx_back_end_tb;
     ingress_lost = 1'b0;
     sym_valid = 1'b0;
     ovr_valid = 1'b0;
+    release_valid = 1'b0;
     m_axis_tready = 1'b0;
     held = 1'b0;
     for (int c = 0; c < N_CHAN; c++) begin
@@ -830,6 +1002,8 @@ module cckrx_back_end_tb;
       race_delay[c] = -1;
       race_timer[c] = -1;
       eng_hold[c] = 1'b0;
+      release_due[c] = -1;
+      disable_pos[c] = -1;
     end
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -844,6 +1018,10 @@ module cckrx_back_end_tb;
     test_ingress_lost();
     test_overrun();
     test_abort_races();
+    test_disable_mid_psdu();
+    test_disable_before_words();
+    test_disable_after_end();
+    test_reenable();
     test_reset_mid_frame();
 
     $display("back end: %0d failed", failures);

@@ -1,4 +1,4 @@
-// Decision engine on whole frames: search, lock, Barker header, CCK and Barker PSDU, abort
+// Decision engine on whole frames: search, lock, Barker header, CCK and Barker PSDU, abort, disable
 module engine_frames_tb;
   import cckrx_pkg::*;
 
@@ -10,6 +10,8 @@ module engine_frames_tb;
   localparam int HEADER = 6;
   localparam int CHAN_A = 2;
   localparam int CHAN_B = 7;
+  localparam int CHAN_C = 11;
+  localparam int PHASE [3] = '{0, 12, 6};
 
   localparam int ROLE_NONE = 0;
   localparam int ROLE_MODE = 1;
@@ -343,10 +345,10 @@ module engine_frames_tb;
     tick <= tick + 1;
     made_valid <= 1'b0;
     if (rst_n) begin
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         int chan;
-        chan = k == 0 ? CHAN_A : CHAN_B;
-        if (tick % CHIP_PERIOD == k * (CHIP_PERIOD / 2) && produced[chan] < LEN) begin
+        chan = k == 0 ? CHAN_A : (k == 1 ? CHAN_B : CHAN_C);
+        if (tick % CHIP_PERIOD == PHASE[k] && produced[chan] < LEN) begin
           ring[chan][produced[chan] % 128] <= {16'(tx_im[chan][produced[chan]]), 16'(tx_re[chan][produced[chan]])};
           produced[chan] <= produced[chan] + 1;
           if (produced[chan] % 64 == 63) begin
@@ -507,6 +509,100 @@ module engine_frames_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // channel C: its enable cleared in a PSDU block, after a frame and in a
+  // header, and set again in between
+  // ---------------------------------------------------------------------------
+  localparam int C_FIRST = 6;
+
+  bit c_quiet = 1'b0;
+  bit c_check_search = 1'b0;
+  bit c_done = 1'b0;
+  int c_search_blocks = 0;
+
+  // once released, a disabled channel does nothing until it is enabled again
+  always @(posedge clk) begin
+    if (rst_n && c_quiet && ((sym_valid && sym_chan == 4'(CHAN_C)) || (lock_valid && lock_chan == 4'(CHAN_C))
+        || (det_valid && det_chan == 4'(CHAN_C)) || (ovr_valid && ovr_chan == 4'(CHAN_C)))) begin
+      errors++;
+      $error("channel %0d active while disabled", CHAN_C);
+    end
+  end
+
+  // its first block after the enable is a search
+  always @(posedge clk) begin
+    if (c_check_search && u_engine.state == u_engine.S_RUN && u_engine.cur_chan == 4'(CHAN_C)) begin
+      if (!u_engine.searching) begin
+        errors++;
+        $error("channel %0d enabled again kept its lock", CHAN_C);
+      end
+      c_search_blocks++;
+      c_check_search = 1'b0;
+    end
+  end
+
+  task automatic disable_c(input string when);
+    int earlier;
+    int waited;
+    earlier = releases[CHAN_C];
+    chan_enable[CHAN_C] = 1'b0;
+    waited = 0;
+    while (releases[CHAN_C] == earlier && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (releases[CHAN_C] == earlier) begin
+      errors++;
+      $error("channel %0d not released when disabled %s", CHAN_C, when);
+    end
+    c_quiet = 1'b1;
+  endtask
+
+  task automatic enable_c();
+    chan_enable[CHAN_C] = 1'b1;
+    c_quiet = 1'b0;
+    c_check_search = 1'b1;
+  endtask
+
+  task automatic wait_c(input int chip);
+    while (produced[CHAN_C] < chip) @(negedge clk);
+  endtask
+
+  initial begin : channel_c
+    wait (rst_n);
+
+    // in the middle of a block of the first frame's PSDU
+    while (frame_decoded[C_FIRST] < 20 && produced[CHAN_C] < 1100) @(negedge clk);
+    while (!(u_engine.state == u_engine.S_RUN && u_engine.cur_chan == 4'(CHAN_C) && !u_engine.searching)
+           && produced[CHAN_C] < 1100) @(negedge clk);
+    if (u_engine.state != u_engine.S_RUN || u_engine.cur_chan != 4'(CHAN_C)) begin
+      errors++;
+      $error("no PSDU block of channel %0d to disable", CHAN_C);
+    end
+    disable_c("in a PSDU block");
+    wait_c(1300);
+    enable_c();
+
+    // the second frame is found from search, then the channel is disabled idle
+    wait_c(2250);
+    disable_c("after its frame");
+    repeat (200) @(negedge clk);
+    enable_c();
+
+    // in the third frame's header, kept off over the sample loss
+    while (!(locked[CHAN_C] && next_start[CHAN_C] >= 2350 + 11 * (PREAMBLE + 2)) && produced[CHAN_C] < 2850) begin
+      @(negedge clk);
+    end
+    if (!locked[CHAN_C]) begin
+      errors++;
+      $error("channel %0d not locked on its third frame", CHAN_C);
+    end
+    disable_c("in a header");
+    wait_c(3100);
+    enable_c();
+    c_done = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
   // run
   // ---------------------------------------------------------------------------
   int flip_chip;
@@ -516,6 +612,7 @@ module engine_frames_tb;
     chan_enable = '0;
     chan_enable[CHAN_A] = 1'b1;
     chan_enable[CHAN_B] = 1'b1;
+    chan_enable[CHAN_C] = 1'b1;
     train_enable = '1;
     pat_ready = '1;
     ingress_lost = 1'b0;
@@ -555,6 +652,11 @@ module engine_frames_tb;
     build_frame(CHAN_B, 1450, 1, 20, PREAMBLE + 2, LEN, 1'b0);
     build_frame(CHAN_A, 2400, 3, 30, -1, LEN, 1'b0);
     build_frame(CHAN_A, 3200, 1, 12, -1, LEN, 1'b0);
+
+    // C: 11 Mb/s cut in its PSDU, 5.5 Mb/s whole, 11 Mb/s cut in its header
+    build_frame(CHAN_C, 120, 3, 60, -1, LEN, 1'b0);
+    build_frame(CHAN_C, 1500, 2, 20, -1, LEN, 1'b0);
+    build_frame(CHAN_C, 2350, 3, 24, -1, LEN, 1'b0);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -604,6 +706,16 @@ module engine_frames_tb;
         errors++;
         $error("channel %0d not released after the sample loss", c);
       end
+    end
+    if (!c_done || c_search_blocks != 3) begin
+      errors++;
+      $error("channel %0d script did not finish, %0d searches after an enable", CHAN_C, c_search_blocks);
+    end
+    if (frame_decoded[C_FIRST] < 20 || frame_decoded[C_FIRST] >= 60 || frame_decoded[C_FIRST + 1] != 20
+        || frame_decoded[C_FIRST + 2] != 0) begin
+      errors++;
+      $error("channel %0d decoded %0d of 60, %0d of 20 and %0d of 24 PSDU symbols, expected 20 to 59, 20 and 0",
+             CHAN_C, frame_decoded[C_FIRST], frame_decoded[C_FIRST + 1], frame_decoded[C_FIRST + 2]);
     end
     if (releases[CHAN_A] < 4 || releases[CHAN_B] < 3 || overruns != 1 || overrun_chan != 1) begin
       errors++;
