@@ -444,9 +444,13 @@ Settings
 --------
 
 ``rx_enable`` low disables all channels, as if ``CHAN_EN`` were zero.
-Clearing a channel's enable bit drops the channel's beats from then on. It
-does not yet end a frame in progress, which then stays open on the MAC
-stream (CCKRX specification, Known limits).
+Clearing a channel's enable bit drops the channel's beats from then on and
+returns the channel to search. A frame in progress ends as a cut frame: if
+it has words out, the bytes gathered so far go out in a last word with
+``tlast`` and ``tuser`` set, and a frame inside its PSDU counts one DROP
+whether or not it had sent words. A frame still in its preamble or header
+ends without any word or event. When the bit is set again, the channel
+starts in search with a cleared context.
 
 A channel whose ``TRAIN_EN`` bit is set is trained on each detection. A
 channel whose bit is clear always uses its current tap set with all four

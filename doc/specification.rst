@@ -967,11 +967,14 @@ reserve is enough because a channel has at most one open frame. With 19
 free entries, the MAC can stall for about 4 us at full load (a word every
 224 ns from thirteen channels at 11 Mb/s) before the first frame is cut.
 
-A frame also ends early when its channel is aborted by an overrun or by
-losing its samples (a ``chip_rst_n`` reset). If words of the frame have
+A frame also ends early when its channel is aborted by an overrun, by
+losing its samples (a ``chip_rst_n`` reset) or by a cleared enable bit. The
+engine registers each channel's enable and, on a falling edge, aborts the
+channel's block, holds its context in search and releases it, and the back
+end takes the release as the end of an open frame. If words of the frame have
 already entered the FIFO, a last word carrying the bytes gathered so far
 (possibly none, ``tkeep`` = 0) follows with ``tlast`` and ``tuser``. A frame
-cut by lost samples counts as ``DROP``. A frame cut by an overrun counts
+cut by lost samples or a cleared enable counts as ``DROP``. A frame cut by an overrun counts
 only as ``OVERRUN``, which the engine reports.
 
 Events
@@ -1457,12 +1460,6 @@ The trainer serves one channel at a time and gives up on a channel that
 waits more than 16 symbols. When more than about five preambles start
 together, the later channels are not trained and are decoded on their one
 lock chain.
-
-Clearing a channel's enable bit stops its beats, but the engine does not
-yet release the channel, so a frame in progress is not ended. It stays
-open on the MAC stream without ``tlast``, and if the bit is set again, the
-channel carries on from the samples that then arrive. Ending the frame as a
-cut frame and returning the channel to search is planned.
 
 PBCC frames (SERVICE bit 3 set) are decoded as CCK, so their bytes are wrong
 and only the frame check sequence in the MAC catches them.

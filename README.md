@@ -45,9 +45,9 @@ the testbench; constraints for both modes; the flow through placement on the
 designed floorplan with placed timing met at SS.
 
 Open (each also in `signoff/pending`): clock trees, routing, GDS and a whole
-sign-off run; coverage and mutants; carrier and chip-timing tracking (a
-known limit of the receiver); a channel whose enable bit is cleared keeps an
-open frame until it ends.
+sign-off run; coverage and mutants; one byte error in the bench's multipath
+run. Carrier and chip-timing tracking is not in the design (a known limit
+of the receiver, in the specification's Known limits).
 
 ## Building and testing
 
