@@ -96,7 +96,8 @@
       "+test=hdrfail +seed=1",
       "+test=fwtaps +seed=1",
       "+test=simultaneous +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=multipath_trained +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1126,6 +1126,102 @@ module cckrx_tb;
     check_counters();
   endtask
 
+  // A training holds the trainer for about 11 symbols, and a channel that
+  // waits 16 symbols is not trained. Channels 3 to 6 start their frames this
+  // many chips apart, so that each finds the trainer free or nearly so.
+  localparam int TRAIN_SPACING = 200;
+
+  // Trained taps miss the paths by noise, rounding and the residue of the
+  // Barker sidelobes, up to 3 sample units on the mild channels. The limit
+  // is 4 sample units in tap units. Default taps miss the main path by 20 or
+  // more.
+  localparam int TRAINED_TAP_SLACK = 1024;
+
+  // one 16-bit tap component, I of tap i at 2i and Q at 2i + 1
+  function automatic int tap_part(bit [255:0] word, int index);
+    return int'($signed(word[16 * index +: 16]));
+  endfunction
+
+  // Trained taps of each channel read back against its own paths. The
+  // estimate takes the sign of its first SYNC symbol, so each channel is
+  // matched up to one common sign.
+  task automatic check_trained_taps(input int channels);
+    bit [255:0] got [N_CHAINS];
+    bit [255:0] want [N_CHAINS];
+    longint dot;
+    int sign;
+    int gap;
+    int worst;
+    int worst_chain;
+    int worst_part;
+    for (int c = 0; c < channels; c++) begin
+      dot = 0;
+      for (int k = 0; k < N_CHAINS; k++) begin
+        tap_read_word(c, k, got[k]);
+        want[k] = streams[c].channel.matched_word(k, PEAK_LAG);
+        for (int i = 0; i < 16; i++) dot += longint'(tap_part(got[k], i)) * tap_part(want[k], i);
+      end
+      sign = dot < 0 ? -1 : 1;
+
+      worst = 0;
+      worst_chain = 0;
+      worst_part = 0;
+      for (int k = 0; k < N_CHAINS; k++) begin
+        for (int i = 0; i < 16; i++) begin
+          gap = tap_part(got[k], i) - sign * tap_part(want[k], i);
+          if (gap < 0) gap = -gap;
+          if (gap > worst) begin
+            worst = gap;
+            worst_chain = k;
+            worst_part = i;
+          end
+        end
+      end
+
+      if (worst > TRAINED_TAP_SLACK) begin
+        int tap;
+        tap = worst_part / 2;
+        fail($sformatf("channel %0d: chain %0d tap %0d is (%0d, %0d), its paths give (%0d, %0d)", c, worst_chain, tap,
+                       tap_part(got[worst_chain], 2 * tap), tap_part(got[worst_chain], 2 * tap + 1),
+                       sign * tap_part(want[worst_chain], 2 * tap), sign * tap_part(want[worst_chain], 2 * tap + 1)));
+      end else begin
+        note($sformatf("channel %0d: trained taps within %0d of its paths", c, worst));
+      end
+    end
+  endtask
+
+  // The multipath run's channels, with every channel trained and ISI
+  // cancelled on the strong echoes.
+  task automatic run_multipath_trained();
+    tx_rate_t rates [4];
+
+    rates = '{TX_1M, TX_2M, TX_5M5, TX_11M};
+    power_on();
+    tready_percent = 80;
+    smp_rate = OFFER_ALL;
+
+    note("mild multipath, every rate, long and short preambles");
+    for (int c = 0; c < 4; c++) begin
+      set_multipath_mild(c, 2.0);
+      void'(send_frame(c, make_frame(rates[c], c == 1 || c == 2, c == 0 ? 3 : 24),
+                       30 + 17 * c + (c == 3 ? TRAIN_SPACING : 0)));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    note($sformatf("strong late echoes at 11 Mb/s, with channels 3 to 6 starting %0d chips apart so that each is trained",
+                   TRAIN_SPACING));
+    for (int c = 4; c < 7; c++) begin
+      set_multipath_strong(c, 2.0);
+      void'(send_frame(c, make_frame(TX_11M, c[0], 48), 25 + 19 * c + TRAIN_SPACING * (c - 2)));
+      send_idle(c, TAIL_CHIPS);
+    end
+
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+    check_trained_taps(7);
+  endtask
+
   // 5.5 Mb/s with noise of sigma 16 on an amplitude of 40 per chain, about
   // 5 dB per chain. From sigma 18 on, the reference model itself loses a
   // byte now and then, and a design that rounds differently loses other
@@ -1654,6 +1750,7 @@ module cckrx_tb;
       "rates_long": run_rates(1'b0);
       "rates_short": run_rates(1'b1);
       "multipath": run_multipath();
+      "multipath_trained": run_multipath_trained();
       "noise55": run_noise55();
       "resets": run_resets();
       "backpressure": run_backpressure();
