@@ -43,7 +43,7 @@ list, and the flow scripts named below have not run yet.
      - Search finds the symbol offset through the default taps, but trained taps ``conj(h[7-k])`` move the composite peak 7 chips later. Each later Barker correlation lands on a sidelobe and the SFD is not found. After reset the tap store is undefined, and a job that overlaps the four tap-word writes mixes old and new taps.
      - high
      - One delay convention, with the composite peak at the same lag for default and trained taps (lag 5 since R16). A reset sweep writes default taps and zero patterns. New taps go to a spare set, and the channel's base moves at a chip boundary.
-     - ``test=multipath`` with the strongest path not first (passes), ``front`` in ``make unit`` (passes), four-state simulation after reset with samples flowing (planned)
+     - ``test=multipath_trained`` with the strongest path not first, every channel trained and its taps read back (passes), ``front`` in ``make unit`` (passes), four-state simulation after reset with samples flowing (planned)
    * - R5
      - Tap reads use slots of the cycle modulo 8, one per lane. Eight lanes leave no slot, so trainer, pattern builder and firmware never reach the tap store and the register bus hangs. A firmware read-modify-write racing a trainer write restores old taps.
      - medium
@@ -73,7 +73,7 @@ list, and the flow scripts named below have not run yet.
      - Search runs on the sum of four chains with unrelated phases. A strong signal with chain phases 0, 180, 0 and 180 degrees cancels and is never detected.
      - high
      - Search uses one chain per block, rotating every 64 chips. Detection locks the channel to the chain that found it, and chains are combined only after training.
-     - ``test=multipath`` with chain phases 0, 180, 0 and 180 degrees (passes)
+     - ``test=multipath_trained`` and ``test=multipath`` with chain phases 0, 180, 0 and 180 degrees (every channel detected in both)
    * - R11
      - Nothing tracks carrier or chip-clock offset. At 40 ppm the carrier turns 35 degrees per Barker symbol, and a 1,500-byte frame at 1 Mb/s drifts by 5.3 chips.
      - high
@@ -83,7 +83,7 @@ list, and the flow scripts named below have not run yet.
      - Switching to trained taps jumps the carrier phase. With thirteen preambles at once the trainer falls behind, and the last switch can land in the SFD or header and corrupt it.
      - high
      - Training must start within 16 symbols of detection or is skipped, which keeps the switch in the SYNC field. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Channels beyond about five that start together stay untrained, a known limit.
-     - ``test=simultaneous`` (passes), ``make unit`` (passes)
+     - ``test=simultaneous`` (passes), ``make unit`` (passes), ``test=multipath`` (fails: seven preambles within 140 chips leave three channels untrained and one of them, with strong echoes, loses three bytes; the trainer's capacity is still to be raised)
    * - R13
      - An asynchronously asserted reset drops ``smp_ready`` or ``m_axis_tvalid`` between the neighbour's clock edges, and the neighbour counts a transfer that was never taken.
      - high
@@ -103,4 +103,4 @@ list, and the flow scripts named below have not run yet.
      - With the composite peak at lag 7, the trained filter's eight taps start at the path that the search locked to, which is the strongest one. An earlier path is never collected. At 11 Mb/s over five paths with the strongest second and no noise, the reference model decoded 102 wrong bits of 2,400.
      - high
      - Architecture change: the peak lag is 5. The default tap is ``h[5]``, and the trainer opens its window 7 chips before each symbol and takes its reference at lag 2, so the filter spans two chips before the locked path and five after it. The estimate gets a Barker sidelobe correction. The model then decodes the case without error.
-     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath`` (passes), ``make unit`` and ``front`` in ``make unit`` (pass)
+     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath_trained`` (passes), ``make unit`` and ``front`` in ``make unit`` (pass)

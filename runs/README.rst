@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
-5% OCV, the setup uncertainty of each clock and ideal clocks before the clock
-tree. Area is the standard-cell and macro area that synthesis or the stage
+5% OCV and the setup uncertainty of each clock, with ideal clocks before the
+clock tree and extracted parasitics after routing; hold after routing is at
+FF. Area is the standard-cell and macro area that synthesis or the stage
 reports. A dash means the stage did not produce the figure.
 
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
@@ -12,6 +13,7 @@ run     commit                   stage reached   WNS ps   TNS ps   hold ps   ove
 r01     six-lane RTL (see r01)   synthesis       +14 est  --       --        --          --     108,439     29,122 (macros in)
 r02     8f13d9f                  synthesis       +3 est   --       --        --          --     103,960     28,433 (macros in)
 r03     c5dbb4c                  placement       +11.3    0.0      +12.1     0.0998 gp   --     see r03     31,770 (53% of core)
+r04     before c5dbb4c           routed          +24.5    0.0      +5.4 FF   none        0      125,207     20,651 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -20,3 +22,4 @@ global placement (no routing has been run yet). The records:
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
 - ``r03_first_placement.rst``: floorplan, chains and placed timing.
+- ``r04_first_route.rst``: clock trees, routing and timing with extracted parasitics.
