@@ -60,3 +60,8 @@ comma := ,
 # benches faster than several.
 unit_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps --threads 1 \
   --build-threads $(THREADS) $(foreach param,$(3),-G$(param)) > $(4) 2>&1
+
+# four-state reset check: $(1) file list, $(2) top, $(3) log. The design's
+# sources carry no time unit and get the one of the sign-off bench.
+xcheck_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 \
+  --build-threads $(THREADS) > $(3) 2>&1
