@@ -123,6 +123,21 @@ $(B)/unit/%.result: FORCE
 	  echo "FAIL $*, see $(@D)/$*.log" | tee $@; \
 	fi
 
+# Four-state reset check of the top: it passes when the simulator exits 0 and
+# the bench prints its pass line.
+XCHECK_LIST ?= tests/xcheck/cckrx_xcheck.f
+XCHECK_TOP ?= cckrx_xcheck_tb
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(B)/xcheck
+	@if $(call xcheck_run,$(XCHECK_LIST),$(XCHECK_TOP),$(B)/xcheck/$(XCHECK_TOP).log) && \
+	  grep -qx 'XCHECK PASS' $(B)/xcheck/$(XCHECK_TOP).log; then \
+	  echo "xcheck: 1 passed, 0 failed"; \
+	else \
+	  echo "xcheck: 0 passed, 1 failed"; exit 1; \
+	fi
+
 # landing checks: model, documents, unit benches, the sign-off bench, and the
 # flow through placement with its floorplan, early and equivalence checks
 ci:

@@ -37,6 +37,7 @@ bench_pid=$!
 step model python3 -m pytest -q -p no:cacheprovider tests/model
 step documents docs
 step unit make unit
+step reset_xcheck make xcheck
 step place make place check-floorplan
 step early make early
 step equivalence make equiv
