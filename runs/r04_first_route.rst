@@ -7,8 +7,9 @@ fix and the enable release not yet in) went through the first versions of
 memories' clock pins taken off the macro tree and the skew schedule applied,
 timing and hold repair at SS and FF in both modes, global and detailed
 routing on M2 to M7, antenna repair and extraction. The tree took 4 minutes
-and routing 3. The sign-off command's ``slack`` and ``electrical`` checks then
-ran on the routed DEF with a scratch copy of the configuration.
+and routing 3. The sign-off command's ``slack``, ``electrical`` and ``clocks``
+checks then ran on the routed DEF with a scratch copy of the configuration
+(82 minutes, most of it in ``clocks``).
 
 ::
 
@@ -21,9 +22,14 @@ ran on the routed DEF with a scratch copy of the configuration.
   vt_share: SLVT 6.7% of 125378 cells
   FAIL  slack        36 of 37 items passed
         fail pending/*: nothing fails under the pending row cckrx:slack: remove the row
+  FAIL  clocks       28 of 29 items passed, 4938 s
+        fail pending/*: nothing fails under the pending row cckrx:clocks: remove the row
+  figures: period_ns=0.88889 setup_slack_ns=0.024518 hold_slack_ns=0.005381
 
-The only failing item of the two checks was the pending row itself: every
-setup and hold check passed in both modes at SS, TT and FF.
+The only failing item of the three checks was the pending row itself: every
+setup and hold check passed in both modes at SS, TT and FF, and so did the
+clock checks (a built tree, clock-pin slew, port registers near the mean
+arrival).
 
 ==========  ==============  ============  ==============  ============
 clock       setup SS (ps)   hold SS (ps)  setup FF (ps)   hold FF (ps)
@@ -42,5 +48,4 @@ not rebuild this database; the scripts changed after this run while the
 tree was tuned (a second route with them also ended with no router
 violation); the whole sign-off run (power, IR with stated feed points,
 DRC, LVS, crossings, equivalence of the routed netlist, gate-level
-simulation) has not been made; the sign-off command's ``clocks`` check had
-not finished after 50 minutes and was stopped.
+simulation) has not been made.
