@@ -62,13 +62,16 @@ Open (each also in `signoff/pending`): wiring the clock-tree, routing and GDS
 scripts into `make` and a whole sign-off run in both modes (power, IR, DRC,
 LVS, crossings, equivalence of the routed netlist, gate-level simulation);
 coverage and mutants; the trainer's capacity, which the bench's multipath
-run shows. Carrier and chip-timing tracking is not in the design (a known limit
+run shows. The four-state reset check switches the RTL's assertions off
+until the resets are released, because one assertion in the chip-buffer
+reader fires on the unknown synchronized reset of the first three clock
+edges; that assertion still needs a guard. Carrier and chip-timing tracking is not in the design (a known limit
 of the receiver, in the specification's Known limits).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the unit
-testbenches, the sign-off command's lock, design and bench checks, then the
+testbenches, the four-state reset check, the sign-off command's lock, design and bench checks, then the
 flow through placement with the floorplan check, the early sign-off check and
 the equivalence check of the placed netlist against the RTL.
 
