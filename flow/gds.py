@@ -64,6 +64,8 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "BOUNDARY (100/0)"
 config.macro_layouts = [cells]
 config.macro_resolution_mode = 0
+
+# The kit's GDS unit is 0.25 nm, finer than the DEF's 1 nm.
 config.dbu = 0.00025
 
 layout = pya.Layout()
@@ -73,7 +75,7 @@ if top is None:
     sys.exit(f"gds: {in_def} has no design {TOP}")
 
 # Every standard cell must have come from the kit's layouts. The memories
-# have none, and stay as their LEF pins.
+# have none and stay empty, as black boxes.
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name in found["macro_masters"]:
