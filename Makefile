@@ -13,6 +13,9 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 EQUIV_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
 .PHONY: all ci synth floorplan place report check-floorplan early equiv cts route signoff FORCE
+
+# checks of the whole sign-off run side by side; more runs out of memory on this design
+SIGNOFF_JOBS ?= 2
 all: place report
 
 # Each stage reruns only when the content of its inputs changes: the stamp
@@ -143,8 +146,83 @@ xcheck:
 ci:
 	bash scripts/ci.sh
 
-cts route signoff:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+# clock trees, the skew schedule, and repair at SS and FF
+CTS_INPUTS = $(B)/place/cckrx.odb flow/cts.tcl flow/skew_schedule.csv flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/cts_*.tcl)
+cts: $(B)/cts/cckrx.odb
+
+$(B)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(B)/cts/cckrx.odb: $(B)/cts/inputs.sha256
+	$(call pnr_run,flow/cts.tcl,$(B)/place,$(B)/cts,)
+	@grep -h "^cts: " $(B)/cts/cts.log | tail -6
+
+# global and detailed routing, fill and extraction
+ROUTE_INPUTS = $(B)/cts/cckrx.odb flow/route.tcl flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/route_*.tcl)
+route: $(B)/route/cckrx.odb
+
+$(B)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(B)/route/cckrx.odb: $(B)/route/inputs.sha256
+	$(call pnr_run,flow/route.tcl,$(B)/cts,$(B)/route,)
+	@grep -h "^extracted: \|DRT-0199" $(B)/route/route.log | tail -6
+
+# The final database is the routed one; its GDS joins the kit's cell layouts
+# and the memories' abstracts, and a picture goes beside it.
+FINAL_INPUTS = $(B)/route/cckrx.odb flow/gds.py flow/settings.tcl
+final: $(B)/final/cckrx.gds
+
+$(B)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stamp,$@,$(FINAL_INPUTS),$(shell klayout -v 2>/dev/null))
+
+$(B)/final/cckrx.gds: $(B)/final/inputs.sha256
+	cp $(B)/route/cckrx.def $(B)/route/cckrx.v $(B)/route/cckrx.spef $(B)/final/
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd in_def=$(B)/final/cckrx.def \
+	  -rd out_gds=$(B)/final/cckrx.gds -rd out_png=$(B)/final/cckrx.png > $(B)/final/gds.log 2>&1
+	@tail -2 $(B)/final/gds.log
+
+# hand-off views: abstract LEF, a timing view for each corner, the netlist,
+# parasitics, GDS and the constraints as the timer writes them back
+VIEW_CORNERS := slow typical fast
+.PHONY: views
+views: $(VIEW_CORNERS:%=$(B)/views/%/view.done)
+	cp $(B)/final/cckrx.v $(B)/final/cckrx.spef $(B)/final/cckrx.def $(B)/final/cckrx.gds $(B)/views/
+	cp $(B)/views/typical/cckrx.lef $(B)/views/typical/cckrx_func.sdc $(B)/views/
+	cp $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(corner)/cckrx_$(corner).lib) $(B)/views/
+	@ls $(B)/views
+
+$(B)/views/%/view.done: $(B)/final/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(B)/route,$(@D),)
+	@touch $@
+
+# the project's own checks of the routed design: clock targets and the skew
+# schedule, hold-buffer area, threshold-voltage share, floorplan and chains
+.PHONY: final clock-report hold-area vt-share check-final scripts
+clock-report: $(B)/final/cckrx.gds
+	python3 scripts/clock_report.py --def $(B)/final/cckrx.def --spef $(B)/final/cckrx.spef --out $(B)/final/clocks
+
+hold-area: $(B)/final/cckrx.gds
+	python3 scripts/hold_area.py --def $(B)/final/cckrx.def
+
+vt-share: $(B)/final/cckrx.gds
+	python3 scripts/vt_share.py --def $(B)/final/cckrx.def
+
+check-final: $(B)/final/cckrx.gds
+	python3 scripts/check_floorplan.py --def $(B)/final/cckrx.def --settings flow/settings.tcl --stitched
+
+# Every script runs even when one before it fails, and the target fails if any did.
+scripts: $(B)/final/cckrx.gds
+	@failed=0; \
+	for target in clock-report hold-area vt-share check-final; do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "scripts: $$failed failed"; test $$failed -eq 0
+
+# the whole sign-off run on the final database, then the project's own scripts
+signoff: $(B)/final/cckrx.gds
+	signoff run signoff/cckrx.toml -j $(SIGNOFF_JOBS) ; status=$$?; \
+	$(MAKE) --no-print-directory scripts || status=1; exit $$status
 
 FORCE:

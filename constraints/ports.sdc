@@ -1,6 +1,10 @@
 # Port environment and the functional interfaces' budgets
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, which would
+# otherwise count into every arc of the clock ports.
+if {![info exists views_without_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers.
