@@ -130,9 +130,12 @@ module cckrx_chip_stream
     end else begin
       returning_1 <= read_fire;
       returning_2 <= returning_1;
-      assert (cb_rd_data_valid == returning_2)
-        else $error("chip buffer read data out of step");
     end
   end
+
+  // Checked only once the reset is known to be high: until the synchronizer
+  // has taken three edges its output is unknown and so are the counters.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cb_rd_data_valid == returning_2)
+    else $error("chip buffer read data out of step");
 
 endmodule

@@ -208,11 +208,6 @@ module cckrx_xcheck_tb;
     realtime release_time;
     logic [7:0] start_control;
 
-    // The reset synchronizers clear only on clock edges, so their outputs are
-    // unknown for the first three edges and the design's own assertions see a
-    // false reset there. They are turned off until the resets are released.
-    $assertoff(0, dut);
-
     // start state as the simulator leaves it
     #(DRIVE_DELAY);
     start_control = {smp_ready, s_axil_awready, s_axil_wready, s_axil_bvalid,
@@ -221,7 +216,6 @@ module cckrx_xcheck_tb;
     if (!$isunknown(start_control)) fail("no control output starts unknown, so the check proves nothing");
 
     #(RESET_HOLD - DRIVE_DELAY);
-    $asserton(0, dut);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     chip_rst_n = 1'b1;
