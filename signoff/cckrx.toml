@@ -34,3 +34,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# clock-domain crossings, all in the ingress FIFO and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.wr_gray_q"]
+reason = "write pointer in Gray code, two flops in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.rd_gray_q"]
+reason = "read pointer in Gray code, two flops in the chip domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.open_q"]
+reason = "the core side's ready level, a single bit, two flops in the chip domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_entry[*].data_q"]
+to = ["u_ingress_fifo.out_q"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.stage_q", "u_core_rst_chip.stage_q"]
+modes = ["func"]
+reason = "asynchronous reset input into three-flop synchronizers of the core and chip domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["chip_rst_n"]
+to = ["u_chip_rst.stage_q", "u_chip_rst_core.stage_q"]
+modes = ["func"]
+reason = "asynchronous reset input into three-flop synchronizers of the chip and core domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst.stage_q"]
+modes = ["func"]
+reason = "asynchronous reset input into a three-flop synchronizer on the related core and cfg clocks"
