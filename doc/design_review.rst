@@ -6,7 +6,8 @@ Each row is a fault that was shown with a concrete case. R1 to R9 were
 found by working the first plan through from the requirements alone, and
 R10 to R15 by the same review of the revised plan. R16 is a change of the
 architecture that came after the RTL, when the reference model's multipath
-check showed the fault. The fixes are part of the CCKRX specification.
+check showed the fault. R17 raised the trainer's capacity after the bench's
+multipath run had failed, within one channel at a time. The fixes are part of the CCKRX specification.
 
 Covers are bench runs, named by their ``test=`` plusarg, the unit test
 scripts in ``tests/unit``, the reference model's checks and project
@@ -82,8 +83,8 @@ list, and the flow scripts named below have not run yet.
    * - R12
      - Switching to trained taps jumps the carrier phase. With thirteen preambles at once the trainer falls behind, and the last switch can land in the SFD or header and corrupt it.
      - high
-     - Training must start within 16 symbols of detection or is skipped, which keeps the switch in the SYNC field. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Channels beyond about five that start together stay untrained, a known limit.
-     - ``test=simultaneous`` (passes), ``make unit`` (passes), ``test=multipath`` (fails: seven preambles within 140 chips leave three channels untrained and one of them, with strong echoes, loses three bytes; the trainer's capacity is still to be raised)
+     - Training must start within 16 symbols of detection, or within 88 once the back end has seen a long SYNC (R17), which keeps the switch in the SYNC field of either preamble. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Of the preambles that start together, two short or ten long ones are trained and the rest stay untrained, a known limit.
+     - ``test=simultaneous`` (passes, channels 0 to 9 of 13 trained), ``make unit`` (passes), ``test=multipath`` (passes, see R17)
    * - R13
      - An asynchronously asserted reset drops ``smp_ready`` or ``m_axis_tvalid`` between the neighbour's clock edges, and the neighbour counts a transfer that was never taken.
      - high
@@ -104,3 +105,8 @@ list, and the flow scripts named below have not run yet.
      - high
      - Architecture change: the peak lag is 5. The default tap is ``h[5]``, and the trainer opens its window 7 chips before each symbol and takes its reference at lag 2, so the filter spans two chips before the locked path and five after it. The estimate gets a Barker sidelobe correction. The model then decodes the case without error.
      - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath_trained`` (passes), ``make unit`` and ``front`` in ``make unit`` (pass)
+   * - R17
+     - In ``test=multipath`` seven preambles start within 140 chips. The trainer took waiting channels lowest number first and dropped any channel not taken within 16 symbols, so channels 3, 4 and 6 went untrained, and channel 6 (strong late echoes, 11 Mb/s, long preamble) lost bytes 29, 32 and 33 on its lock chain. The 16 symbols are needed only for a short SYNC, and a long one has 72 symbols more.
+     - high
+     - The back end reports a long SYNC per channel after 12 descrambled ones in a row from bit 8 on, and such a channel gets 88 symbols. The report comes 20 to 26 symbols after detection, so a channel past its 16 symbols waits for it instead of being dropped. Waiting channels are taken earliest deadline first. The multipath run now trains channels 0 and 2 to 6, and the simultaneous run channels 0 to 9 instead of 0 and 1. The short channel 1 of the multipath run stays untrained, because at its turn the long channel 4 was not yet known as long.
+     - ``test=multipath`` (passes), ``test=simultaneous`` (passes), ``tap_trainer`` in ``make unit`` with the cases short not extended, long extended, long deadline, earliest deadline first and long wait (passes), model tests of the five-error bound and of the report on both preambles (pass)

@@ -722,11 +722,13 @@ the matched-filter training that the TOPSTREAM WLAN paper describes for the
 preamble (Matsumoto, section 2.1). It trains one channel at a time.
 
 When the engine posts a detection for a channel with training enabled, the
-trainer takes it if it is free. Otherwise the channel waits, and waiting
-channels are taken lowest number first. A channel that is not taken within
-16 symbols (176 chips) of its detection is not trained, and it stays locked
-on one chain for the rest of the frame. A release of the channel, a new
-detection of it or clearing its ``TRAIN_EN`` bit cancels its training.
+channel joins the trainer's queue. The trainer takes waiting channels
+earliest deadline first, and the lower channel number first on a tie. A
+channel's deadline is 16 symbols (176 chips) after its detection, or 88
+symbols once the back end has seen a long SYNC on it (see Deadlines). A
+channel that is not taken by its deadline is not trained, and it stays
+locked on one chain for the rest of the frame. A release of the channel, a
+new detection of it or clearing its ``TRAIN_EN`` bit cancels its training.
 
 Estimate
 --------
@@ -762,8 +764,9 @@ filter output a quarter of the channel energy for a unit chip.
 The trainer adds every sample once, with its final sign, into 64
 accumulators (four chains, eight lags, I and Q). A symbol's sign is known
 two beats after its last lag-2 sample, so the samples wait in a delay line
-of 14 beats. The trainer's registers sit behind 31 clock gates and change
-only while a training runs.
+of 14 beats. The trainer's registers sit behind 44 clock gates. The
+queue's registers change with detections and with the beats of waiting
+channels, and the rest only while a training runs.
 
 Switch
 ------
@@ -775,17 +778,90 @@ and the engine with the switch angle ``(16 - angle16(z_{r,0}[2])) mod 16``.
 The angle turns the engine's last angle into the new frame, in which the
 main path is real and positive. A pattern rebuild for the channel follows.
 
-The deadline keeps a switch in the preamble. A short preamble has 56 SYNC
-symbols. Detection needs two full blocks of SYNC, at most 3 x 64 chips after
-SYNC begins, and the engine may take 24 chips more to reach the block, 20
-symbols in all. The trainer takes the channel within 16 symbols, its first
-training symbol comes within 2, the six symbols and the 7-chip spread of the
-lags take 7, and the switch follows within 2 more. The switch therefore
-lands by symbol 47 of the SYNC, 9 symbols before the SFD. A channel that is
+Deadlines
+---------
+
+The deadline keeps a switch in the SYNC field. Detection needs two full
+blocks of SYNC, at most 3 x 64 chips after SYNC begins, and the engine may
+take 24 chips more to reach the block, 20 symbols in all. Once the trainer
+takes a channel, its first training symbol comes within 2 symbols, the six
+symbols and the 7-chip spread of the lags take 7, and the switch follows
+within 2 more. A channel taken at a deadline of ``D`` symbols therefore
+switches by SYNC symbol ``20 + D + 11``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - preamble
+     - SYNC symbols
+     - deadline ``D``
+     - switch by symbol
+     - before the SFD
+   * - short
+     - 56
+     - 16
+     - 47
+     - 9 symbols
+   * - long
+     - 128
+     - 88
+     - 119
+     - 9 symbols
+
+The long deadline keeps the margin of the short one. A channel that is
 detected late can still switch during the SFD or header, and the switch
 angle keeps that harmless. Its only error is the quantization to a
 sixteenth of a turn, 11.25 degrees at most, well inside the 45 degrees of
 DQPSK.
+
+The trainer cannot tell the preambles apart at detection, but the back end
+can. A long SYNC descrambles to ones and a short one to zeros, and the back
+end reports a long SYNC once it has seen 12 ones in a row from descrambled
+bit 8 on (see Back end). The first such run ends with bit 19, which is the
+20th symbol after lock, and the engine decides that symbol only when its
+half of the ring fills, up to 64 chips later. The report therefore comes 20
+to 26 symbols after detection, after the short deadline has passed. In the
+bench's multipath and simultaneous runs it came 23 to 25 symbols after
+detection.
+
+For that reason a channel that misses its 16 symbols is not dropped. It
+stays in the queue but is not taken, until the report gives it 88 symbols
+or until 88 symbols have passed, when it leaves the queue. The trainer
+keeps, per waiting channel, the chips left to its deadline, updated from
+each beat of the channel, and picks the smallest. The pick is registered,
+so it can be one beat late. A channel taken just as its 16 symbols run out
+fails the start search and goes back into the queue in the same way.
+
+Capacity
+--------
+
+A training holds the trainer for about 8 symbols of the channel's samples
+(88 chips from one take to the next in the bench). When preambles start
+together, the trainer takes one at detection and a second about 8 symbols
+later, before the 16 symbols are over. If all the preambles are short, two
+channels are trained. With long preambles the others wait for their
+reports, and from about 23 symbols on the trainer takes one every 8
+symbols until the 88th, eight more, so ten channels are trained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bench run
+     - trained before
+     - trained now
+   * - ``simultaneous``, thirteen long preambles on one chip
+     - 0, 1
+     - 0 to 9
+   * - ``multipath``, seven preambles within 140 chips
+     - 0, 1, 2, 5
+     - 0, 2, 3, 4, 5, 6
+
+Short and long preambles compete only within the first 16 symbols, while
+the long ones are not yet known. In the multipath run channel 4 (long) had
+an earlier deadline than channel 1 (short) at that point and went first, so
+channel 1 is decoded on its lock chain.
 
 
 Pattern builder
@@ -853,6 +929,21 @@ after lock, the back end aborts the channel.
 
 A long SFD keeps the header at 1 Mb/s. A short SFD sets 2 Mb/s for the
 header.
+
+Long SYNC
+---------
+
+The back end tells the trainer which channels carry a long SYNC, one
+registered bit per channel. A channel's bit is set by a symbol in SFD
+search that is the 20th after lock or later and leaves 12 ones at the top
+of the SFD window, so bits 0 to 7 are never used. The bit is cleared when
+the channel's frame ends or is cut, and when the SFD search times out or
+the header fails.
+
+A short SYNC descrambles to zeros, and one raw bit error gives three
+descrambled errors, 4 and 7 bits apart. A run of 12 ones needs at least
+five raw errors within 19 bits, which the reference model's tests check by
+enumeration. Neither SFD has more than four ones in a row.
 
 Header
 ------
@@ -1456,10 +1547,11 @@ Only post-cursor ISI on the first three chips of a codeword is removed.
 The trained filter collects paths from two chips before the strongest one
 to five after it, and paths outside that span are lost.
 
-The trainer serves one channel at a time and gives up on a channel that
-waits more than 16 symbols. When more than about five preambles start
-together, the later channels are not trained and are decoded on their one
-lock chain.
+The trainer serves one channel at a time. Of the preambles that start
+together, two are trained if they are short and ten if they are long (Tap
+trainer, Capacity), and the rest are decoded on their one lock chain. The
+preamble type is known only about 23 symbols after detection, so a short
+channel can lose its turn to a long one that is not yet recognized.
 
 PBCC frames (SERVICE bit 3 set) are decoded as CCK, so their bytes are wrong
 and only the frame check sequence in the MAC catches them.

@@ -385,12 +385,14 @@ module cckrx
   logic [3:0]            det_chan;
   logic [1:0]            det_chain;
   logic [IDX_W-1:0]      det_sym_chip;
+  logic [N_CHAN-1:0]     long_sync;
 
   cckrx_tap_trainer u_tap_trainer (
     .scan_mode (scan_mode),
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .train_enable  (cfg_train_enable),
+    .long_sync     (long_sync),
     .beat_valid    (beat_valid),
     .beat_chan     (beat_chan),
     .beat_index    (beat_index),
@@ -613,6 +615,7 @@ module cckrx
     .ovr_chan       (ovr_chan),
     .release_valid  (release_valid),
     .release_chan   (release_chan),
+    .long_sync      (long_sync),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tdata   (m_axis_tdata),

@@ -26,6 +26,7 @@ module cckrx_back_end
   input  logic [3:0]       ovr_chan,
   input  logic             release_valid,
   input  logic [3:0]       release_chan,
+  output logic [N_CHAN-1:0] long_sync,
 
   // bytes to the MAC
   output logic             m_axis_tvalid,
@@ -57,6 +58,13 @@ module cckrx_back_end
 
   // search gives up at the 256th symbol
   localparam logic [11:0] SFD_LAST_SYMBOL = 12'd255;
+
+  // A long SYNC descrambles to ones and a short one to zeros. Twelve ones in
+  // a row from bit 8 on mark a long SYNC. A short SYNC needs five raw bit
+  // errors within 19 bits to show such a run, and neither SFD has more than
+  // four ones in a row.
+  localparam int LONG_RUN = 12;
+  localparam logic [11:0] LONG_FIRST_SYMBOL = 12'(7 + LONG_RUN);
 
   // ---------------------------------------------------------------------------
   // pick the operation: a symbol, else a pending abort
@@ -532,6 +540,32 @@ module cckrx_back_end
         bitpos_q[c] <= '0;
         open_q[c] <= 1'b0;
         drop_q[c] <= 1'b0;
+      end
+    end
+  end
+
+  // long SYNC seen, held until the channel's frame ends or is cut
+  logic long_seen;
+  logic long_clear;
+
+  assign long_seen = a_valid
+                     && !a_abort
+                     && !a_psdu
+                     && cur_mode == MODE_SYNC
+                     && cur_count >= LONG_FIRST_SYMBOL
+                     && sfd_window[15 -: LONG_RUN] == '1;
+  assign long_clear = a_valid && (frame_cut || (a_psdu && cur_mode == MODE_PSDU && frame_end));
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (!rst_n) begin
+        long_sync[c] <= 1'b0;
+      end else if (a_select[c] && long_clear) begin
+        long_sync[c] <= 1'b0;
+      end else if (a_select[c] && long_seen) begin
+        long_sync[c] <= 1'b1;
+      end else if (wb_select[c] && !wb_header && !wb_psdu) begin
+        long_sync[c] <= 1'b0;
       end
     end
   end

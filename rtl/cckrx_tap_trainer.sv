@@ -1,5 +1,7 @@
 // Tap trainer. After a detection it correlates six SYNC symbols of the
-// channel with the Barker sequence at eight lags on every chain. A 14-beat
+// channel with the Barker sequence at eight lags on every chain. Waiting
+// channels are served earliest deadline first, and a channel whose back end
+// has seen the ones of a long SYNC gets the longer deadline. A 14-beat
 // delay line holds the samples until each symbol's sign, decided at lag 2 of
 // the locked chain against symbol 0, is known, so the 64 accumulators add every
 // sample once with its final sign. Each chain then goes through the sidelobe
@@ -12,6 +14,7 @@ module cckrx_tap_trainer
   input  logic                  rst_n,
   input  logic                  scan_mode,
   input  logic [N_CHAN-1:0]     train_enable,
+  input  logic [N_CHAN-1:0]     long_sync,
 
   input  logic                  beat_valid,
   input  logic [3:0]            beat_chan,
@@ -47,7 +50,16 @@ module cckrx_tap_trainer
   localparam int ACC_W = 15;
   localparam int SUM_W = 17;
   localparam int CORR_W = 12;
-  localparam int DEADLINE = 16;
+  localparam int SLACK_W = 11;
+
+  // deadlines in symbols after the detection, for short and long SYNC
+  localparam int SHORT_DEADLINE = 16;
+  localparam int LONG_DEADLINE = 88;
+
+  // A channel is still in time while its newest beat index is at most
+  // detection chip + 11 deadline - 11, the limit of the start search.
+  localparam int SHORT_REACH = 11 * SHORT_DEADLINE - 11;
+  localparam int LONG_REACH = 11 * LONG_DEADLINE - 11;
 
   // A symbol's sign is known two beats after its last reference sample, which
   // is sample 11m + 10 + REF_LAG, and must be known when sample 11m leaves.
@@ -74,7 +86,8 @@ module cckrx_tap_trainer
   logic [IDX_W-1:0]         last_index_q;
   logic [IDX_W-1:0]         symbol_q;
   logic [IDX_W-1:0]         first_raw_q;
-  logic [4:0]               count_q;
+  logic [6:0]               count_q;
+  logic [6:0]               deadline_q;
   logic [6:0]               step_q;
   logic [1:0]               word_q;
   logic                     drop_q;
@@ -104,13 +117,20 @@ module cckrx_tap_trainer
   // queue of detected channels
   // ---------------------------------------------------------------------------
   logic [N_CHAN-1:0]        pending_q;
+  logic [N_CHAN-1:0]        eligible_q;
+  logic [N_CHAN-1:0]        candidate;
   logic [IDX_W-1:0]         queued_chip_q [N_CHAN];
   logic [1:0]               queued_chain_q [N_CHAN];
+  logic [SLACK_W-1:0]       slack_q [N_CHAN];
   logic [15:0]              enable_wide;
-  logic [3:0]               pick;
+  logic [3:0]               pick_q;
+  logic                     pick_valid_q;
   logic [IDX_W-1:0]         pick_chip;
   logic [1:0]               pick_chain;
+  logic                     pick_long;
+  logic                     pick_candidate;
   logic                     take;
+  logic                     requeue;
   logic                     active_beat;
   logic                     busy;
   logic                     cancel;
@@ -118,7 +138,7 @@ module cckrx_tap_trainer
   assign enable_wide = 16'(train_enable);
   assign busy = state_q != CLEAR && state_q != IDLE;
   assign active_beat = in_valid_q && in_chan_q == active_q;
-  assign take = state_q == IDLE && |pending_q;
+  assign candidate = pending_q & eligible_q;
 
   // A new detection of the channel in training also restarts it.
   assign cancel = busy
@@ -126,34 +146,48 @@ module cckrx_tap_trainer
                       || (det_valid && det_chan == active_q)
                       || !enable_wide[active_q]);
 
-  always_comb begin
-    pick = '0;
-    for (int c = N_CHAN - 1; c >= 0; c--) begin
-      if (pending_q[c]) begin
-        pick = 4'(c);
-      end
-    end
-  end
+  // slack of the channel of the newest beat
+  logic [IDX_W-1:0]         beat_chip;
+  logic                     beat_long;
+  logic [IDX_W-1:0]         short_gap;
+  logic [IDX_W-1:0]         long_gap;
+  logic [IDX_W-1:0]         beat_gap;
+  logic [SLACK_W-1:0]       beat_slack;
+  logic                     beat_eligible;
+  logic                     beat_expired;
 
   always_comb begin
-    pick_chip = '0;
-    pick_chain = '0;
+    beat_chip = '0;
+    beat_long = 1'b0;
     for (int c = 0; c < N_CHAN; c++) begin
-      if (pick == 4'(c)) begin
-        pick_chip = queued_chip_q[c];
-        pick_chain = queued_chain_q[c];
+      if (in_chan_q == 4'(c)) begin
+        beat_chip = queued_chip_q[c];
+        beat_long = long_sync[c];
       end
     end
   end
 
+  assign short_gap = beat_chip + IDX_W'(SHORT_REACH) - in_index_q;
+  assign long_gap = beat_chip + IDX_W'(LONG_REACH) - in_index_q;
+  assign beat_gap = beat_long ? long_gap : short_gap;
+  assign beat_eligible = !beat_gap[IDX_W-1];
+  assign beat_expired = long_gap[IDX_W-1];
+  assign beat_slack = beat_gap[IDX_W-2:SLACK_W] != '0 ? '1 : beat_gap[SLACK_W-1:0];
+
+  // A channel past its long deadline leaves the queue. One past its short
+  // deadline stays, because its back end may still report a long SYNC, and
+  // one that was taken as short but missed the start search goes back.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CHAN; c++) begin
       if (!rst_n) begin
         pending_q[c] <= 1'b0;
       end else if (det_valid && det_chan == 4'(c) && train_enable[c]) begin
         pending_q[c] <= 1'b1;
-      end else if ((take && pick == 4'(c))
+      end else if (requeue && active_q == 4'(c)) begin
+        pending_q[c] <= 1'b1;
+      end else if ((take && pick_q == 4'(c))
                    || (release_valid && release_chan == 4'(c))
+                   || (in_valid_q && in_chan_q == 4'(c) && beat_expired)
                    || !train_enable[c]) begin
         pending_q[c] <= 1'b0;
       end
@@ -162,12 +196,22 @@ module cckrx_tap_trainer
 
   for (genvar c = 0; c < N_CHAN; c++) begin : g_queue
     logic             queue_clk;
+    logic             slack_clk;
+    logic             detected;
+    logic             returned;
+    logic             beat_seen;
     logic [IDX_W-1:0] chip_q;
     logic [1:0]       locked_q;
+    logic [SLACK_W-1:0] channel_slack_q;
+    logic             channel_eligible_q;
+
+    assign detected = det_valid && det_chan == 4'(c);
+    assign returned = requeue && active_q == 4'(c);
+    assign beat_seen = in_valid_q && in_chan_q == 4'(c) && pending_q[c];
 
     cckrx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (det_valid && det_chan == 4'(c)),
+      .enable      (detected),
       .test_enable (scan_mode),
       .gclk        (queue_clk)
     );
@@ -177,9 +221,92 @@ module cckrx_tap_trainer
       locked_q <= det_chain;
     end
 
+    cckrx_clock_gate u_slack_gate (
+      .clk         (clk),
+      .enable      (detected || returned || beat_seen),
+      .test_enable (scan_mode),
+      .gclk        (slack_clk)
+    );
+
+    // until the channel's next beat, a new detection counts as fully in time
+    // and a returned one as late
+    always_ff @(posedge slack_clk) begin
+      if (detected) begin
+        channel_slack_q <= SLACK_W'(SHORT_REACH);
+        channel_eligible_q <= 1'b1;
+      end else if (returned) begin
+        channel_eligible_q <= 1'b0;
+      end else begin
+        channel_slack_q <= beat_slack;
+        channel_eligible_q <= beat_eligible;
+      end
+    end
+
     assign queued_chip_q[c] = chip_q;
     assign queued_chain_q[c] = locked_q;
+    assign slack_q[c] = channel_slack_q;
+    assign eligible_q[c] = channel_eligible_q;
   end
+
+  // Earliest deadline first over a tree of four levels, the lower channel on
+  // a tie. The pick is registered, and take checks it again.
+  localparam int LEAVES = 16;
+
+  logic               level_valid [5][LEAVES];
+  logic [SLACK_W-1:0] level_slack [5][LEAVES];
+  logic [3:0]         level_chan [5][LEAVES];
+
+  always_comb begin
+    for (int i = 0; i < LEAVES; i++) begin
+      level_valid[0][i] = i < N_CHAN ? candidate[i % N_CHAN] : 1'b0;
+      level_slack[0][i] = slack_q[i % N_CHAN];
+      level_chan[0][i] = 4'(i);
+    end
+    for (int l = 1; l < 5; l++) begin
+      for (int i = 0; i < LEAVES; i++) begin
+        level_valid[l][i] = 1'b0;
+        level_slack[l][i] = '0;
+        level_chan[l][i] = '0;
+      end
+      for (int i = 0; i < (LEAVES >> l); i++) begin
+        logic second;
+        second = level_valid[l-1][2*i+1]
+                 && (!level_valid[l-1][2*i] || level_slack[l-1][2*i+1] < level_slack[l-1][2*i]);
+        level_valid[l][i] = level_valid[l-1][2*i] || level_valid[l-1][2*i+1];
+        level_slack[l][i] = second ? level_slack[l-1][2*i+1] : level_slack[l-1][2*i];
+        level_chan[l][i] = second ? level_chan[l-1][2*i+1] : level_chan[l-1][2*i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= level_valid[4][0];
+    end
+    pick_q <= level_chan[4][0];
+  end
+
+  always_comb begin
+    pick_chip = '0;
+    pick_chain = '0;
+    pick_long = 1'b0;
+    pick_candidate = 1'b0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (pick_q == 4'(c)) begin
+        pick_chip = queued_chip_q[c];
+        pick_chain = queued_chain_q[c];
+        pick_long = long_sync[c];
+        pick_candidate = candidate[c];
+      end
+    end
+  end
+
+  assign take = state_q == IDLE
+                && pick_valid_q
+                && pick_candidate
+                && !(det_valid && det_chan == pick_q);
 
   // ---------------------------------------------------------------------------
   // symbol search against the newest beat
@@ -191,6 +318,14 @@ module cckrx_tap_trainer
   // wrap compare: symbol_q >= last_index_q + 11
   assign symbol_margin = symbol_q - last_index_q - IDX_W'(11);
   assign symbol_ahead = !symbol_margin[IDX_W-1];
+
+  // The pick can be a beat stale, so a short channel may reach the start
+  // search just after its deadline.
+  assign requeue = state_q == FIND_START
+                   && !symbol_ahead
+                   && count_q == deadline_q
+                   && deadline_q == 7'(SHORT_DEADLINE)
+                   && !cancel;
 
   cckrx_clock_gate u_index_gate (
     .clk         (clk),
@@ -670,7 +805,7 @@ module cckrx_tap_trainer
       FIND_START: begin
         if (symbol_ahead) begin
           state_d = COLLECT;
-        end else if (count_q == 5'(DEADLINE)) begin
+        end else if (count_q == deadline_q) begin
           state_d = IDLE;
         end
       end
@@ -757,16 +892,17 @@ module cckrx_tap_trainer
   // per training
   always_ff @(posedge clk) begin
     if (take) begin
-      active_q <= pick;
+      active_q <= pick_q;
       chain_q <= pick_chain;
       symbol_q <= pick_chip;
+      deadline_q <= pick_long ? 7'(LONG_DEADLINE) : 7'(SHORT_DEADLINE);
     end
 
     if (state_q == WAIT_BEAT) begin
       count_q <= '0;
     end else if (state_q == FIND_START && !symbol_ahead) begin
       symbol_q <= symbol_q + IDX_W'(11);
-      count_q <= count_q + 5'd1;
+      count_q <= count_q + 7'd1;
     end else if (state_q == FIND_START) begin
       first_raw_q <= symbol_q - IDX_W'(7);
     end

@@ -17,6 +17,12 @@ SFD_LIMIT = 256
 # from zeros can complete a long SFD from that garbage.
 SFD_FIRST_COMPARE = 24
 
+# A long SYNC descrambles to ones and a short one to zeros. The trainer gives
+# a channel its long deadline once LONG_RUN ones in a row have come from bit 8
+# on. LONG_FIRST_BIT counts the bits taken when that can first happen.
+LONG_RUN = 12
+LONG_FIRST_BIT = 8 + LONG_RUN
+
 
 @dataclass
 class Ack:
@@ -47,6 +53,7 @@ class BackEnd:
         self.header_bits = []
         self.header = None
         self.data_bits = []
+        self.long_sync_symbol = None
 
     def symbol(self, bits):
         """Take one Barker symbol's bits before the PSDU and answer the engine."""
@@ -57,6 +64,10 @@ class BackEnd:
             self.bits_taken += 1
             if self.state == "sfd":
                 self.window = (self.window >> 1) | (bit << 15)
+                run = self.window >> (16 - LONG_RUN)
+                if (self.long_sync_symbol is None and self.bits_taken >= LONG_FIRST_BIT
+                        and run == (1 << LONG_RUN) - 1):
+                    self.long_sync_symbol = self.symbols - 1
                 if self.bits_taken < SFD_FIRST_COMPARE:
                     continue
                 if self.window == plcp.SFD_LONG:

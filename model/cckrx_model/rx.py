@@ -59,6 +59,7 @@ class Frame:
     lock_chain: int
     first_symbol: int
     preamble: str = None
+    long_sync_symbol: int = None
     training_symbol: int = None
     switch_chip: int = None
     switch_angle: int = None
@@ -166,6 +167,7 @@ class ChannelReceiver:
                 frame.status = "header_fail" if backend.header else "no_sfd"
                 frame.header = backend.header
                 frame.preamble = backend.preamble
+                frame.long_sync_symbol = backend.long_sync_symbol
                 return self._release(frame, position - 1)
             if ack.action == ACK_MODE:
                 rate = ack.rate
@@ -173,6 +175,7 @@ class ChannelReceiver:
                 rate = ack.rate
                 count = ack.count
         frame.preamble = backend.preamble
+        frame.long_sync_symbol = backend.long_sync_symbol
         frame.header = backend.header
         frame.psdu_chip = position
 

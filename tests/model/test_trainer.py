@@ -1,7 +1,11 @@
-import numpy as np
+import itertools
 
-from cckrx_model import lanes, plcp, rx, trainer, tx
+import numpy as np
+import pytest
+
+from cckrx_model import backend, lanes, plcp, rx, trainer, tx
 from cckrx_model.channel import Channel, receive
+from cckrx_model.checks import ALTERNATE_PHASES, send
 from cckrx_model.fixed import BARKER, quadrant, rotate
 
 # even integer gains keep every product a multiple of 4, so the filter and
@@ -126,3 +130,39 @@ def test_pattern_word_layout():
     word = trainer.pattern_word([0, entry, 0])
     assert word >> 84 == entry
     assert word < 1 << 252
+
+
+def descrambled_run_from_errors(errors):
+    """Ones from bit 8 on that raw bit errors alone leave in a short SYNC."""
+    descrambler = plcp.Descrambler()
+    bits = [descrambler.bit(error) for error in errors]
+    return all(bits[backend.LONG_FIRST_BIT - backend.LONG_RUN:backend.LONG_FIRST_BIT])
+
+
+def test_a_short_sync_needs_five_raw_errors_to_look_long():
+    # descrambled bits 8 to 19 depend on raw bits 1 to 19 only
+    positions = range(1, backend.LONG_FIRST_BIT)
+    fewest = None
+    for count in range(1, 6):
+        for chosen in itertools.combinations(positions, count):
+            errors = [1 if n in chosen else 0 for n in range(backend.LONG_FIRST_BIT)]
+            if descrambled_run_from_errors(errors):
+                fewest = count
+                break
+        if fewest:
+            break
+    assert fewest == 5
+
+
+@pytest.mark.parametrize("seed", [1, 5])
+def test_long_sync_seen_on_long_preambles_only(seed):
+    channel = Channel.flat(ALTERNATE_PHASES, snr_db=-4)
+    for preamble in ("long", "short"):
+        _, samples = send(bytes(8), plcp.RATE_2M, preamble, channel, np.random.default_rng(seed), 0)
+        found = rx.receive(samples)
+        assert found
+        for frame in found:
+            if preamble == "long":
+                assert frame.long_sync_symbol == backend.LONG_FIRST_BIT - 1
+            else:
+                assert frame.long_sync_symbol is None

@@ -3,7 +3,7 @@ module tb_tap_trainer;
   import cckrx_pkg::*;
 
   localparam int LENGTH = 6000;
-  localparam int CANDIDATES = 17;
+  localparam int CANDIDATES = 100;
 
   // A symbol starts PEAK_LAG chips after its main path, and the training
   // window opens 7 chips before the start, so the main path sits at lag 2.
@@ -14,6 +14,7 @@ module tb_tap_trainer;
   logic                  rst_n = 1'b0;
   logic                  scan_mode = 1'b0;
   logic [N_CHAN-1:0]     train_enable = '1;
+  logic [N_CHAN-1:0]     long_sync = '0;
   logic                  beat_valid = 1'b0;
   logic [3:0]            beat_chan = '0;
   logic [IDX_W-1:0]      beat_index = '0;
@@ -39,6 +40,7 @@ module tb_tap_trainer;
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .train_enable  (train_enable),
+    .long_sync     (long_sync),
     .beat_valid    (beat_valid),
     .beat_chan     (beat_chan),
     .beat_index    (beat_index),
@@ -360,6 +362,11 @@ module tb_tap_trainer;
     release_valid = 1'b0;
   endtask
 
+  task automatic set_long(input int chan, input bit long);
+    @(negedge clk);
+    long_sync[chan] = long;
+  endtask
+
   task automatic set_training(input int chan, input bit enable);
     @(negedge clk);
     train_enable[chan] = enable;
@@ -618,9 +625,10 @@ module tb_tap_trainer;
     report("queue");
     clear_records();
 
-    // a detection older than 16 symbols when its turn comes is dropped
-    detect(4, 0, 11 * (next_index[4] / 11) + PEAK_LAG);
-    detect(9, 0, 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 10);
+    // Channel 4 goes first and trains for about 8 symbols, while channel 9,
+    // short and 4 symbols from its deadline, waits and is never trained.
+    detect(4, 0, 11 * (next_index[4] / 11) + PEAK_LAG - 11 * 12);
+    detect(9, 0, 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 11);
     wait_switches(1, 20000);
     repeat (3000) @(posedge clk);
     if (switch_chan.size() != 1 || words_seen.size() != 4) begin
@@ -629,6 +637,125 @@ module tb_tap_trainer;
       error($sformatf("post for channel %0d", switch_chan[0]));
     end
     report("deadline");
+    clear_records();
+
+    // A short channel 20 symbols after its detection is not trained on an
+    // idle trainer.
+    release_channel(9);
+    detect(9, 1, 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 20);
+    repeat (3000) @(posedge clk);
+    if (words_seen.size() != 0 || switch_chan.size() != 0) begin
+      error($sformatf("%0d words and %0d posts, want none", words_seen.size(), switch_chan.size()));
+    end
+    report("short not extended");
+    clear_records();
+
+    // The same channel with its long SYNC seen is trained, on a start
+    // within its 88 symbols.
+    det_chip = 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 20;
+    detect(9, 1, det_chip);
+    set_long(9, 1'b1);
+    wait_switches(1, 20000);
+    if (switch_chan.size() == 1 && words_seen.size() == 4) begin
+      find_training(9, 1, det_chip, 0, found);
+      if (found < 0) begin
+        error("channel 9 words match no training start");
+      end else if (found < 20 || found >= 88) begin
+        error($sformatf("channel 9 trained on symbol %0d after its detection", found));
+      end else begin
+        check_training(9, 0, 0, det_chip + 11 * found);
+      end
+    end else begin
+      error($sformatf("%0d words and %0d posts", words_seen.size(), switch_chan.size()));
+    end
+    release_channel(9);
+    set_long(9, 1'b0);
+    report("long extended");
+    clear_records();
+
+    // A long channel past all 88 symbols is dropped.
+    detect(9, 1, 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 90);
+    set_long(9, 1'b1);
+    repeat (3000) @(posedge clk);
+    if (words_seen.size() != 0 || switch_chan.size() != 0) begin
+      error($sformatf("%0d words and %0d posts, want none", words_seen.size(), switch_chan.size()));
+    end
+    release_channel(9);
+    set_long(9, 1'b0);
+    report("long deadline");
+    clear_records();
+
+    // While channel 2 trains, channel 4 is detected 10 symbols ahead of its
+    // samples and then channel 9 three symbols behind. Channel 9 has the
+    // earlier deadline and goes first, although 4 is lower and came first.
+    begin
+      int det2;
+      int det4;
+      int det9;
+      det2 = 11 * (next_index[2] / 11) + PEAK_LAG;
+      detect(2, 0, det2);
+      repeat (20) @(posedge clk);
+      det4 = 11 * (next_index[4] / 11 + 10) + PEAK_LAG;
+      det9 = 11 * (next_index[9] / 11 - 3) + PEAK_LAG;
+      detect(4, 2, det4);
+      detect(9, 3, det9);
+      wait_switches(3, 60000);
+      if (switch_chan.size() == 3 && words_seen.size() == 12) begin
+        if (switch_chan[0] != 2 || switch_chan[1] != 9 || switch_chan[2] != 4) begin
+          error($sformatf("order %0d %0d %0d, want 2 9 4", switch_chan[0], switch_chan[1], switch_chan[2]));
+        end
+        find_training(9, 3, det9, 4, found);
+        if (found < 0) begin
+          error("channel 9 words match no training start");
+        end else begin
+          check_training(9, 4, 1, det9 + 11 * found);
+        end
+        find_training(4, 2, det4, 8, found);
+        if (found < 0) begin
+          error("channel 4 words match no training start");
+        end else begin
+          check_training(4, 8, 2, det4 + 11 * found);
+        end
+      end else begin
+        error($sformatf("%0d words and %0d posts", words_seen.size(), switch_chan.size()));
+      end
+    end
+    report("earliest deadline first");
+    clear_records();
+
+    // Channel 9 waits behind channel 2 past its 16 symbols and is kept. Its
+    // long SYNC is reported later, and it is trained then.
+    begin
+      int det9;
+      int waited;
+      detect(2, 0, 11 * (next_index[2] / 11) + PEAK_LAG);
+      repeat (20) @(posedge clk);
+      det9 = 11 * (next_index[9] / 11 - 10) + PEAK_LAG;
+      detect(9, 1, det9);
+      wait_index(9, det9 + 11 * 20);
+      waited = switch_chan.size();
+      set_long(9, 1'b1);
+      wait_switches(2, 60000);
+      if (waited != 1) begin
+        error($sformatf("%0d posts before the long SYNC, want 1", waited));
+      end
+      if (switch_chan.size() == 2 && words_seen.size() == 8) begin
+        if (switch_chan[0] != 2 || switch_chan[1] != 9) begin
+          error($sformatf("order %0d %0d, want 2 9", switch_chan[0], switch_chan[1]));
+        end
+        find_training(9, 1, det9, 4, found);
+        if (found < 0) begin
+          error("channel 9 words match no training start");
+        end else begin
+          check_training(9, 4, 1, det9 + 11 * found);
+        end
+      end else begin
+        error($sformatf("%0d words and %0d posts", words_seen.size(), switch_chan.size()));
+      end
+      release_channel(9);
+      set_long(9, 1'b0);
+    end
+    report("long wait");
     clear_records();
 
     // a release during the collection ends it, and the queue goes on
