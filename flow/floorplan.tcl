@@ -61,12 +61,18 @@ foreach inst [$block getInsts] {
 set cell_area [tcl::mathop::+ {*}[dict values $band_area]]
 set all_macro_area [tcl::mathop::+ {*}[dict values $macro_area]]
 
-# outline: 52% of the core, 1.3:1 with the long side east-west
-set core_area [expr {($cell_area + $all_macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
+# outline: 52% of the core, 1.3:1 with the long side east-west, computed
+# from the scan netlist until the outline is fixed
+if {[info exists fixed_core_rows]} {
+  set rows $fixed_core_rows
+  set sites $fixed_core_sites
+} else {
+  set core_area [expr {($cell_area + $all_macro_area) / $utilization}]
+  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+  set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
+  set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), utilization %.2f%%" \
   $cell_area $all_macro_area $core_width $core_height $rows \

@@ -73,6 +73,11 @@ set utilization 0.52
 set aspect_ratio 1.3
 set die_margin 2.16
 
+# The outline fixed at RTL freeze: 794 rows and 5,157 sites, a core of
+# 278.48 x 214.38 um and a die of 282.80 x 218.70 um.
+set fixed_core_rows 794
+set fixed_core_sites 5157
+
 # The corridor carries the 544 pass-through wires on M4 and M6, which give
 # 36.5 tracks per um together; at half the tracks that needs 30 um.
 set corridor_height 30.0
