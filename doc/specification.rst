@@ -1341,6 +1341,29 @@ analysis feeds the grid at stated bump points on the M9 pins, not at each
 strap. The 3% is the block's share, measured from its pins. The chip's
 drop above the pins adds to it and is budgeted at the top.
 
+The M9 straps run north-south on a pitch of 21.6 um, VSS and VDD side by
+side, the first VSS strap 5.4 um into the core. We take each rail's bumps on
+a 43.2 um grid, every second strap of the rail, and offset the two grids by
+half a pitch in both directions. The sign-off configuration lists the feed
+points, one on the strap under each bump, in um from the die's lower left
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - VDD (35 points)
+     - 10.76 to 269.96 in steps of 43.2
+     - 21.6 to 194.4 in steps of 43.2
+   * - VSS (24 points)
+     - 29.16 to 245.16 in steps of 43.2
+     - 43.2 to 172.8 in steps of 43.2
+
+The integration must put bumps, or the top's own straps, at these points.
+
 
 Clocking
 ========

@@ -35,6 +35,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
+# Supply feed points: the bumps above the block, one point on the M9 strap
+# under each. Each rail has bumps 43.2 um apart in both directions, on every
+# second strap of its own, and the two rails' arrays are offset by half that.
+[power]
+sources.VDD = [
+  ["M9", 10.76, 21.6], ["M9", 10.76, 64.8], ["M9", 10.76, 108.0], ["M9", 10.76, 151.2], ["M9", 10.76, 194.4],
+  ["M9", 53.96, 21.6], ["M9", 53.96, 64.8], ["M9", 53.96, 108.0], ["M9", 53.96, 151.2], ["M9", 53.96, 194.4],
+  ["M9", 97.16, 21.6], ["M9", 97.16, 64.8], ["M9", 97.16, 108.0], ["M9", 97.16, 151.2], ["M9", 97.16, 194.4],
+  ["M9", 140.36, 21.6], ["M9", 140.36, 64.8], ["M9", 140.36, 108.0], ["M9", 140.36, 151.2], ["M9", 140.36, 194.4],
+  ["M9", 183.56, 21.6], ["M9", 183.56, 64.8], ["M9", 183.56, 108.0], ["M9", 183.56, 151.2], ["M9", 183.56, 194.4],
+  ["M9", 226.76, 21.6], ["M9", 226.76, 64.8], ["M9", 226.76, 108.0], ["M9", 226.76, 151.2], ["M9", 226.76, 194.4],
+  ["M9", 269.96, 21.6], ["M9", 269.96, 64.8], ["M9", 269.96, 108.0], ["M9", 269.96, 151.2], ["M9", 269.96, 194.4],
+]
+sources.VSS = [
+  ["M9", 29.16, 43.2], ["M9", 29.16, 86.4], ["M9", 29.16, 129.6], ["M9", 29.16, 172.8], ["M9", 72.36, 43.2],
+  ["M9", 72.36, 86.4], ["M9", 72.36, 129.6], ["M9", 72.36, 172.8], ["M9", 115.56, 43.2], ["M9", 115.56, 86.4],
+  ["M9", 115.56, 129.6], ["M9", 115.56, 172.8], ["M9", 158.76, 43.2], ["M9", 158.76, 86.4], ["M9", 158.76, 129.6],
+  ["M9", 158.76, 172.8], ["M9", 201.96, 43.2], ["M9", 201.96, 86.4], ["M9", 201.96, 129.6], ["M9", 201.96, 172.8],
+  ["M9", 245.16, 43.2], ["M9", 245.16, 86.4], ["M9", 245.16, 129.6], ["M9", 245.16, 172.8],
+]
+
 # clock-domain crossings, all in the ingress FIFO and the reset synchronizers
 [[crossing]]
 scheme = "synchroniser"
