@@ -65,3 +65,9 @@ unit_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps --threads 
 # sources carry no time unit and get the one of the sign-off bench.
 xcheck_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 \
   --build-threads $(THREADS) > $(3) 2>&1
+
+# scan shift bench on a netlist: $(1) file list, $(2) top, $(3) log. The kit's
+# cell models hold only zero-valued paths and timing checks, which time nothing
+# without SDF, so both are off. The netlist runs from X in four states.
+scan_shift_run = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
+  --threads $(THREADS) --build-threads $(THREADS) > $(3) 2>&1
