@@ -197,6 +197,25 @@ $(B)/views/%/view.done: $(B)/final/cckrx.gds flow/views.tcl flow/settings.tcl $(
 	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(B)/route,$(@D),)
 	@touch $@
 
+# Scan shift through every chain of the placed or final netlist, simulated from
+# X with the kit's cell models. The chain description is the stitcher's, which
+# later stages keep. SCAN_BREAK names a case of broken chains that is applied
+# to a copy of the netlist first, and that run must fail.
+SCAN_STAGE ?= place
+SCAN_BREAK ?=
+SCAN_TIMEOUT ?= 1800
+SCAN_OUT ?= $(B)/scan_shift/$(if $(SCAN_BREAK),broken_)$(SCAN_STAGE)
+
+.PHONY: scan-shift
+scan-shift: $(B)/$(SCAN_STAGE)/$(if $(filter final,$(SCAN_STAGE)),cckrx.gds,cckrx.odb)
+	@rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)
+	@python3 scripts/scan_shift.py prepare --netlist $(B)/$(SCAN_STAGE)/cckrx.v \
+	  --chains $(B)/place/scan_chains.txt --out $(SCAN_OUT) $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
+	  | tee $(SCAN_OUT)/prepare.log; test $${PIPESTATUS[0]} -eq 0
+	@status=0; timeout $(SCAN_TIMEOUT) $(call scan_shift_run,$(SCAN_OUT)/files.f,scan_shift_tb,$(SCAN_OUT)/sim.log) || status=$$?; \
+	  python3 scripts/scan_shift.py check --out $(SCAN_OUT) --status $$status | tee $(SCAN_OUT)/result.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # the project's own checks of the routed design: clock targets and the skew
 # schedule, hold-buffer area, threshold-voltage share, floorplan and chains
 .PHONY: final clock-report hold-area vt-share check-final scripts
@@ -218,6 +237,7 @@ scripts: $(B)/final/cckrx.gds
 	for target in clock-report hold-area vt-share check-final; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || failed=$$((failed + 1)); \
 	echo "scripts: $$failed failed"; test $$failed -eq 0
 
 # the whole sign-off run on the final database, then the project's own scripts

@@ -39,6 +39,8 @@ step documents docs
 step unit make unit
 step reset_xcheck make xcheck
 step place make place check-floorplan
+step scan_shift make scan-shift
+step scan_shift_broken_fails bash -c '! make scan-shift SCAN_BREAK=tests/cases/scan_shift_broken.txt'
 step early make early
 step equivalence make equiv
 
