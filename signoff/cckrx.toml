@@ -98,3 +98,29 @@ from = ["cfg_rst_n"]
 to = ["u_cfg_rst.stage_q"]
 modes = ["func"]
 reason = "asynchronous reset input into a three-flop synchronizer on the related core and cfg clocks"
+
+# coverage: arms that no input reaches
+[[coverage.exclude]]
+module = "cckrx_pattern_builder"
+text = ["default: begin"]
+reason = "state_q is reset to SWEEP and only ever loaded with named states, so the codes 12 to 15 that reach the default arm never occur"
+
+[[coverage.exclude]]
+module = "cckrx_tap_trainer"
+text = ["default: begin"]
+reason = "state_q is reset to CLEAR and only ever loaded with named states, so the codes 9 to 15 that reach the default arm never occur"
+
+[[coverage.exclude]]
+module = "cckrx_pattern_builder"
+text = ["if (tap_rvalid) begin"]
+reason = "the tap port returns the builder's word on the cycle after it accepts the request, so TAP_WAIT always ends after one cycle"
+
+[[coverage.exclude]]
+module = "cckrx_lane_sched"
+text = ["default: begin"]
+reason = "the register file answers op 3 with SLVERR itself and never issues it to the core, so fw_op is 0, 1 or 2 whenever a command starts"
+
+[[coverage.exclude]]
+module = "cckrx_chan_context"
+text = ["assign index = sel_chan < 4'(N_CHAN) ? sel_chan : 4'd0;"]
+reason = "the engine's cur_chan is encoded from a one-hot pick of channels 0 to 12, so the guard for 13 to 15 only covers the flop's power-up value before the first block"

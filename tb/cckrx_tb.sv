@@ -42,6 +42,7 @@ module cckrx_tb;
   localparam int IRQ_FRAME_OK = 0;
   localparam int IRQ_HDR_FAIL = 1;
   localparam int IRQ_DROP = 2;
+  localparam int IRQ_OVERRUN = 3;
   localparam int IRQ_TAP_DONE = 4;
 
   // A port may still complete a transfer on the first four edges after its
@@ -249,6 +250,11 @@ module cckrx_tb;
   longint beats_accepted = 0;
   longint beats_held = 0;
 
+  // beats put on the port per channel, and a limit that holds a channel back
+  // (negative for none)
+  int beats_offered [N_CHAN];
+  int beat_limit [N_CHAN];
+
   always @(posedge chip_clk) begin : sample_driver
     if (chip_rst_n && core_rst_n) begin
       fifo_high_edges++;
@@ -265,6 +271,7 @@ module cckrx_tb;
       beats_accepted++;
       if (show_beats) $display("B %0d %h", smp_chan, smp_data);
     end
+    if (fifo_armed && smp_valid && !smp_ready) beats_held++;
     if (fifo_armed && smp_ready && closed(chip_rst_n & core_rst_n, fifo_low_edges, fifo_high_edges))
       fail("smp_ready high while the ingress FIFO is in reset");
 
@@ -277,7 +284,9 @@ module cckrx_tb;
         for (int i = 0; i < N_CHAN; i++) begin
           int c;
           c = (rr_next + i) % N_CHAN;
-          if (chosen < 0 && streams[c] != null && streams[c].has_chip()) chosen = c;
+          if (chosen < 0 && streams[c] != null && streams[c].has_chip() &&
+              (beat_limit[c] < 0 || beats_offered[c] < beat_limit[c]))
+            chosen = c;
         end
       end
       if (chosen < 0 && smp_credit > 1.0) smp_credit = 1.0;
@@ -291,6 +300,7 @@ module cckrx_tb;
           smp_data <= {$urandom, $urandom};
         end else begin
           rr_next = (chosen + 1) % N_CHAN;
+          beats_offered[chosen]++;
           smp_valid <= 1'b1;
           smp_chan <= 4'(chosen);
           smp_data <= streams[chosen].next_beat($realtime);
@@ -781,6 +791,8 @@ module cckrx_tb;
   bit show_beats = 0;
   bit show_axi = 0;
   int hdr_fail_expected [N_CHAN];
+  int overrun_least [N_CHAN];
+  int overrun_most [N_CHAN];
 
   function automatic plcp_frame make_frame(tx_rate_t rate, bit short_preamble, int bytes);
     plcp_frame f;
@@ -806,7 +818,7 @@ module cckrx_tb;
     e = new(chan, f, item);
     if (f.header_good())
       books[chan].expect_frame(e);
-    else
+    else if (!f.sfd_error)
       hdr_fail_expected[chan]++;
     return e;
   endfunction
@@ -927,24 +939,47 @@ module cckrx_tb;
     end
   endtask
 
-  // Counters against what the monitor saw. Reads clear nothing.
-  task automatic check_counters(bit exact_drops = 1);
+  // Counters against what the monitor saw. Reads clear nothing. With
+  // clear_each, every counter is cleared by a write after it is read, and
+  // must then read zero while the ones after it keep their values.
+  task automatic check_counters(bit exact_drops = 1, bit clear_each = 0);
     logic [31:0] value;
     for (int c = 0; c < N_CHAN; c++) begin
       reg_read(REG_FRAMES_OK + 16'(16 * c), value);
       if (value[15:0] != 16'(books[c].ok_count))
         fail($sformatf("FRAMES_OK[%0d] is %0d, the MAC saw %0d", c, value[15:0], books[c].ok_count));
+      if (clear_each) clear_counter(REG_FRAMES_OK + 16'(16 * c));
       reg_read(REG_HDR_FAIL + 16'(16 * c), value);
       if (value[15:0] != 16'(hdr_fail_expected[c]))
         fail($sformatf("HDR_FAIL[%0d] is %0d, expected %0d", c, value[15:0], hdr_fail_expected[c]));
+      if (clear_each) clear_counter(REG_HDR_FAIL + 16'(16 * c));
       reg_read(REG_DROPPED + 16'(16 * c), value);
       if (exact_drops ? value[15:0] != 16'(books[c].drop_count) : value[15:0] < 16'(books[c].drop_count))
         fail($sformatf("DROPPED[%0d] is %0d, the MAC saw %0d cut frames", c, value[15:0], books[c].drop_count));
+      if (clear_each) clear_counter(REG_DROPPED + 16'(16 * c));
       reg_read(REG_OVERRUN + 16'(16 * c), value);
-      if (value[15:0] != 0)
-        fail($sformatf("OVERRUN[%0d] is %0d", c, value[15:0]));
+      if (value[15:0] < 16'(overrun_least[c]) || value[15:0] > 16'(overrun_most[c]))
+        fail($sformatf("OVERRUN[%0d] is %0d, expected %0d to %0d", c, value[15:0], overrun_least[c],
+                       overrun_most[c]));
+      if (clear_each) clear_counter(REG_OVERRUN + 16'(16 * c));
     end
-    note("counters of all thirteen channels read against the stream");
+    if (clear_each) begin
+      for (int c = 0; c < N_CHAN; c++) begin
+        books[c].ok_count = 0;
+        books[c].drop_count = 0;
+        hdr_fail_expected[c] = 0;
+        overrun_least[c] = 0;
+        overrun_most[c] = 0;
+      end
+      note("counters of all thirteen channels read against the stream and cleared one by one");
+    end else begin
+      note("counters of all thirteen channels read against the stream");
+    end
+  endtask
+
+  task automatic clear_counter(input logic [15:0] addr);
+    reg_write(addr, $urandom);
+    reg_expect(addr, 32'h0);
   endtask
 
   // Every required frame came, and every frame that began also ended.
@@ -1145,7 +1180,9 @@ module cckrx_tb;
   // Trained taps of each channel read back against its own paths. The
   // estimate takes the sign of its first SYNC symbol, so each channel is
   // matched up to one common sign.
-  task automatic check_trained_taps(input int channels);
+  // With allow_default, a channel whose four words are still the default
+  // taps counts as untrained instead of failing.
+  task automatic check_trained_taps(input int channels [$], output int trained, input bit allow_default = 0);
     bit [255:0] got [N_CHAINS];
     bit [255:0] want [N_CHAINS];
     longint dot;
@@ -1154,14 +1191,25 @@ module cckrx_tb;
     int worst;
     int worst_chain;
     int worst_part;
-    for (int c = 0; c < channels; c++) begin
+    bit untouched;
+    trained = 0;
+    foreach (channels[n]) begin
+      int c;
+      c = channels[n];
       dot = 0;
+      untouched = 1;
       for (int k = 0; k < N_CHAINS; k++) begin
         tap_read_word(c, k, got[k]);
+        if (got[k] !== default_taps()) untouched = 0;
         want[k] = streams[c].channel.matched_word(k, PEAK_LAG);
         for (int i = 0; i < 16; i++) dot += longint'(tap_part(got[k], i)) * tap_part(want[k], i);
       end
       sign = dot < 0 ? -1 : 1;
+      if (allow_default && untouched) begin
+        note($sformatf("channel %0d: not trained, default taps", c));
+        continue;
+      end
+      trained++;
 
       worst = 0;
       worst_chain = 0;
@@ -1190,10 +1238,12 @@ module cckrx_tb;
     end
   endtask
 
-  // The multipath run's channels, with every channel trained and ISI
-  // cancelled on the strong echoes.
+  // The multipath run's traffic, with every channel trained and ISI
+  // cancelled on the strong echoes, two of which move to channels 9 and 12.
   task automatic run_multipath_trained();
     tx_rate_t rates [4];
+    int echo_chans [3];
+    int trained;
 
     rates = '{TX_1M, TX_2M, TX_5M5, TX_11M};
     power_on();
@@ -1208,18 +1258,22 @@ module cckrx_tb;
       send_idle(c, TAIL_CHIPS);
     end
 
-    note($sformatf("strong late echoes at 11 Mb/s, with channels 3 to 6 starting %0d chips apart so that each is trained",
+    // Channels 4, 9 and 12 use three of the five pattern banks.
+    echo_chans = '{4, 9, 12};
+    note($sformatf("strong late echoes at 11 Mb/s on channels 4, 9 and 12, each %0d chips after the one before",
                    TRAIN_SPACING));
-    for (int c = 4; c < 7; c++) begin
+    foreach (echo_chans[k]) begin
+      int c;
+      c = echo_chans[k];
       set_multipath_strong(c, 2.0);
-      void'(send_frame(c, make_frame(TX_11M, c[0], 48), 25 + 19 * c + TRAIN_SPACING * (c - 2)));
+      void'(send_frame(c, make_frame(TX_11M, k[0], 48), 25 + 19 * (k + 4) + TRAIN_SPACING * (k + 2)));
       send_idle(c, TAIL_CHIPS);
     end
 
     wait_traffic_done();
     check_frames();
     check_counters();
-    check_trained_taps(7);
+    check_trained_taps('{0, 1, 2, 3, 4, 9, 12}, trained);
   endtask
 
   // 5.5 Mb/s with noise of sigma 16 on an amplitude of 40 per chain, about
@@ -1246,10 +1300,55 @@ module cckrx_tb;
     check_counters();
   endtask
 
+  // A tap read whose handshake comes two edges after the first edge here,
+  // and cfg_rst_n asserted just after edge offset, so that the reset lands
+  // from before the handshake to while the core works on the read. A
+  // response that comes before the reset is taken, and none may follow it.
+  task automatic tap_read_cut_by_cfg_reset(input int chan, input int offset);
+    @(posedge cfg_clk);
+    s_axil_bready = 1'b1;
+    fork
+      begin
+        @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = REG_TAP_CMD;
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = 32'(OP_READ) | (32'(chan) << 8);
+        s_axil_wstrb = 4'hF;
+        do @(posedge cfg_clk); while (!(s_axil_awready && s_axil_wready));
+        #(DRIVE_DELAY);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      begin
+        repeat (offset) @(posedge cfg_clk);
+        #(0.37);
+        cfg_rst_n = 1'b0;
+        #(40.0);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    repeat (RST_OPEN_EDGES + 1) @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b0;
+    reg_expect(REG_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+  endtask
+
+  // one unit tap at the peak lag, as the sweep writes it
+  function automatic bit [255:0] default_taps();
+    bit [255:0] word;
+    word = '0;
+    word[32 * PEAK_LAG +: 16] = 16'd16384;
+    return word;
+  endfunction
+
   // Each reset alone in mid-traffic, and an access in the first cycle after
   // it ends.
   task automatic run_resets();
     rx_expect round [$];
+    bit [255:0] word;
     logic [31:0] data;
     logic [1:0] resp;
     logic [1:0] write_resp;
@@ -1325,6 +1424,19 @@ module cckrx_tb;
     for (int c = 0; c < N_CHAN; c++) reg_expect(REG_FRAMES_OK + 16'(16 * c), books[c].ok_count, RESP_OKAY, 32'hFFFF);
     foreach (round[i]) wait_words(round[i], (round[i].size() + 3) / 4);
 
+    // No frame is in flight here, so the counters that these resets clear
+    // stay in step with the books.
+    note("cfg resets from two edges before to five edges after the handshake of a tap read of channel 9");
+    for (int offset = 0; offset < 8; offset++) tap_read_cut_by_cfg_reset(9, offset);
+    for (int c = 0; c < N_CHAN; c++) begin
+      books[c].ok_count = 0;
+      books[c].drop_count = 0;
+    end
+    tap_read_word(9, 0, word);
+    if (word !== default_taps())
+      fail($sformatf("channel 9 chain 0 taps read %h after the cut tap commands", word));
+    reg_expect(REG_IRQ_STATUS, 32'h10, RESP_OKAY, 32'h10);
+
     // chip reset
     round.delete();
     for (int c = 0; c < 3; c++) begin
@@ -1392,10 +1504,64 @@ module cckrx_tb;
     wait_traffic_done();
     foreach (stalled[i]) require_dropped(stalled[i]);
     check_frames();
-    check_counters();
+
+    run_overrun();
+    check_frames();
+    check_counters(1, 1);
   endtask
 
-  // Header CRC failures, an unknown SIGNAL and lengths out of range.
+  // the first count from the given one on at which the next beat fills a half
+  function automatic int before_half_end(int count);
+    return count + (127 - count % 64) % 64;
+  endfunction
+
+  // A source that feeds one channel far faster than the others. Every
+  // channel is held one beat short of a full half, channel 12 inside the
+  // PSDU of a frame. Channels 0 to 11 then get their last beat, so twelve
+  // blocks wait ahead of channel 12, which the engine serves last and which
+  // is fed alone meanwhile until it fills two more halves.
+  task automatic run_overrun();
+    rx_expect victim;
+    logic [31:0] status;
+    int solo;
+
+    note("channel 12 fed alone behind twelve waiting blocks, until it overruns in its PSDU");
+    set_channel(12, AMPLITUDE, SIGMA, 0.0, 120.0, 240.0, 300.0);
+    for (int c = 0; c < N_CHAN; c++) streams[c].keep_alive = 1;
+    victim = send_frame(12, make_frame(TX_11M, 1'b1, 48), 20);
+    victim.required = 0;
+    victim.may_drop = 1;
+    for (int c = 0; c < N_CHAN - 1; c++) beat_limit[c] = before_half_end(beats_offered[c]);
+    beat_limit[12] = before_half_end(beats_offered[12] + 20 + victim.frame.psdu_start + 128);
+    for (int c = 0; c < N_CHAN; c++) wait (beats_offered[c] >= beat_limit[c]);
+    repeat (300) @(posedge core_clk);
+    if (victim.words == 0) fail("channel 12 sent no word before its overrun");
+
+    solo = 3 * 64;
+    for (int c = 0; c < N_CHAN - 1; c++) beat_limit[c]++;
+    beat_limit[12] += solo;
+    wait (beats_offered[12] >= beat_limit[12]);
+    repeat (1000) @(posedge core_clk);
+    for (int c = 0; c < N_CHAN; c++) begin
+      beat_limit[c] = -1;
+      streams[c].keep_alive = 0;
+    end
+    send_idle(12, TAIL_CHIPS);
+    wait_traffic_done();
+
+    // a frame cut by an overrun counts as an overrun and not as a drop
+    if (!victim.dropped)
+      fail($sformatf("channel 12: %s was not cut with tuser by the overrun", victim.frame.describe()));
+    else
+      books[12].drop_count--;
+    overrun_least[12] = 1;
+    overrun_most[12] = solo / 128;
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_OVERRUN] !== 1'b1) fail($sformatf("IRQ_STATUS %h after an overrun", status));
+  endtask
+
+  // Header CRC failures, an unknown SIGNAL, lengths out of range and a
+  // missing SFD.
   task automatic run_hdrfail();
     plcp_frame f;
     logic [31:0] status;
@@ -1403,7 +1569,7 @@ module cckrx_tb;
     power_on();
     tready_percent = 75;
     smp_rate = OFFER_ALL;
-    for (int c = 0; c < 8; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 45.0 * c, 90.0, 270.0);
+    for (int c = 0; c < 9; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 45.0 * c, 90.0, 270.0);
 
     // A failed frame's Barker PSDU can be found again by the search, which
     // then holds the channel for up to 256 symbols, so this one is short.
@@ -1429,12 +1595,20 @@ module cckrx_tb;
     void'(send_frame(6, make_frame(TX_11M, 1'b1, 8), 50));
     void'(send_frame(7, make_frame(TX_1M, 1'b0, 3), 50));
 
+    // The SFD search gives up 256 symbols after lock, about 2,950 chips
+    // into this frame, and neither a frame nor an event may come of it.
+    f = make_frame(TX_1M, 1'b0, 1);
+    f.sfd_error = 1;
+    void'(send_frame(8, f, 20));
+    note("channel 8: a long preamble whose SFD never matches, then a good frame after the search gives up");
+    void'(send_frame(8, make_frame(TX_11M, 1'b1, 9), 1000));
+
     // each channel decodes again after its failure
     for (int c = 0; c < 6; c++) void'(send_frame(c, make_frame(TX_11M, 1'b1, 9 + c), 200));
-    for (int c = 0; c < 8; c++) send_idle(c, TAIL_CHIPS);
+    for (int c = 0; c < 9; c++) send_idle(c, TAIL_CHIPS);
     wait_traffic_done();
     check_frames();
-    check_counters();
+    check_counters(1, 1);
 
     reg_read(REG_IRQ_STATUS, status);
     if (status[IRQ_FRAME_OK] !== 1'b1 || status[IRQ_HDR_FAIL] !== 1'b1 || status[IRQ_DROP] !== 1'b0)
@@ -1467,8 +1641,15 @@ module cckrx_tb;
     #(0.37);
     core_rst_n = 1'b1;
     repeat (4) @(posedge cfg_clk);
-    note("tap write to channel 2 chain 0 issued during the reset sweep");
-    reg_write(REG_TAP_CMD, 32'(OP_WRITE) | (32'd0 << 4) | (32'd2 << 8));
+    note("tap write to channel 2 chain 0 issued during the reset sweep, STATUS read while it waits");
+    fork
+      reg_write(REG_TAP_CMD, 32'(OP_WRITE) | (32'd0 << 4) | (32'd2 << 8));
+      begin
+        repeat (16) @(posedge cfg_clk);
+        reg_expect(REG_STATUS, 32'h2);
+      end
+    join
+    reg_expect(REG_STATUS, 32'h0, RESP_OKAY, 32'h2);
     wait_core_ready();
     tready_percent = 90;
     smp_rate = OFFER_ALL;
@@ -1531,6 +1712,24 @@ module cckrx_tb;
     void'(send_frame(3, make_frame(TX_11M, 1'b0, 60), 30));
     void'(send_frame(3, make_frame(TX_1M, 1'b0, 4), 200));
     void'(send_frame(0, make_frame(TX_5M5, 1'b1, 20), 30));
+
+    // A commit waits a cycle when a job starts in its cycle, which happens
+    // often at this load, so some of these commits meet one.
+    note("channel 9: 24 sets written and committed one after another while the lanes are busy");
+    for (int i = 0; i < 7; i++) reg_write(REG_TAP_DATA + 16'(4 * i), unit[32 * i +: 32]);
+    for (int n = 1; n <= 24; n++) begin
+      logic [31:0] value;
+      reg_write(REG_TAP_DATA + 16'h1C, 32'(n));
+      for (int k = 0; k < 4; k++) reg_write(REG_TAP_CMD, 32'(OP_WRITE) | (32'(k) << 4) | (32'd9 << 8));
+      reg_write(REG_TAP_CMD, 32'(OP_COMMIT) | (32'd9 << 8));
+      reg_write(REG_TAP_DATA + 16'h1C, 32'h0);
+      reg_write(REG_TAP_CMD, 32'(OP_READ) | (32'd9 << 8));
+      reg_read(REG_TAP_DATA + 16'h1C, value);
+      if (value !== 32'(n)) fail($sformatf("channel 9 chain 0 tap 7 reads %h after commit %0d", value, n));
+    end
+    tap_read_word(4, 0, word);
+    if (word !== unit) fail($sformatf("channel 4 chain 0 reads %h after the commits of channel 9", word));
+
     for (int c = 0; c < 5; c++) begin
       send_idle(c, TAIL_CHIPS);
       streams[c].keep_alive = 0;
@@ -1545,6 +1744,8 @@ module cckrx_tb;
   // Thirteen long preambles starting on the same chip.
   task automatic run_simultaneous();
     tx_rate_t rates [4];
+    int all_chans [$];
+    int trained;
     rates = '{TX_11M, TX_5M5, TX_2M, TX_1M};
     power_on();
     tready_percent = 90;
@@ -1560,6 +1761,15 @@ module cckrx_tb;
     wait_traffic_done();
     check_frames();
     check_counters();
+
+    // Every channel that was trained has taps matched to its own chains.
+    // With the 88-symbol deadline of a long SYNC and about 11 symbols a
+    // training, at least eight of thirteen channels that lock together are
+    // trained.
+    for (int c = 0; c < N_CHAN; c++) all_chans.push_back(c);
+    check_trained_taps(all_chans, trained, 1);
+    if (trained < 8) fail($sformatf("only %0d of thirteen channels trained", trained));
+    else note($sformatf("%0d of thirteen channels trained", trained));
   endtask
 
   // Register map: reset values, access types and responses.
@@ -1613,6 +1823,11 @@ module cckrx_tb;
     @(posedge cfg_clk);
     axil_write(REG_TAP_DATA, 32'h1234_5678, 4'h2, resp);
     reg_expect(REG_TAP_DATA, 32'h1234_5678);
+    @(posedge cfg_clk);
+    axil_write(REG_TAP_CMD, 32'(OP_READ), 4'h0, resp);
+    if (resp !== RESP_OKAY) fail("TAP_CMD write with no strobe was refused");
+    reg_expect(REG_TAP_DATA, 32'h1234_5678);
+    reg_expect(REG_STATUS, 32'h1);
 
     note("SLVERR for writes to read-only registers, DECERR for unmapped addresses");
     reg_write(REG_ID, 32'h0, RESP_SLVERR);
@@ -1742,6 +1957,10 @@ module cckrx_tb;
       streams[c] = new(seed * 64 + c);
       books[c] = new();
       hdr_fail_expected[c] = 0;
+      overrun_least[c] = 0;
+      overrun_most[c] = 0;
+      beats_offered[c] = 0;
+      beat_limit[c] = -1;
     end
     note($sformatf("run %s, seed %0d, core period %0.6f ns", test_name, seed, core_period_ns));
 

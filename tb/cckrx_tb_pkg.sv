@@ -68,8 +68,9 @@ package cckrx_tb_pkg;
     byte unsigned psdu[$];
     int id;
 
-    // header faults
+    // header faults, and an SFD that never matches
     bit crc_error;
+    bit sfd_error;
     int signal_override;
     int length_override;
 
@@ -85,6 +86,7 @@ package cckrx_tb_pkg;
       this.short_preamble = short_preamble;
       this.id = id;
       crc_error = 0;
+      sfd_error = 0;
       signal_override = -1;
       length_override = -1;
       for (int i = 0; i < psdu_bytes; i++) begin
@@ -99,7 +101,7 @@ package cckrx_tb_pkg;
 
     // the receiver must hand these bytes to the MAC
     function bit header_good();
-      return !crc_error && signal_override < 0 && length_override < 0;
+      return !crc_error && !sfd_error && signal_override < 0 && length_override < 0;
     endfunction
 
     function void make_header();
@@ -148,6 +150,7 @@ package cckrx_tb_pkg;
         sfd = 16'hF3A0;
         state = 7'b0011011;
       end
+      if (sfd_error) sfd[6] = ~sfd[6];
       for (int i = 0; i < 16; i++) bits.push_back(sfd[i]);
       for (int i = 0; i < 8; i++) bits.push_back(signal_field[i]);
       for (int i = 0; i < 8; i++) bits.push_back(service_field[i]);
