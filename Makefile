@@ -147,8 +147,15 @@ ci:
 	bash scripts/ci.sh
 
 # clock trees, the skew schedule, and repair at SS and FF
-CTS_INPUTS = $(B)/place/cckrx.odb flow/cts.tcl flow/skew_schedule.csv flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/cts_*.tcl)
+CTS_INPUTS = $(B)/place/cckrx.odb flow/cts.tcl $(B)/cts/schedule_plan.csv flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/cts_*.tcl)
 cts: $(B)/cts/cckrx.odb
+
+# The tree reads only the planned offsets, so the measured columns that the
+# clock report writes back do not rebuild it.
+$(B)/cts/schedule_plan.csv: flow/skew_schedule.csv FORCE
+	@mkdir -p $(@D)
+	@cut -d, -f1-3 $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call stamp,$@,$(CTS_INPUTS),$(PNR_VERSION))
