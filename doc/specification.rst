@@ -1200,9 +1200,10 @@ core area.
 Size
 ----
 
-The floorplan script computes the outline from the scan netlist, after it
-has swapped every flop for its scan twin (``SDFHx1``, 0.365 um2). On the
-five-lane synthesis it counts the following.
+The floorplan script computed the outline from the scan netlist, after it
+had swapped every flop for its scan twin (``SDFHx1``, 0.365 um2). At RTL
+freeze (commit 62b225d, which added the trainer's long-SYNC deadline) it
+counts the following.
 
 .. list-table::
    :header-rows: 1
@@ -1210,21 +1211,47 @@ five-lane synthesis it counts the following.
 
    * - item
      - area (um2)
-   * - standard cells of the scan netlist (29,988 scan flops)
-     - 18,763
+   * - standard cells of the scan netlist (30,200 scan flops)
+     - 18,896.2
    * - tap store and pattern table, 6 x 33.25 x 46.80
      - 9,337
    * - chip buffer, 4 x 16.72 x 42.00
      - 2,809
    * - total
-     - 30,909
+     - 31,042
 
-At 52%, the core area is 30,909 / 0.52 = 59,440 um2. With 1.3:1 that is a
-height of sqrt(59,440 / 1.3) = 213.8 um, which the script rounds up to an
-even number of rows, 792 rows of 0.27 um (213.84 um), and a width of
-5,148 sites of 0.054 um (277.99 um). The die adds a margin of 2.16 um on
-every side. The outline is computed again from the scan netlist at RTL
-freeze and then fixed.
+At 52%, the core area is 31,042 / 0.52 = 59,697 um2. With 1.3:1 that is a
+height of sqrt(59,697 / 1.3) = 214.3 um, which the script rounds up to an
+even number of rows, 794 rows of 0.27 um (214.38 um), and a width of
+5,157 sites of 0.054 um (278.48 um). The die adds a margin of 2.16 um on
+every side.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 62b225d. Synthesis gives 104,703 cells, 30,200
+of them registers, and 28,551 um2 with the macros at their Liberty area,
+of which 16,695 um2 are standard cells. The macros take 12,146 um2 by their
+LEF outlines, and the scan netlist's standard cells 18,896 um2. The outline
+is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - width x height (um)
+     - area (um2)
+   * - core
+     - 278.48 x 214.38
+     - 59,700
+   * - die
+     - 282.80 x 218.70
+     - 61,848
+
+The floorplan script takes the fixed rows and sites from the flow's
+settings. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Bands
 -----
@@ -1341,12 +1368,17 @@ analysis feeds the grid at stated bump points on the M9 pins, not at each
 strap. The 3% is the block's share, measured from its pins. The chip's
 drop above the pins adds to it and is budgeted at the top.
 
-The M9 straps run north-south on a pitch of 21.6 um, VSS and VDD side by
-side, the first VSS strap 5.4 um into the core. We take each rail's bumps on
+The M8 straps run east-west on a pitch of 10.8 um and the M9 straps
+north-south on a pitch of 21.6 um, each 1.6 um wide, VSS and VDD side by
+side, the first VSS strap of M9 5.4 um into the core. M8 is twice as dense
+as M9 because the M5 straps, only 0.12 um wide, take their current from M8:
+at 21.6 um the drop along them and the spreading from each bump gave 3.6%
+on VSS (run r06). We take each rail's bumps on
 a 43.2 um grid, every second strap of the rail, and offset the two grids by
-half a pitch in both directions. The sign-off configuration lists the feed
-points, one on the strap under each bump, in um from the die's lower left
-corner:
+half a pitch in both directions. Each bump is a 16 um pad, which meets its
+strap over 16 um. The sign-off configuration lists the feed points, five on
+the strap under each bump, 4 um apart, in um from the die's lower left
+corner. The table gives the bumps' centres:
 
 .. list-table::
    :header-rows: 1
