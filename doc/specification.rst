@@ -1447,8 +1447,10 @@ Skew schedule
 
 We close both paths with scheduled skew and write the schedule down. The
 schedule is a table with each sink that is moved, its planned offset at SS
-and at FF, the reason, and the routed offset measured at both corners. Its
-rules are these.
+and at FF, the reason, and the routed offset measured at both corners
+(``flow/skew_schedule.csv``; ``scripts/clock_report.py --update`` writes the
+measured columns, which now come from the database of run r06, all within
+10 ps of plan at both corners). Its rules are these.
 
 * SRAM clock pins are made early, by at most 100 ps at SS. The first plan
   moves the tap store and the five pattern banks by 100 ps. The chip-buffer

@@ -29,9 +29,9 @@ docs() {
   done
 }
 
-# The sign-off bench builds the whole design in the simulator for several
-# minutes, so it runs beside the layout flow.
-signoff run signoff/cckrx.toml --only lock,design,bench -j 4 --out build/signoff/ci_bench > "$log/signoff_bench.log" 2>&1 &
+# The sign-off bench, coverage and mutants build the whole design in the
+# simulator for several minutes, so they run beside the layout flow.
+signoff run signoff/cckrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench > "$log/signoff_bench.log" 2>&1 &
 bench_pid=$!
 
 step model python3 -m pytest -q -p no:cacheprovider tests/model
