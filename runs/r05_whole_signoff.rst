@@ -6,7 +6,10 @@ through the whole flow with ``make final`` at commit efbffde: synthesis,
 the floorplan on the fixed outline, scan swap, placement and stitching,
 clock trees with the skew schedule, routing and the GDS, in about 13
 minutes. ``make signoff`` then ran the sign-off command whole, with two
-checks side by side (``-j 2``), followed by the project's own scripts.
+checks side by side (``-j 2``). Its last step, the project's own scripts,
+comes after the command, which had not ended, so they were run on the same
+database on their own (``make hold-area vt-share check-final
+clock-report`` and the scan shift on the final netlist).
 
 Flow
 ----
