@@ -35,8 +35,8 @@ FF, against +22.3 and +6.6 ps in r05).
 The same database then went through the layout and timing checks that
 the grid could touch (``--only placement,macros,grid,routing,antenna,slack,electrical,lvs``,
 with the configuration of commit 48fcc2a, whose pending list still held a
-row for each of them). Every item of every check that ended passed; the
-only failed item of each was its own stale pending row::
+row for each of them). Every item of every check passed; the only failed
+item of each was its own stale pending row::
 
   FAIL  antenna      0 of 1 items passed, 133 s     (the kit has no antenna rules)
   FAIL  placement    4 of 5 items passed, 182 s
@@ -48,7 +48,11 @@ only failed item of each was its own stale pending row::
 
 Worst slack with the sign-off command's extraction: setup +21.6 ps at SS
 and hold +5.0 ps at FF in ``func``; in ``scan_shift`` setup +6087.7 ps and
-hold +5.0 ps. ROUTING_NOTE
+hold +5.0 ps. The routing check ended too, after 79
+minutes, with every item passed::
+
+  FAIL  routing      6 of 7 items passed, 4734 s
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 The project's scripts on this database::
 

@@ -25,7 +25,7 @@ signoff`) is recorded in `runs/r05_whole_signoff.rst`. It failed static IR
 drop, which run r06 then mended with a denser M8 supply mesh and bump pads
 fed over their width (commit 48fcc2a). `make` at the current commit builds
 the r06 database, on which the power, IR, placement, macro, grid, antenna,
-LVS, slack and electrical checks pass; a whole run on it has not been made
+routing, LVS, slack and electrical checks pass; a whole run on it has not been made
 yet. Every open item is in `signoff/pending` with its figure.
 
 ## Targets
@@ -81,10 +81,11 @@ Open, each also in `signoff/pending`:
   echoes strong enough for cancellation to change a decision, so the
   canceller is not shown to matter by any test. That needs a severe-ISI
   channel, checked first against the reference model.
-- The routing and DRC checks of run r05 had not ended when its record was
-  written (the router itself reported no violation); the DRC deck marked
-  about 21,000 shapes, mostly via enclosure rules, not yet compared with a
-  stock block's. Gate-level simulation passed all 96 runs on both netlists.
+- DRC: the check of run r05 had not ended when its record was written; the
+  deck marked about 21,000 shapes, mostly via enclosure rules, not yet
+  compared with a stock block's. The routing check passed on the r06
+  database, and gate-level simulation passed all 96 runs on both netlists
+  of r05.
 - No whole run on the r06 database, and none with `--record`, so
   `runs/signoff.csv` does not exist.
 - The twelve bench runs take about 67 s, over the 40 s meant for them.
