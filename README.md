@@ -48,7 +48,7 @@ the database that `make` builds now), as the run column says.
 | core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 308.4 ps, 32.8 ps, all six within 15 ps of plan at SS and 10 ps at FF (r06: 317.3 ps, 38.2 ps, within 6 and 10 ps; `flow/skew_schedule.csv`) | r05 and r06, `make clock-report` |
 | hold buffers | under 10% of standard-cell area | 3.98% (r06: 3.82%) | r05 and r06, `make hold-area` |
 | static IR drop per rail | at most 3% | VDD 1.12%, VSS 2.09% at 93.0 mW (r05 read 4.15% and 5.99% before the M8 pitch and the bump pads changed) | r06, sign-off power and ir checks |
-| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation | r05, sign-off routing check |
+| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r06, sign-off routing check |
 | scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r05, `make scan-shift` |
 | coverage | 90% of lines and branches | 98.85% of lines, 97.92% of branches | commit 9c9e2a2, sign-off coverage check |
 
