@@ -122,6 +122,15 @@ set pg_m5_pitch 5.4
 # from 3.6% to 2.1%.
 set pg_m8_width 1.6
 set pg_m8_pitch 10.8
+# M6 and M7 straps carry M8 down to M5. A via stack straight from M5 to M8
+# leaves M6 and M7 landing pads as tall as the M8 strap (1.54 um), which the
+# kit's rules forbid (M6 at most 0.64 um wide, V7 enclosed by 11 nm in M7).
+# Each M6 strap lies under an M8 strap; M7 straps cross both. Widths are odd
+# multiples of the layers' 32 nm minimum.
+set pg_m6_width 0.288
+set pg_m7_width 0.544
+set pg_m7_spacing 1.6
+set pg_m7_pitch 10.8
 set pg_m9_width 1.6
 set pg_m9_pitch 21.6
 set pg_m8_resistance 8.4e-3
