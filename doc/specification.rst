@@ -1357,8 +1357,14 @@ Routing and supply
 ------------------
 
 Signals use M1 to M7, and the supply is a mesh on M8 and M9. Below the mesh
-the grid has only the M1 and M2 rails and M5 straps, which also cross each
-macro to reach its M4 supply pins. The block's supply pins are on M9. The
+the grid has the M1 and M2 rails, M5 straps, which also cross each macro to
+reach its M4 supply pins, and M6 and M7 straps that carry M8 down to M5.
+Each M6 strap (0.288 um) lies under an M8 strap, and the M7 straps (0.544
+um, 10.8 um pitch) cross both. A via stack from M5 straight to M8 would be
+simpler, but its M6 and M7 landing pads would be as tall as the 1.6 um M8
+strap, and the kit's rules allow M6 only 0.64 um and want V7 enclosed by
+11 nm in M7. The M6 straps take about 30 of the corridor's 468 M6 tracks.
+The block's supply pins are on M9. The
 macros block M1 to M4 only, so chip-buffer reads cross the corridor and the
 pattern row on M5 and above.
 
