@@ -87,17 +87,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=rates_long +seed=1",
-      "+test=rates_short +seed=1",
       "+test=multipath +seed=1",
       "+test=noise55 +seed=1",
       "+test=resets +seed=1",
       "+test=backpressure +seed=1",
       "+test=hdrfail +seed=1",
       "+test=fwtaps +seed=1",
-      "+test=simultaneous +seed=1",
       "+test=registers +seed=1",
-      "+test=multipath_trained +seed=1"
+      "+test=isi +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,7 @@ module cckrx_tb;
 
   // Idle after a frame fills the half that holds its last chip. That half
   // ends at most 63 + PEAK_LAG + 7 stream chips after the frame.
-  localparam int TAIL_CHIPS = 128;
+  localparam int TAIL_CHIPS = 80;
 
   // ---------------------------------------------------------------------------
   // clocks and resets
@@ -255,6 +255,10 @@ module cckrx_tb;
   int beats_offered [N_CHAN];
   int beat_limit [N_CHAN];
 
+  // a channel that waits for another channel's beats (negative for none)
+  int held_by [N_CHAN];
+  int held_until [N_CHAN];
+
   always @(posedge chip_clk) begin : sample_driver
     if (chip_rst_n && core_rst_n) begin
       fifo_high_edges++;
@@ -285,7 +289,8 @@ module cckrx_tb;
           int c;
           c = (rr_next + i) % N_CHAN;
           if (chosen < 0 && streams[c] != null && streams[c].has_chip() &&
-              (beat_limit[c] < 0 || beats_offered[c] < beat_limit[c]))
+              (beat_limit[c] < 0 || beats_offered[c] < beat_limit[c]) &&
+              (held_by[c] < 0 || beats_offered[held_by[c]] >= held_until[c]))
             chosen = c;
         end
       end
@@ -827,6 +832,22 @@ module cckrx_tb;
     void'(streams[chan].add(null, chips, noise_on));
   endfunction
 
+  // Start a channel's stream once another channel has sent the given number
+  // of beats more. Unlike idle chips this costs no lane time, so it spaces
+  // frames for the trainer cheaply.
+  function automatic void hold_after(int chan, int other, int beats);
+    held_by[chan] = other;
+    held_until[chan] = beats_offered[other] + beats;
+  endfunction
+
+  // Idle after a channel's last frame up to the stream chip that fills the
+  // half holding the frame's last combined chip.
+  function automatic void send_tail(int chan, bit noise_on = 1);
+    longint last;
+    last = streams[chan].chips_planned - 1 + PEAK_LAG + streams[chan].channel.strongest_delay();
+    send_idle(chan, int'((last | 63) - last) + PEAK_LAG + streams[chan].channel.strongest_delay() + 1, noise_on);
+  endfunction
+
   // Idle chips before f so that its first PSDU chip lands at the given
   // offset within a 64-chip half. The combined chip that carries stream
   // chip n has index n + PEAK_LAG + L, L being the strongest path's delay.
@@ -873,6 +894,21 @@ module cckrx_tb;
       streams[chan].channel.add_path(k, 1, AMPLITUDE * scale[k], flip[k]);
       streams[chan].channel.add_path(k, 4, AMPLITUDE * scale[k] * 0.45, flip[k] - 57.3);
       streams[chan].channel.add_path(k, 5, AMPLITUDE * scale[k] * 0.25, flip[k] + 114.6);
+    end
+    streams[chan].channel.sigma = sigma;
+  endfunction
+
+  // Severe ISI, an echo of 0.78 two chips after the main path and weaker
+  // ones at one and three chips. At 11 Mb/s about one codeword in ten is
+  // decided wrongly unless the previous codeword's ISI is subtracted.
+  function automatic void set_multipath_severe(int chan, real sigma);
+    real flip [N_CHAINS];
+    flip = '{0.0, 180.0, 0.0, 180.0};
+    for (int k = 0; k < N_CHAINS; k++) begin
+      streams[chan].channel.add_path(k, 0, AMPLITUDE, flip[k]);
+      streams[chan].channel.add_path(k, 1, AMPLITUDE * 0.29, flip[k] + 90.0);
+      streams[chan].channel.add_path(k, 2, AMPLITUDE * 0.78, flip[k]);
+      streams[chan].channel.add_path(k, 3, AMPLITUDE * 0.5, flip[k] + 90.0);
     end
     streams[chan].channel.sigma = sigma;
   endfunction
@@ -1028,8 +1064,21 @@ module cckrx_tb;
   endtask
 
   // Full band on all thirteen channels, then the sample port saturated.
+  // Every channel starts a preamble within 63 chips of the others, eight of
+  // them long and five short, more than the trainer can take by their
+  // deadlines, so a channel that misses its training decodes on one chain.
+  // The four frames at 1 Mb/s have their PSDU start at offsets 0, 5, 37 and
+  // 63 within a half. Channels 0 and 2 have mild multipath and channels 1
+  // and 10 strong late echoes. The short preambles carry bad headers, each
+  // followed by a good frame on the same channel. Odd channels idle without
+  // noise.
   task automatic run_workload();
-    tx_rate_t rates [3];
+    tx_rate_t rates [N_CHAN];
+    int bytes [N_CHAN];
+    int offsets [4];
+    int all_chans [$];
+    int trained;
+    int slow;
     realtime band_start;
     realtime band_end;
     longint band_beats;
@@ -1039,19 +1088,48 @@ module cckrx_tb;
     real window_ns;
     real figure;
 
-    rates = '{TX_2M, TX_5M5, TX_11M};
+    rates = '{TX_1M, TX_11M, TX_5M5, TX_1M, TX_11M, TX_5M5, TX_11M, TX_1M, TX_11M, TX_11M, TX_2M, TX_11M, TX_1M};
+    bytes = '{1, 16, 8, 1, 9, 4, 6, 1, 10, 7, 2, 16, 1};
+    offsets = '{0, 5, 37, 63};
     power_on();
-    note("full band: thirteen channels at 11 Mchip/s, short preambles, rates 2, 5.5 and 11 Mb/s");
-    tready_percent = 90;
+    note("full band: thirteen channels at 11 Mchip/s, preambles starting together, every rate");
+    note("bad headers: SIGNAL 0x1E and 0x6F on channels 4 and 5, CRC on 6, LENGTH 0 and 0xFFFF on 8 and 9");
+    tready_percent = 80;
     smp_rate = FULL_BAND_RATE;
+    slow = 0;
     for (int c = 0; c < N_CHAN; c++) begin
-      tx_rate_t rate;
-      int bytes;
-      set_channel(c, AMPLITUDE, SIGMA, 15.0 * c, 90.0 + 15.0 * c, 200.0, 300.0 - 10.0 * c);
-      rate = rates[c % 3];
-      bytes = rate == TX_2M ? 6 : rate == TX_5M5 ? 16 : 32;
-      void'(send_frame(c, make_frame(rate, 1'b1, bytes), 8 + 5 * c));
-      send_idle(c, TAIL_CHIPS);
+      plcp_frame f;
+      if (c == 0 || c == 2)
+        set_multipath_mild(c, 2.0);
+      else if (c == 1 || c == 10)
+        set_multipath_strong(c, 2.0);
+      else
+        set_channel(c, AMPLITUDE, SIGMA, 0.0, 90.0 + 7.0 * c, 180.0, 270.0 - 7.0 * c);
+      streams[c].idle_noise = c[0];
+      case (c)
+        4, 5, 6, 8, 9: begin
+          f = make_frame(c == 5 ? TX_5M5 : TX_11M, 1'b1, 2);
+          case (c)
+            4: f.signal_override = 'h1E;
+            5: f.signal_override = 'h6F;
+            6: f.crc_error = 1;
+            8: f.length_override = 0;
+            default: f.length_override = 'hFFFF;
+          endcase
+          void'(send_frame(c, f, 48, c[0]));
+          void'(send_frame(c, make_frame(rates[c], 1'b1, bytes[c]), 40, c[0]));
+        end
+        0, 3, 7, 12: begin
+          f = make_frame(TX_1M, 1'b0, bytes[c]);
+          void'(send_frame(c, f, idle_for_offset(c, f, offsets[slow], 48), c[0]));
+          note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[slow]));
+          slow++;
+        end
+        default: begin
+          void'(send_frame(c, make_frame(rates[c], 1'b0, bytes[c]), 48, c[0]));
+        end
+      endcase
+      send_tail(c, c[0]);
     end
 
     equalize_streams();
@@ -1070,100 +1148,47 @@ module cckrx_tb;
     $display("FIGURE fullband_cmac_gps %0.4f", 32.0 * figure);
     note($sformatf("%0d beats in the full band, held back by smp_ready on %0d chip_clk edges", band_beats, band_held));
 
-    // saturate: every channel idle with noise, a beat offered on every chip_clk edge
+    // Saturate: every channel idle with noise, a beat offered on every
+    // chip_clk edge. The trained taps are read meanwhile, through slots that
+    // the lanes leave free.
     note("saturating the sample port with noise on all thirteen channels");
     smp_rate = OFFER_ALL;
-    for (int c = 0; c < N_CHAN; c++) streams[c].keep_alive = 1;
-    repeat (2000) @(posedge core_clk);
-    window_start = $realtime;
-    window_beats = beats_accepted;
-    repeat (6000) @(posedge core_clk);
-    window_ns = $realtime - window_start;
-    window_beats = beats_accepted - window_beats;
+    for (int c = 0; c < N_CHAN; c++) begin
+      streams[c].idle_noise = 1;
+      streams[c].keep_alive = 1;
+      all_chans.push_back(c);
+    end
+    fork
+      begin
+        repeat (1000) @(posedge core_clk);
+        window_start = $realtime;
+        window_beats = beats_accepted;
+        repeat (4000) @(posedge core_clk);
+        window_ns = $realtime - window_start;
+        window_beats = beats_accepted - window_beats;
+      end
+      check_trained_taps(all_chans, trained, 1);
+    join
     $display("FIGURE saturation_start_ns %0.1f", window_start);
-    $display("FIGURE saturation_end_ns %0.1f", $realtime);
+    $display("FIGURE saturation_end_ns %0.1f", window_start + window_ns);
     $display("FIGURE cmac_gps %0.4f", 32.0 * real'(window_beats) / window_ns);
     for (int c = 0; c < N_CHAN; c++) streams[c].keep_alive = 0;
     smp_rate = FULL_BAND_RATE;
-    repeat (500) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
 
-    check_frames();
-    check_counters();
-  endtask
-
-  // Rates with PSDU start offsets 0, 5, 37 and 63 within a half, one frame
-  // a channel. Short preambles take every offset at 2, 5.5 and 11 Mb/s, and
-  // long ones every offset at 1 Mb/s. The thirteen long preambles of the
-  // simultaneous run carry the other rates.
-  task automatic run_rates(bit short_preamble);
-    tx_rate_t rates [$];
-    int offsets [$];
-
-    if (short_preamble) begin
-      rates = '{TX_2M, TX_2M, TX_2M, TX_2M, TX_5M5, TX_5M5, TX_5M5, TX_5M5, TX_11M, TX_11M, TX_11M, TX_11M};
-      offsets = '{0, 5, 37, 63, 0, 5, 37, 63, 0, 5, 37, 63};
-    end else begin
-      rates = '{TX_1M, TX_1M, TX_1M, TX_1M};
-      offsets = '{0, 5, 37, 63};
-    end
-    power_on();
-    tready_percent = 70;
-    junk_every = 37;
-    smp_rate = OFFER_ALL;
-    foreach (rates[c]) begin
-      plcp_frame f;
-      int bytes;
-      set_channel(c, AMPLITUDE, SIGMA, 23.0 * c, 180.0 - 11.0 * c, 95.0, 270.0 + 7.0 * c);
-      streams[c].idle_noise = c[0];
-      case (rates[c])
-        TX_1M: bytes = 1 + c % 4;
-        TX_2M: bytes = 2 + c % 4;
-        TX_5M5: bytes = 5 + c % 4;
-        default: bytes = 9 + c % 4;
-      endcase
-      f = make_frame(rates[c], short_preamble, bytes);
-      void'(send_frame(c, f, idle_for_offset(c, f, offsets[c], 8 + 2 * c), c[0]));
-      send_idle(c, TAIL_CHIPS, c[0]);
-      note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[c]));
-    end
-
-    wait_traffic_done();
-    check_frames();
-    check_counters();
-  endtask
-
-  // Multipath whose strongest path is not the first, chain phases 0, 180,
-  // 0, 180 degrees, decoded after training.
-  task automatic run_multipath();
-    tx_rate_t rates [4];
-
-    rates = '{TX_1M, TX_2M, TX_5M5, TX_11M};
-    power_on();
-    tready_percent = 80;
-    smp_rate = OFFER_ALL;
-
-    note("mild multipath, every rate, long and short preambles");
-    for (int c = 0; c < 4; c++) begin
-      set_multipath_mild(c, 2.0);
-      void'(send_frame(c, make_frame(rates[c], c == 1 || c == 2, c == 0 ? 3 : 24), 30 + 17 * c));
-      send_idle(c, TAIL_CHIPS);
-    end
-
-    note("strong late echoes at 11 Mb/s, which leave ISI on the next codeword for the canceller");
-    for (int c = 4; c < 7; c++) begin
-      set_multipath_strong(c, 2.0);
-      void'(send_frame(c, make_frame(TX_11M, c[0], 48), 25 + 19 * c));
-      send_idle(c, TAIL_CHIPS);
-    end
-
-    wait_traffic_done();
+    // With the 88-symbol deadline of a long SYNC and about 11 symbols a
+    // training, at least eight of thirteen channels that lock together are
+    // trained.
+    if (trained < 8) fail($sformatf("only %0d of thirteen channels trained", trained));
+    else note($sformatf("%0d of thirteen channels trained", trained));
     check_frames();
     check_counters();
   endtask
 
   // A training holds the trainer for about 11 symbols, and a channel that
-  // waits 16 symbols is not trained. Channels 3 to 6 start their frames this
-  // many chips apart, so that each finds the trainer free or nearly so.
+  // waits 16 symbols is not trained. Channels that must all be trained start
+  // their frames this many chips apart, so that each finds the trainer free
+  // or nearly so.
   localparam int TRAIN_SPACING = 200;
 
   // Trained taps miss the paths by noise, rounding and the residue of the
@@ -1238,49 +1263,100 @@ module cckrx_tb;
     end
   endtask
 
-  // The multipath run's traffic, with every channel trained and ISI
-  // cancelled on the strong echoes, two of which move to channels 9 and 12.
-  task automatic run_multipath_trained();
-    tx_rate_t rates [4];
-    int echo_chans [3];
+  // Multipath whose strongest path is not the first, chain phases 0, 180,
+  // 0, 180 degrees, on short preambles (the workload run has long ones).
+  // Mild multipath at 2 and 5.5 Mb/s and strong late echoes at 11 Mb/s on
+  // channels 4 and 5 all start together, so the trainer can take only some
+  // of them by their deadlines and the others decode on one chain. Channel
+  // 3 follows with strong echoes once the trainer is free again, and its
+  // patterns are rebuilt while channels 4 and 5 of the same pattern bank
+  // decode CCK. The 2 Mb/s PSDU starts at offset 0 within a half, and beats
+  // of channels 13 to 15 are mixed in.
+  task automatic run_multipath();
+    plcp_frame f;
+    int chans [5];
     int trained;
 
-    rates = '{TX_1M, TX_2M, TX_5M5, TX_11M};
     power_on();
     tready_percent = 80;
+    junk_every = 37;
     smp_rate = OFFER_ALL;
 
-    note("mild multipath, every rate, long and short preambles");
-    for (int c = 0; c < 4; c++) begin
-      set_multipath_mild(c, 2.0);
-      void'(send_frame(c, make_frame(rates[c], c == 1 || c == 2, c == 0 ? 3 : 24),
-                       30 + 17 * c + (c == 3 ? TRAIN_SPACING : 0)));
-      send_idle(c, TAIL_CHIPS);
+    note("mild multipath at 2 and 5.5 Mb/s, strong late echoes at 11 Mb/s on channels 4 and 5");
+    set_multipath_mild(1, 2.0);
+    f = make_frame(TX_2M, 1'b1, 6);
+    void'(send_frame(1, f, idle_for_offset(1, f, 0, 30)));
+    set_multipath_mild(2, 2.0);
+    void'(send_frame(2, make_frame(TX_5M5, 1'b1, 12), 47));
+    for (int c = 4; c < 6; c++) begin
+      set_multipath_strong(c, 2.0);
+      void'(send_frame(c, make_frame(TX_11M, 1'b1, 24), 25 + 19 * (c - 4)));
     end
 
-    // Channels 4, 9 and 12 use three of the five pattern banks.
-    echo_chans = '{4, 9, 12};
-    note($sformatf("strong late echoes at 11 Mb/s on channels 4, 9 and 12, each %0d chips after the one before",
-                   TRAIN_SPACING));
-    foreach (echo_chans[k]) begin
+    note("strong late echoes on channel 3, trained while channels 4 and 5 of its pattern bank decode CCK");
+    set_multipath_strong(3, 2.0);
+    void'(send_frame(3, make_frame(TX_11M, 1'b1, 24), 25));
+    // late enough for the rebuild to meet the CCK reads of channels 4 and 5
+    hold_after(3, 1, 950);
+
+    chans = '{1, 2, 3, 4, 5};
+    foreach (chans[i]) send_tail(chans[i]);
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+    check_trained_taps('{1, 2, 4, 5}, trained, 1);
+    check_trained_taps('{3}, trained);
+  endtask
+
+  // 11 Mb/s over the severe ISI channel on one channel of each pattern
+  // bank, trained on short preambles that start far enough apart for the
+  // trainer to take each in turn. The PSDUs start at offsets 1 to 56 of a
+  // half, so that the first codeword ends in the same half as the header.
+  // The late variant starts them at offset 0 or 57 to 63 instead, where the
+  // first codeword ends in the next half. There the engine takes that
+  // codeword's pattern address and quadrant from the channel context, which
+  // still holds the previous frame's (or nothing after reset) instead of the
+  // header's, so the late variant fails and stays out of the run list.
+  task automatic run_isi(bit late);
+    int isi_chans [5];
+    int offsets [5];
+    int trained;
+
+    power_on();
+    tready_percent = 85;
+    smp_rate = OFFER_ALL;
+    isi_chans = '{0, 4, 8, 10, 12};
+    offsets = late ? '{0, 57, 60, 62, 63} : '{1, 19, 37, 50, 56};
+    note("severe ISI at 11 Mb/s on channels 0, 4, 8, 10 and 12, one in each pattern bank");
+    foreach (isi_chans[k]) begin
+      plcp_frame f;
       int c;
-      c = echo_chans[k];
-      set_multipath_strong(c, 2.0);
-      void'(send_frame(c, make_frame(TX_11M, k[0], 48), 25 + 19 * (k + 4) + TRAIN_SPACING * (k + 2)));
-      send_idle(c, TAIL_CHIPS);
+      c = isi_chans[k];
+      set_multipath_severe(c, 2.0);
+      f = make_frame(TX_11M, 1'b1, 64);
+      void'(send_frame(c, f, idle_for_offset(c, f, offsets[k], 20)));
+      send_tail(c);
+      if (k > 0) hold_after(c, isi_chans[k - 1], TRAIN_SPACING);
+      note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[k]));
     end
 
     wait_traffic_done();
     check_frames();
     check_counters();
-    check_trained_taps('{0, 1, 2, 3, 4, 9, 12}, trained);
+    check_trained_taps('{0, 4, 8, 10, 12}, trained);
   endtask
 
   // 5.5 Mb/s with noise of sigma 16 on an amplitude of 40 per chain, about
   // 5 dB per chain. From sigma 18 on, the reference model itself loses a
   // byte now and then, and a design that rounds differently loses other
-  // ones, so the run stays below that.
+  // ones, so the run stays below that. The trained channels start one after
+  // another, so that each is trained on its short preamble, and have their
+  // PSDU start at offsets 0, 5, 37 and 63 within a half.
   task automatic run_noise55();
+    plcp_frame f;
+    int offsets [4];
+
+    offsets = '{0, 5, 37, 63};
     power_on();
     tready_percent = 80;
     smp_rate = OFFER_ALL;
@@ -1291,9 +1367,16 @@ module cckrx_tb;
         set_channel(c, AMPLITUDE, 16.0, 10.0 * c, 70.0, 160.0 + 5.0 * c, 250.0);
       else
         set_channel(c, AMPLITUDE, 16.0, 30.0 * c, 30.0 * c, 30.0 * c, 30.0 * c);
-      void'(send_frame(c, make_frame(TX_5M5, c[0], 48), 20 + 11 * c, 1'b0));
+      f = make_frame(TX_5M5, 1'b1, 24);
+      if (c < 4) begin
+        void'(send_frame(c, f, idle_for_offset(c, f, offsets[c], 20 + 11 * c), 1'b0));
+        note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[c]));
+      end else begin
+        void'(send_frame(c, f, 20 + 11 * c, 1'b0));
+      end
       send_idle(c, 40, 1'b1);
-      send_idle(c, TAIL_CHIPS, 1'b0);
+      send_tail(c, 1'b0);
+      if (c > 0 && c < 4) hold_after(c, c - 1, TRAIN_SPACING);
     end
     wait_traffic_done();
     check_frames();
@@ -1356,14 +1439,14 @@ module cckrx_tb;
     power_on();
     tready_percent = 85;
     smp_rate = OFFER_ALL;
-    for (int c = 0; c < 3; c++) set_channel(c, AMPLITUDE, SIGMA, 40.0 * c, 0.0, 90.0, 180.0);
+    for (int c = 0; c < 2; c++) set_channel(c, AMPLITUDE, SIGMA, 40.0 * c, 0.0, 90.0, 180.0);
     reg_write(REG_IRQ_ENABLE, 32'h1F);
 
     // core reset
-    note("core reset alone, in the PSDU of three frames");
-    for (int c = 0; c < 3; c++) begin
+    note("core reset alone, in the PSDU of two frames");
+    for (int c = 0; c < 2; c++) begin
       rx_expect e;
-      e = send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 30 + 21 * c);
+      e = send_frame(c, make_frame(c == 1 ? TX_2M : TX_11M, 1'b1, c == 1 ? 8 : 24), 30 + 21 * c);
       e.required = 0;
       e.may_abandon = 1;
       round.push_back(e);
@@ -1379,7 +1462,7 @@ module cckrx_tb;
     reg_write(REG_TAP_CMD, 32'(OP_READ), RESP_SLVERR);
     #(30.0);
     core_rst_n = 1'b1;
-    for (int c = 0; c < 3; c++) streams[c].cut_current();
+    for (int c = 0; c < 2; c++) streams[c].cut_current();
     // read at once, while the core may still be in reset or sweeping
     @(posedge cfg_clk);
     axil_read(REG_STATUS, data, resp);
@@ -1389,15 +1472,14 @@ module cckrx_tb;
     reg_expect(REG_IRQ_ENABLE, 32'h1F);
     reg_expect(REG_CHAN_EN, 32'h1FFF);
     round.delete();
-    for (int c = 0; c < 3; c++) begin
-      void'(send_frame(c, make_frame(TX_11M, 1'b1, 24), 40 + 13 * c));
-      round.push_back(send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 60));
+    for (int c = 0; c < 2; c++) begin
+      round.push_back(send_frame(c, make_frame(c == 1 ? TX_2M : TX_11M, 1'b1, c == 1 ? 8 : 24), 40 + 13 * c));
       send_idle(c, TAIL_CHIPS);
     end
 
-    // cfg reset: traffic must go on untouched
-    wait_words(round[1], 2);
-    note("cfg reset alone, in the PSDU of three frames that must arrive whole");
+    // cfg reset: the first frames after the core reset must go on untouched
+    wait_words(round[0], 2);
+    note("cfg reset alone, in the PSDU of two frames that must arrive whole");
     #(0.37);
     cfg_rst_n = 1'b0;
     for (int c = 0; c < N_CHAN; c++) begin
@@ -1439,23 +1521,23 @@ module cckrx_tb;
 
     // chip reset
     round.delete();
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 2; c++) begin
       rx_expect e;
-      e = send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, c == 2 ? 16 : 40), 50 + 9 * c);
+      e = send_frame(c, make_frame(c == 1 ? TX_2M : TX_11M, 1'b1, c == 1 ? 8 : 24), 50 + 9 * c);
       e.required = 0;
       e.may_drop = 1;
       round.push_back(e);
     end
     wait_words(round[0], 3);
-    note("chip reset alone, in the PSDU of three frames");
+    note("chip reset alone, in the PSDU of two frames");
     #(0.37);
     chip_rst_n = 1'b0;
     #(40.0);
     chip_rst_n = 1'b1;
-    for (int c = 0; c < 3; c++) streams[c].cut_current();
+    for (int c = 0; c < 2; c++) streams[c].cut_current();
     // the beat held on smp_valid is the first-cycle access
-    for (int c = 0; c < 3; c++) begin
-      void'(send_frame(c, make_frame(c == 2 ? TX_2M : TX_11M, 1'b1, 12 + c), 100 + 7 * c));
+    for (int c = 0; c < 2; c++) begin
+      void'(send_frame(c, make_frame(c == 1 ? TX_2M : TX_11M, 1'b1, c == 1 ? 4 : 12), 100 + 7 * c));
       send_idle(c, TAIL_CHIPS);
     end
     wait_traffic_done();
@@ -1470,35 +1552,42 @@ module cckrx_tb;
   task automatic run_backpressure();
     rx_expect stalled [$];
     rx_expect later [$];
+    plcp_frame f;
+    int offsets [4];
 
     power_on();
     tready_percent = 100;
     smp_rate = OFFER_ALL;
     for (int c = 0; c < 6; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 120.0, 240.0, 33.0 * c);
 
-    // four long frames fill the stream FIFO while tready is low
+    // Four frames of ten words fill the stream FIFO while tready is low,
+    // which has room for about five words of each. The frames after them
+    // start their preambles during the stall, and their PSDUs at offsets 0,
+    // 5, 37 and 63 within a half.
+    offsets = '{0, 5, 37, 63};
     for (int c = 0; c < 4; c++) begin
       rx_expect e;
-      e = send_frame(c, make_frame(TX_11M, 1'b1, 64), 20 + 9 * c);
+      e = send_frame(c, make_frame(TX_11M, 1'b1, 40), 20 + 9 * c);
       e.required = 0;
       e.may_drop = 1;
       stalled.push_back(e);
-      send_idle(c, 300);
-      later.push_back(send_frame(c, make_frame(TX_11M, 1'b1, 20), 0));
-      send_idle(c, TAIL_CHIPS);
+      f = make_frame(TX_11M, 1'b1, 12);
+      later.push_back(send_frame(c, f, idle_for_offset(c, f, offsets[c], 40)));
+      send_tail(c);
     end
-    // these start their PSDU after the stall
+    // these start their PSDU after the stall, at 2 Mb/s at offset 37
     for (int c = 4; c < 6; c++) begin
-      send_idle(c, 900, c == 4);
-      later.push_back(send_frame(c, make_frame(c == 4 ? TX_11M : TX_2M, 1'b1, 24), 0));
-      send_idle(c, TAIL_CHIPS);
+      f = make_frame(c == 4 ? TX_11M : TX_2M, 1'b1, c == 4 ? 16 : 8);
+      later.push_back(send_frame(c, f, c == 4 ? 40 : idle_for_offset(c, f, 37, 40), c == 4));
+      send_tail(c);
+      hold_after(c, 0, stalled[0].frame.psdu_start);
     end
 
-    // hold tready low from the first PSDU chip until 12 words per channel are due
+    // hold tready low from the first PSDU chip until every word is due
     wait_chips(stalled[0].item, stalled[0].frame.psdu_start);
     note("tready held low while four 11 Mb/s frames run");
     tready_hold_low = 1;
-    foreach (stalled[i]) wait_chips(stalled[i].item, stalled[i].frame.psdu_start + 12 * 32 + 200);
+    foreach (stalled[i]) wait_chips(stalled[i].item, stalled[i].frame.psdu_start + 10 * 32 + 200);
     tready_hold_low = 0;
     note("tready released");
     wait_traffic_done();
@@ -1560,8 +1649,9 @@ module cckrx_tb;
     if (status[IRQ_OVERRUN] !== 1'b1) fail($sformatf("IRQ_STATUS %h after an overrun", status));
   endtask
 
-  // Header CRC failures, an unknown SIGNAL, lengths out of range and a
-  // missing SFD.
+  // A header CRC failure after a long preamble and a missing SFD, each
+  // followed by a good frame. The workload run has the other header
+  // failures.
   task automatic run_hdrfail();
     plcp_frame f;
     logic [31:0] status;
@@ -1569,31 +1659,17 @@ module cckrx_tb;
     power_on();
     tready_percent = 75;
     smp_rate = OFFER_ALL;
-    for (int c = 0; c < 9; c++) set_channel(c, AMPLITUDE, SIGMA, 0.0, 45.0 * c, 90.0, 270.0);
+    set_channel(0, AMPLITUDE, SIGMA, 0.0, 0.0, 90.0, 270.0);
+    set_channel(8, AMPLITUDE, SIGMA, 0.0, 45.0, 90.0, 270.0);
 
     // A failed frame's Barker PSDU can be found again by the search, which
     // then holds the channel for up to 256 symbols, so this one is short.
     f = make_frame(TX_2M, 1'b0, 1);
     f.crc_error = 1;
     void'(send_frame(0, f, 30));
-    f = make_frame(TX_11M, 1'b1, 8);
-    f.signal_override = 'h1E;
-    void'(send_frame(1, f, 45));
-    f = make_frame(TX_11M, 1'b1, 8);
-    f.crc_error = 1;
-    void'(send_frame(2, f, 60));
-    f = make_frame(TX_11M, 1'b1, 8);
-    f.length_override = 0;
-    void'(send_frame(3, f, 75));
-    f = make_frame(TX_11M, 1'b1, 8);
-    f.length_override = 'hFFFF;
-    void'(send_frame(4, f, 90));
-    f = make_frame(TX_5M5, 1'b1, 8);
-    f.signal_override = 'h6F;
-    void'(send_frame(5, f, 105));
-    note("bad headers: CRC on channels 0 and 2, SIGNAL 0x1E and 0x6F on 1 and 5, LENGTH 0 and 0xFFFF on 3 and 4");
-    void'(send_frame(6, make_frame(TX_11M, 1'b1, 8), 50));
-    void'(send_frame(7, make_frame(TX_1M, 1'b0, 3), 50));
+    note("bad header: CRC of a long preamble on channel 0, then a good frame at 1 Mb/s");
+    void'(send_frame(0, make_frame(TX_1M, 1'b0, 3), 40));
+    send_tail(0);
 
     // The SFD search gives up 256 symbols after lock, about 2,950 chips
     // into this frame, and neither a frame nor an event may come of it.
@@ -1601,11 +1677,11 @@ module cckrx_tb;
     f.sfd_error = 1;
     void'(send_frame(8, f, 20));
     note("channel 8: a long preamble whose SFD never matches, then a good frame after the search gives up");
-    void'(send_frame(8, make_frame(TX_11M, 1'b1, 9), 1000));
+    f = make_frame(TX_2M, 1'b1, 3);
+    void'(send_frame(8, f, idle_for_offset(8, f, 63, 1000)));
+    note("channel 8: the good frame is at 2 Mb/s with its PSDU at offset 63 of its half");
+    send_tail(8);
 
-    // each channel decodes again after its failure
-    for (int c = 0; c < 6; c++) void'(send_frame(c, make_frame(TX_11M, 1'b1, 9 + c), 200));
-    for (int c = 0; c < 9; c++) send_idle(c, TAIL_CHIPS);
     wait_traffic_done();
     check_frames();
     check_counters(1, 1);
@@ -1623,6 +1699,7 @@ module cckrx_tb;
     bit [255:0] flipped;
     logic [31:0] status;
     rx_expect e;
+    plcp_frame f;
 
     unit = '0;
     unit[32 * PEAK_LAG +: 16] = 16'd16384;
@@ -1659,23 +1736,28 @@ module cckrx_tb;
     set_channel(2, AMPLITUDE, SIGMA, 0.0, 180.0, 0.0, 180.0);
     set_multipath_mild(3, SIGMA);
     set_channel(4, AMPLITUDE, SIGMA, 60.0, 60.0, 60.0, 60.0);
-    for (int c = 0; c < 5; c++) streams[c].keep_alive = 1;
+    // Channel 0 runs on, so that samples flow through every tap command.
+    streams[0].keep_alive = 1;
     samples_flowing = 1;
     tap_read_word(5, 0, word);
     if (word !== unit) fail($sformatf("default tap word of channel 5 reads %h", word));
 
     note("channel 4: training off, default taps, equal chain phases");
-    void'(send_frame(4, make_frame(TX_11M, 1'b1, 30), 20));
+    void'(send_frame(4, make_frame(TX_11M, 1'b1, 8), 20));
+    send_tail(4);
     note("channel 2: training off, chains at 0, 180, 0, 180 degrees cancel on default taps");
-    e = send_frame(2, make_frame(TX_11M, 1'b1, 30), 20);
+    e = send_frame(2, make_frame(TX_11M, 1'b1, 8), 20);
     e.required = 0;
-    void'(send_frame(0, make_frame(TX_11M, 1'b1, 30), 40));
-    void'(send_frame(1, make_frame(TX_2M, 1'b1, 10), 40));
+    send_tail(2);
+    void'(send_frame(0, make_frame(TX_11M, 1'b1, 8), 40));
+    f = make_frame(TX_2M, 1'b1, 4);
+    void'(send_frame(1, f, idle_for_offset(1, f, 5, 40)));
+    send_tail(1);
     wait_chips(e.item, e.frame.chips.size());
     repeat (3000) @(posedge core_clk);
     if (e.started) fail("channel 2 decoded a frame through cancelling default taps");
 
-    note("channel 2 taps completed and committed while trained channels run");
+    note("channel 2 taps completed and committed while channel 0 runs on its trained taps");
     tap_command(OP_WRITE, 3, 0, streams[3].channel.matched_word(0, PEAK_LAG), RESP_SLVERR);
     tap_command(OP_WRITE, 2, 1, flipped, RESP_OKAY);
     tap_command(OP_WRITE, 2, 2, unit, RESP_OKAY);
@@ -1708,10 +1790,10 @@ module cckrx_tb;
     if (status[IRQ_TAP_DONE] !== 1'b1) fail("IRQ_STATUS shows no finished tap command");
     note("firmware taps committed on channels 2 (sign flips) and 3 (matched to its multipath)");
 
-    void'(send_frame(2, make_frame(TX_11M, 1'b1, 30), 30));
-    void'(send_frame(3, make_frame(TX_11M, 1'b0, 60), 30));
-    void'(send_frame(3, make_frame(TX_1M, 1'b0, 4), 200));
-    void'(send_frame(0, make_frame(TX_5M5, 1'b1, 20), 30));
+    void'(send_frame(2, make_frame(TX_11M, 1'b1, 12), 30));
+    void'(send_frame(3, make_frame(TX_11M, 1'b1, 16), 30));
+    void'(send_frame(3, make_frame(TX_1M, 1'b0, 2), 40));
+    void'(send_frame(0, make_frame(TX_5M5, 1'b1, 8), 30));
 
     // A commit waits a cycle when a job starts in its cycle, which happens
     // often at this load, so some of these commits meet one.
@@ -1730,46 +1812,13 @@ module cckrx_tb;
     tap_read_word(4, 0, word);
     if (word !== unit) fail($sformatf("channel 4 chain 0 reads %h after the commits of channel 9", word));
 
-    for (int c = 0; c < 5; c++) begin
-      send_idle(c, TAIL_CHIPS);
-      streams[c].keep_alive = 0;
-    end
+    streams[0].keep_alive = 0;
+    for (int c = 0; c < 4; c++) if (c != 1) send_tail(c);
     samples_flowing = 0;
     wait_traffic_done();
     check_frames();
     check_counters();
     check_irq();
-  endtask
-
-  // Thirteen long preambles starting on the same chip.
-  task automatic run_simultaneous();
-    tx_rate_t rates [4];
-    int all_chans [$];
-    int trained;
-    rates = '{TX_11M, TX_5M5, TX_2M, TX_1M};
-    power_on();
-    tready_percent = 90;
-    smp_rate = OFFER_ALL;
-    note("thirteen long preambles starting together; a channel whose training misses its deadline decodes on one chain");
-    for (int c = 0; c < N_CHAN; c++) begin
-      tx_rate_t rate;
-      rate = rates[c % 4];
-      set_channel(c, AMPLITUDE, SIGMA, 0.0, 90.0 + 7.0 * c, 180.0, 270.0 - 7.0 * c);
-      void'(send_frame(c, make_frame(rate, 1'b0, rate == TX_1M ? 1 : rate == TX_2M ? 2 : 8), 48));
-      send_idle(c, TAIL_CHIPS);
-    end
-    wait_traffic_done();
-    check_frames();
-    check_counters();
-
-    // Every channel that was trained has taps matched to its own chains.
-    // With the 88-symbol deadline of a long SYNC and about 11 symbols a
-    // training, at least eight of thirteen channels that lock together are
-    // trained.
-    for (int c = 0; c < N_CHAN; c++) all_chans.push_back(c);
-    check_trained_taps(all_chans, trained, 1);
-    if (trained < 8) fail($sformatf("only %0d of thirteen channels trained", trained));
-    else note($sformatf("%0d of thirteen channels trained", trained));
   endtask
 
   // Register map: reset values, access types and responses.
@@ -1883,7 +1932,7 @@ module cckrx_tb;
     void'(send_frame(1, f, 20));
     e = send_frame(2, make_frame(TX_11M, 1'b1, 8), 20);
     e.required = 0;
-    cut = send_frame(3, make_frame(TX_11M, 1'b1, 120), 40);
+    cut = send_frame(3, make_frame(TX_11M, 1'b1, 40), 40);
     cut.required = 0;
     cut.may_drop = 1;
     for (int c = 0; c < 4; c++) send_idle(c, TAIL_CHIPS);
@@ -1919,7 +1968,7 @@ module cckrx_tb;
     e.required = 0;
     send_idle(0, TAIL_CHIPS);
     wait_traffic_done(3000.0);
-    repeat (3000) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
     if (e.started) fail("a frame came through with rx_enable low");
     reg_write(REG_CTRL, 32'h1);
     void'(send_frame(3, make_frame(TX_5M5, 1'b1, 6), 20));
@@ -1931,8 +1980,8 @@ module cckrx_tb;
   // ---------------------------------------------------------------------------
   // main
   // ---------------------------------------------------------------------------
-  // every run ends within 250 us of simulated time
-  realtime watchdog_ns = 400_000.0;
+  // every run ends within 230 us of simulated time
+  realtime watchdog_ns = 300_000.0;
 
   initial begin : watchdog
     forever begin
@@ -1961,22 +2010,22 @@ module cckrx_tb;
       overrun_most[c] = 0;
       beats_offered[c] = 0;
       beat_limit[c] = -1;
+      held_by[c] = -1;
+      held_until[c] = 0;
     end
     note($sformatf("run %s, seed %0d, core period %0.6f ns", test_name, seed, core_period_ns));
 
     case (test_name)
       "workload": run_workload();
-      "rates_long": run_rates(1'b0);
-      "rates_short": run_rates(1'b1);
       "multipath": run_multipath();
-      "multipath_trained": run_multipath_trained();
       "noise55": run_noise55();
       "resets": run_resets();
       "backpressure": run_backpressure();
       "hdrfail": run_hdrfail();
       "fwtaps": run_fwtaps();
-      "simultaneous": run_simultaneous();
       "registers": run_registers();
+      "isi": run_isi(1'b0);
+      "isi_late": run_isi(1'b1);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

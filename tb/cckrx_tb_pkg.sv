@@ -436,10 +436,15 @@ package cckrx_tb_pkg;
       return item;
     endfunction
 
+    // Beats sent while kept alive count as chips too, so that chips_planned
+    // stays the index of the next chip queued.
     function bit [63:0] next_beat(realtime now);
       stream_item item;
       bit [63:0] beat;
-      if (items.size() == 0) return channel.sample(-1, idle_noise);
+      if (items.size() == 0) begin
+        chips_planned++;
+        return channel.sample(-1, idle_noise);
+      end
       item = items[0];
       if (item.frame != null)
         beat = channel.sample(item.frame.chips[item.sent], 1'b1);
