@@ -7,7 +7,9 @@ found by working the first plan through from the requirements alone, and
 R10 to R15 by the same review of the revised plan. R16 is a change of the
 architecture that came after the RTL, when the reference model's multipath
 check showed the fault. R17 raised the trainer's capacity after the bench's
-multipath run had failed, within one channel at a time. The fixes are part of the CCKRX specification.
+multipath run had failed, within one channel at a time. R18 came after
+RTL freeze, when the severe-ISI run's late-offset case failed in
+four-state simulation and with random flop start values. The fixes are part of the CCKRX specification.
 
 Covers are bench runs, named by their ``test=`` plusarg, the unit test
 scripts in ``tests/unit``, the reference model's checks and project
@@ -110,3 +112,8 @@ list, and the flow scripts named below have not run yet.
      - high
      - The back end reports a long SYNC per channel after 12 descrambled ones in a row from bit 8 on, and such a channel gets 88 symbols. The report comes 20 to 26 symbols after detection, so a channel past its 16 symbols waits for it instead of being dropped. Waiting channels are taken earliest deadline first. The multipath run now trains channels 0 and 2 to 6, and the simultaneous run channels 0 to 9 instead of 0 and 1. The short channel 1 of the multipath run stays untrained, because at its turn the long channel 4 was not yet known as long.
      - ``test=multipath`` (passes), ``test=simultaneous`` (passes), ``tap_trainer`` in ``make unit`` with the cases short not extended, long extended, long deadline, earliest deadline first and long wait (passes), model tests of the five-error bound and of the report on both preambles (pass)
+   * - R18
+     - A CCK PSDU whose first codeword does not fit in the block of the header's answer (PSDU at offset 0 or 57 to 63 of a half) is decoded from the channel context in the next block. The engine preset the Walsh correlator there from the context's last codeword and quadrant, which still held the previous frame's last codeword, or the flops' start values, and the Barker quadrant without its half turn. The first word of such a frame was X in four-state simulation and wrong with random start values, while zero start values let it pass.
+     - high
+     - When the header's answer starts a CCK PSDU, the working context also takes codeword 2 and the last Barker quadrant plus two, the same previous symbol that the preset uses within the block, so the next block presets from it.
+     - ``test=isi_late`` (PSDU at offsets 0, 57, 60, 62 and 63; passes in four-state simulation; with random start values of seeds 1 to 6 every frame decodes, while assertions in the lane scheduler, chip stream and stream FIFO fire at the first clock edge, before reset, in three of the six), four-state runs of ``workload``, ``registers`` and ``isi`` (pass)

@@ -795,6 +795,14 @@ module cckrx_engine
             w_psdu <= 1'b1;
             w_odd <= 1'b0;
           end
+
+          // The first CCK codeword may start in the next block, whose
+          // preset reads the context, so the context takes the same
+          // previous symbol as the preset here.
+          if (ack_action == ACK_PSDU && ack_rate[1]) begin
+            w_last_codeword <= 6'd2;
+            w_last_quadrant <= w_last_quadrant + 2'd2;
+          end
         end
         if (ack_hit || capture) begin
           w_count <= count_next;
