@@ -14,9 +14,13 @@ four-state simulation and with random flop start values. The fixes are part of t
 Covers are bench runs, named by their ``test=`` plusarg, the unit test
 scripts in ``tests/unit``, the reference model's checks and project
 scripts. Each cover is marked as passing, failing, run (a model check
-without a pass criterion) or planned. The
-``fwtaps`` and ``registers`` runs fail at present on misses that their logs
-list, and the flow scripts named below have not run yet.
+without a pass criterion) or planned. Unless its cover says otherwise, a
+bench run marked as passing passed in the sign-off command's bench check at
+commit f0c7101, where the bench has nine runs: ``workload``, ``multipath``,
+``noise55``, ``resets``, ``backpressure``, ``hdrfail``, ``fwtaps``,
+``registers`` and ``isi``. The ``isi_late`` run of R18 is not one of them,
+and its results are from four-state simulation and random start values. The
+flow scripts named below ran on the routed layouts of runs r05 and r06.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +35,37 @@ list, and the flow scripts named below have not run yet.
      - A chip-buffer word holds two chips and the macro has no write mask. Channel 4's chip 10 is written to word 5, and chip 11 overwrites it about 100 cycles later.
      - high
      - A pair register per channel keeps the first chip of a pair and writes the whole word when the second arrives, in either order.
-     - ``chip_buffer`` in ``make unit`` (passes), ``test=workload`` against the model (passes)
+     - ``chip_buffer`` in ``make unit`` (passes), ``test=workload`` with all thirteen channels at the full band and every byte checked against the transmitted PSDU (passes)
    * - R2
      - With write pointer 21 and read pointer 18, a 40-cycle core reset clears the read pointer while ``smp_ready`` stays high and 5 more beats are taken. The core then pops 26 beats, 18 of them stale. A chip reset alone makes the Gray pointer jump by five bits. A tap write during a core reset either hangs the write response or answers OKAY for a lost write.
      - high
      - The ingress FIFO is reset as one unit from both resets. ``smp_ready`` stays low until both sides are out of reset and the sweep is done. Core-backed registers answer SLVERR while the core is in reset.
-     - ``ingress_fifo`` in ``make unit`` (passes), ``test=resets`` (passes), ``test=registers`` (fails)
+     - ``ingress_fifo`` in ``make unit`` (passes), ``test=resets`` with each reset alone in mid-traffic and SLVERR for a register read and a tap command during the core reset (passes)
    * - R3
      - Preamble and header take 2,112 or 1,056 chips, so the PSDU starts anywhere in a 64-chip half. A block that reads the rate at its start decodes CCK chips as Barker, and a context written back at block end loses the rate that the back end set. Eleven-chip symbols never fill a half evenly.
      - high
      - A block is the symbols whose last chip falls in the half, and a split symbol reads its first chips from the other half. Each context field has one writer. The back end answers each symbol before the PSDU, so the rate changes at the next symbol. The first CCK codeword takes its ISI from the last Barker chips.
-     - ``test=rates_long`` and ``test=rates_short`` at all rates with PSDU offsets 0, 5, 37 and 63 (pass), ``test=hdrfail`` (passes), ``engine_frames`` in ``make unit`` (pass), model check ``offsets`` (passes)
+     - PSDU offsets 0, 5, 37 and 63 of a half at every rate, at 1 Mb/s in ``test=workload`` (long preambles), at 2 Mb/s in ``test=multipath``, ``test=fwtaps``, ``test=backpressure`` and ``test=hdrfail`` (one offset each), at 5.5 Mb/s in ``test=noise55`` and at 11 Mb/s in ``test=backpressure`` (all pass), ``test=isi`` with severe ISI at 11 Mb/s and offsets 1 to 56 (passes), ``engine_frames`` in ``make unit`` (pass), model check ``offsets`` (passes)
    * - R4
      - Search finds the symbol offset through the default taps, but trained taps ``conj(h[7-k])`` move the composite peak 7 chips later. Each later Barker correlation lands on a sidelobe and the SFD is not found. After reset the tap store is undefined, and a job that overlaps the four tap-word writes mixes old and new taps.
      - high
      - One delay convention, with the composite peak at the same lag for default and trained taps (lag 5 since R16). A reset sweep writes default taps and zero patterns. New taps go to a spare set, and the channel's base moves at a chip boundary.
-     - ``test=multipath_trained`` with the strongest path not first, every channel trained and its taps read back (passes), ``front`` in ``make unit`` (passes), four-state simulation after reset with samples flowing (planned)
+     - ``test=multipath`` with the strongest path not first, the taps of its trained channels 1, 3, 4 and 5 read back against their paths (passes), trained taps read back in ``test=workload`` and ``test=isi`` (pass), ``front`` in ``make unit`` (passes), four-state reset check ``make xcheck`` with samples flowing (passes)
    * - R5
      - Tap reads use slots of the cycle modulo 8, one per lane. Eight lanes leave no slot, so trainer, pattern builder and firmware never reach the tap store and the register bus hangs. A firmware read-modify-write racing a trainer write restores old taps.
      - medium
      - Other requesters take any slot without a lane read, through one arbiter with a bounded wait. While a request waits, no lane starts a job that reads taps, so at eight lanes a slot is free within 25 cycles. Tap writes are whole words into sets that no lane uses.
-     - ``front_8_lanes`` in ``make unit``, built at ``N_LANES`` = 8, with the RTL assertion on the wait bound (passes), ``test=fwtaps`` (fails)
+     - ``front_8_lanes`` in ``make unit``, built at ``N_LANES`` = 8, with the RTL assertion on the wait bound (passes), ``test=fwtaps`` with 24 tap sets committed while the lanes are busy (passes), ``test=workload`` with the trained taps read while the sample port is saturated (passes)
    * - R6
      - Tap store clock 150 ps early and tap registers 150 ps late give 300 ps of skew against about 196 ps of derated SRAM clock to output at FF. Hold fails by about 120 ps on 1,536 endpoints, and scan links into the late flops see up to 230 ps.
      - medium
      - SRAM clocks early by at most 100 ps at SS, capture registers late only where a measured path needs it, early plus late under 170 ps, offsets planned at SS and FF. Chains are ordered by offset group with lockup latches at steps of 100 ps or more, and hold buffers of both modes count in the budget.
-     - skew-schedule script on the routed layout at SS and FF, hold-buffer area script (planned)
+     - ``make clock-report`` on the routed layouts of runs r05 and r06 at SS and FF (passes), ``make hold-area`` (passes, 3.98% in r05 and 3.82% in r06)
    * - R7
      - Macros at R0 or MY have their pins facing east or west. Five pattern macros facing one canceller need a column three high (140.4 um), which with the tap store exceeds the core height.
      - medium
      - The five pattern macros stand in one row along the corridor side of the south band, in pairs that face each other across a channel.
-     - placed-design check of macro orientation and placement, pattern-read path in placed timing at SS (planned)
+     - floorplan check ``make check-final`` of macro orientation and placement on the routed layout of run r05 (passes), setup at SS with the pattern-read path in the sign-off slack check of runs r05 and r06 (passes)
    * - R8
      - The unit estimates add up to about 57,000 cells at six lanes and 54,200 at five, above the planned 51,000 before clock-tree and hold buffers.
      - medium
@@ -71,12 +75,12 @@ list, and the flow scripts named below have not run yet.
      - At 5.5 Mb/s only four codewords are sent, but an unsent codeword with ``phi3`` = 90 degrees lies at squared distance 8 from a sent one, against 16 between sent ones. Noise picks unsent codewords about 3 dB sooner.
      - medium
      - The maximum stage masks the candidates by rate.
-     - ``test=noise55`` against the model (passes), model check ``mask``, with fewer wrong bits at every SNR when masked (run)
+     - ``test=noise55`` at 5.5 Mb/s with sigma 16, every byte checked against the transmitted PSDU (passes), model check ``mask``, with fewer wrong bits at every SNR when masked (run)
    * - R10
      - Search runs on the sum of four chains with unrelated phases. A strong signal with chain phases 0, 180, 0 and 180 degrees cancels and is never detected.
      - high
      - Search uses one chain per block, rotating every 64 chips. Detection locks the channel to the chain that found it, and chains are combined only after training.
-     - ``test=multipath_trained`` and ``test=multipath`` with chain phases 0, 180, 0 and 180 degrees (every channel detected in both)
+     - ``test=multipath``, ``test=workload`` and ``test=isi`` with chain phases 0, 180, 0 and 180 degrees on their multipath channels, every frame detected and decoded (pass)
    * - R11
      - Nothing tracks carrier or chip-clock offset. At 40 ppm the carrier turns 35 degrees per Barker symbol, and a 1,500-byte frame at 1 Mb/s drifts by 5.3 chips.
      - high
@@ -86,12 +90,12 @@ list, and the flow scripts named below have not run yet.
      - Switching to trained taps jumps the carrier phase. With thirteen preambles at once the trainer falls behind, and the last switch can land in the SFD or header and corrupt it.
      - high
      - Training must start within 16 symbols of detection, or within 88 once the back end has seen a long SYNC (R17), which keeps the switch in the SYNC field of either preamble. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Of the preambles that start together, two short or ten long ones are trained and the rest stay untrained, a known limit.
-     - ``test=simultaneous`` (passes, channels 0 to 9 of 13 trained), ``make unit`` (passes), ``test=multipath`` (passes, see R17)
+     - ``test=workload`` with thirteen preambles starting together, eight long and five short (passes, 10 of 13 trained, the untrained ones being the short channels 6, 8 and 9), ``make unit`` (passes), ``test=multipath`` (passes, see R17)
    * - R13
      - An asynchronously asserted reset drops ``smp_ready`` or ``m_axis_tvalid`` between the neighbour's clock edges, and the neighbour counts a transfer that was never taken.
      - high
      - Resets assert and release synchronously, and ready and valid outputs are flops, so a port closes on the same edge on which its logic enters reset.
-     - ``test=resets`` (passes), four-state simulation after reset (planned)
+     - ``test=resets`` (passes), four-state reset check ``make xcheck`` (passes)
    * - R14
      - A MAC stall has no defined outcome. Back-pressure into the engine stalls the chip buffer, whose unread chips are then overwritten for all channels.
      - high
@@ -101,17 +105,17 @@ list, and the flow scripts named below have not run yet.
      - Firmware tap writes can be mixed with trained taps of the same channel, or erased by the reset sweep.
      - medium
      - Firmware writes a pending set of its own and commits it whole. A channel with its training bit clear keeps the committed taps, and tap commands wait for the sweep to finish.
-     - ``test=fwtaps`` with a tap command during the sweep (fails), ``test=resets`` (passes)
+     - ``test=fwtaps`` with a tap command during the sweep (passes), ``test=resets`` (passes)
    * - R16
      - With the composite peak at lag 7, the trained filter's eight taps start at the path that the search locked to, which is the strongest one. An earlier path is never collected. At 11 Mb/s over five paths with the strongest second and no noise, the reference model decoded 102 wrong bits of 2,400.
      - high
      - Architecture change: the peak lag is 5. The default tap is ``h[5]``, and the trainer opens its window 7 chips before each symbol and takes its reference at lag 2, so the filter spans two chips before the locked path and five after it. The estimate gets a Barker sidelobe correction. The model then decodes the case without error.
-     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath_trained`` (passes), ``make unit`` and ``front`` in ``make unit`` (pass)
+     - model check ``multipath``, no wrong bits at lag 5 (run), ``test=multipath`` with the strongest path not first and trained taps read back at lag 5 (passes), ``make unit`` and ``front`` in ``make unit`` (pass)
    * - R17
      - In ``test=multipath`` seven preambles start within 140 chips. The trainer took waiting channels lowest number first and dropped any channel not taken within 16 symbols, so channels 3, 4 and 6 went untrained, and channel 6 (strong late echoes, 11 Mb/s, long preamble) lost bytes 29, 32 and 33 on its lock chain. The 16 symbols are needed only for a short SYNC, and a long one has 72 symbols more.
      - high
-     - The back end reports a long SYNC per channel after 12 descrambled ones in a row from bit 8 on, and such a channel gets 88 symbols. The report comes 20 to 26 symbols after detection, so a channel past its 16 symbols waits for it instead of being dropped. Waiting channels are taken earliest deadline first. The multipath run now trains channels 0 and 2 to 6, and the simultaneous run channels 0 to 9 instead of 0 and 1. The short channel 1 of the multipath run stays untrained, because at its turn the long channel 4 was not yet known as long.
-     - ``test=multipath`` (passes), ``test=simultaneous`` (passes), ``tap_trainer`` in ``make unit`` with the cases short not extended, long extended, long deadline, earliest deadline first and long wait (passes), model tests of the five-error bound and of the report on both preambles (pass)
+     - The back end reports a long SYNC per channel after 12 descrambled ones in a row from bit 8 on, and such a channel gets 88 symbols. The report comes 20 to 26 symbols after detection, so a channel past its 16 symbols waits for it instead of being dropped. Waiting channels are taken earliest deadline first. With the runs as they stood at commit 62b225d, the multipath run then trained channels 0 and 2 to 6, and the simultaneous run (now part of the workload run) channels 0 to 9 instead of 0 and 1. The short channel 1 of the multipath run stays untrained, because at its turn the long channel 4 was not yet known as long.
+     - ``test=workload`` with its eight long preambles all trained (passes), ``test=multipath`` with short preambles only (passes), ``tap_trainer`` in ``make unit`` with the cases short not extended, long extended, long deadline, earliest deadline first and long wait (passes), model tests of the five-error bound and of the report on both preambles (pass)
    * - R18
      - A CCK PSDU whose first codeword does not fit in the block of the header's answer (PSDU at offset 0 or 57 to 63 of a half) is decoded from the channel context in the next block. The engine preset the Walsh correlator there from the context's last codeword and quadrant, which still held the previous frame's last codeword, or the flops' start values, and the Barker quadrant without its half turn. The first word of such a frame was X in four-state simulation and wrong with random start values, while zero start values let it pass.
      - high

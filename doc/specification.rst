@@ -138,7 +138,9 @@ The bench measures the capacity directly. Its workload run saturates the
 sample port and reports ``cmac_gps``, which is 32 complex MACs for each
 accepted beat of an enabled channel, divided by the time in ns. With five
 lanes the figure at saturation is 5.625. The floor is 4.6, just above the
-full-band load.
+full-band load. The run reads back the trained taps of all thirteen
+channels while the port is saturated, through the tap-port slots that the
+lanes leave free.
 
 
 Numbers and formats
@@ -822,7 +824,7 @@ bit 8 on (see Back end). The first such run ends with bit 19, which is the
 20th symbol after lock, and the engine decides that symbol only when its
 half of the ring fills, up to 64 chips later. The report therefore comes 20
 to 26 symbols after detection, after the short deadline has passed. In the
-bench's multipath and simultaneous runs it came 23 to 25 symbols after
+bench's workload run it came 251 to 269 chips (22.8 to 24.5 symbols) after
 detection.
 
 For that reason a channel that misses its 16 symbols is not dropped. It
@@ -837,31 +839,44 @@ Capacity
 --------
 
 A training holds the trainer for about 8 symbols of the channel's samples
-(88 chips from one take to the next in the bench). When preambles start
-together, the trainer takes one at detection and a second about 8 symbols
-later, before the 16 symbols are over. If all the preambles are short, two
-channels are trained. With long preambles the others wait for their
-reports, and from about 23 symbols on the trainer takes one every 8
-symbols until the 88th, eight more, so ten channels are trained.
+(78 to 88 chips from one take to the next in the bench's workload run).
+When preambles start together, the trainer takes one at detection and a
+second about 8 symbols later, before the 16 symbols are over. If all the
+preambles are short, two channels are trained. With long preambles the
+others wait for their reports, and from about 23 symbols on the trainer
+takes one every 8 symbols until the 88th, eight more, so ten channels are
+trained.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 50 30
 
    * - bench run
-     - trained before
-     - trained now
-   * - ``simultaneous``, thirteen long preambles on one chip
-     - 0, 1
-     - 0 to 9
-   * - ``multipath``, seven preambles within 140 chips
-     - 0, 1, 2, 5
-     - 0, 2, 3, 4, 5, 6
+     - preambles
+     - trained channels
+   * - ``workload``
+     - thirteen within 63 chips, long on channels 0 to 3, 7 and 10 to 12, short on 4 to 6, 8 and 9
+     - 0 to 5, 7 and 10 to 12
+   * - ``multipath``
+     - short on channels 1, 2, 4 and 5 within 64 chips, then channel 3 on its own
+     - 1, 3, 4 and 5
+   * - ``isi``
+     - short on channels 0, 4, 8, 10 and 12, each held until the one before has sent 200 chips
+     - all five
+
+In the workload run channels 4 and 5 are taken first, and channel 0, which
+is detected one block later, follows within its 16 symbols. The short
+channels 6, 8 and 9 pass their 16 symbols untaken and are decoded on their
+lock chains. Each of the other seven long channels is taken after its
+report, the last one about 63 symbols after its detection. The good frames
+that follow the bad headers start five short preambles together once more,
+and again only channels 4 and 5 are trained. In the multipath run
+channels 1 and 2 are detected one block after channels 4 and 5, so channel
+1 is taken third and channel 2 runs out of its 16 symbols.
 
 Short and long preambles compete only within the first 16 symbols, while
-the long ones are not yet known. In the multipath run channel 4 (long) had
-an earlier deadline than channel 1 (short) at that point and went first, so
-channel 1 is decoded on its lock chain.
+the long ones are not yet known, so a long channel can take a turn that a
+short one needed.
 
 
 Pattern builder
