@@ -1268,6 +1268,12 @@ The floorplan script takes the fixed rows and sites from the flow's
 settings. A later RTL change needs a reason from a report, a review or a
 failing test.
 
+One change came after freeze. Commit 6b52fdb mends the engine's preset for
+a CCK PSDU that starts in the next block (review row R18, found by the
+bench's late-offset ISI case). Synthesis then gives 105,728 cells, the same
+30,200 registers, and 28,631 um2 with the macros. The scan netlist's
+standard cells take 18,976 um2, which fills the fixed outline to 52.13%.
+
 Bands
 -----
 
