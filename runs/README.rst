@@ -16,11 +16,13 @@ r03     c5dbb4c                  placement       +11.3    0.0      +12.1     0.0
 r04     before c5dbb4c           routed          +24.5    0.0      +5.4 FF   none        0      125,207     20,651 (standard cells)
 r05     efbffde                  whole sign-off  +31.1    0.0      +7.2 FF   none        0 rt   125,943     20,787 (standard cells)
 r06     48fcc2a                  routed, IR      +21.6    0.0      +5.0 FF   none        0 rt   126,007     20,770 (standard cells)
+r07     3bee4cd                  whole sign-off  +33.1    0.0      +5.7 FF   none        0      125,310     20,735 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
 global placement (no routing has been run yet). "rt" counts the router's own
-violations; the DRC deck's verdict for r05 is in its record. From r05 on,
+violations; the DRC deck's verdict for r05 is in its record, and from r07
+on the DRC column is the deck's count of rules beyond stock. From r05 on,
 WNS and hold are the sign-off command's. The records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
@@ -29,3 +31,4 @@ WNS and hold are the sign-off command's. The records:
 - ``r04_first_route.rst``: clock trees, routing and timing with extracted parasitics.
 - ``r05_whole_signoff.rst``: the first whole sign-off run on the frozen RTL.
 - ``r06_supply_grid.rst``: static IR drop, the bump pads and the M8 pitch.
+- ``r07_grid_whole_signoff.rst``: M6 and M7 supply straps, and the first whole run that ended.
