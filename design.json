@@ -94,7 +94,8 @@
       "+test=hdrfail +seed=1",
       "+test=fwtaps +seed=1",
       "+test=registers +seed=1",
-      "+test=isi +seed=1"
+      "+test=isi +seed=1",
+      "+test=isi_late +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

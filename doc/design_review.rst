@@ -16,11 +16,11 @@ scripts in ``tests/unit``, the reference model's checks and project
 scripts. Each cover is marked as passing, failing, run (a model check
 without a pass criterion) or planned. Unless its cover says otherwise, a
 bench run marked as passing passed in the sign-off command's bench check at
-commit f0c7101, where the bench has nine runs: ``workload``, ``multipath``,
+commit f0c7101, where the bench had nine runs: ``workload``, ``multipath``,
 ``noise55``, ``resets``, ``backpressure``, ``hdrfail``, ``fwtaps``,
-``registers`` and ``isi``. The ``isi_late`` run of R18 is not one of them,
-and its results are from four-state simulation and random start values. The
-flow scripts named below ran on the routed layouts of runs r05 and r06.
+``registers`` and ``isi``. The tenth, ``isi_late`` of R18, joined later and
+passed in the bench check on its own commit. The flow scripts named below
+ran on the routed layouts of runs r05 to r08.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ flow scripts named below ran on the routed layouts of runs r05 and r06.
      - The back end reports a long SYNC per channel after 12 descrambled ones in a row from bit 8 on, and such a channel gets 88 symbols. The report comes 20 to 26 symbols after detection, so a channel past its 16 symbols waits for it instead of being dropped. Waiting channels are taken earliest deadline first. With the runs as they stood at commit 62b225d, the multipath run then trained channels 0 and 2 to 6, and the simultaneous run (now part of the workload run) channels 0 to 9 instead of 0 and 1. The short channel 1 of the multipath run stays untrained, because at its turn the long channel 4 was not yet known as long.
      - ``test=workload`` with its eight long preambles all trained (passes), ``test=multipath`` with short preambles only (passes), ``tap_trainer`` in ``make unit`` with the cases short not extended, long extended, long deadline, earliest deadline first and long wait (passes), model tests of the five-error bound and of the report on both preambles (pass)
    * - R18
-     - A CCK PSDU whose first codeword does not fit in the block of the header's answer (PSDU at offset 0 or 57 to 63 of a half) is decoded from the channel context in the next block. The engine preset the Walsh correlator there from the context's last codeword and quadrant, which still held the previous frame's last codeword, or the flops' start values, and the Barker quadrant without its half turn. The first word of such a frame was X in four-state simulation and wrong with random start values, while zero start values let it pass.
+     - A CCK PSDU whose first codeword does not fit in the block of the header's answer (PSDU at offset 0 or 57 to 63 of a half) is decoded from the channel context in the next block. The engine preset the Walsh correlator there from the context's last codeword and quadrant, which still held the previous frame's last codeword, or the flops' start values, and the Barker quadrant without its half turn. The first word of such a frame was X in four-state simulation and wrong with random start values. From zero start values the first version of the late-offset run lost only one of its five late frames, so the run now sends a first frame on each channel that leaves a codeword in the context.
      - high
      - When the header's answer starts a CCK PSDU, the working context also takes codeword 2 and the last Barker quadrant plus two, the same previous symbol that the preset uses within the block, so the next block presets from it.
-     - ``test=isi_late`` (PSDU at offsets 0, 57, 60, 62 and 63; passes in four-state simulation; with random start values of seeds 1 to 6 every frame decodes, while assertions in the lane scheduler, chip stream and stream FIFO fire at the first clock edge, before reset, in three of the six), four-state runs of ``workload``, ``registers`` and ``isi`` (pass)
+     - ``test=isi_late`` (on each of five channels a first frame that ends in a codeword of codeword 2's class, then a PSDU at offset 0, 57, 60, 62 or 63; passes, and fails on every late frame with the fault put back by ``tests/cases/engine_no_cck_context_preset.patch``; over seeds 1 to 16 the same split), four-state runs of ``workload``, ``registers`` and ``isi`` (pass)

@@ -1312,12 +1312,7 @@ module cckrx_tb;
   // bank, trained on short preambles that start far enough apart for the
   // trainer to take each in turn. The PSDUs start at offsets 1 to 56 of a
   // half, so that the first codeword ends in the same half as the header.
-  // The late variant starts them at offset 0 or 57 to 63 instead, where the
-  // first codeword ends in the next half. There the engine takes that
-  // codeword's pattern address and quadrant from the channel context, which
-  // still holds the previous frame's (or nothing after reset) instead of the
-  // header's, so the late variant fails and stays out of the run list.
-  task automatic run_isi(bit late);
+  task automatic run_isi();
     int isi_chans [5];
     int offsets [5];
     int trained;
@@ -1326,7 +1321,7 @@ module cckrx_tb;
     tready_percent = 85;
     smp_rate = OFFER_ALL;
     isi_chans = '{0, 4, 8, 10, 12};
-    offsets = late ? '{0, 57, 60, 62, 63} : '{1, 19, 37, 50, 56};
+    offsets = '{1, 19, 37, 50, 56};
     note("severe ISI at 11 Mb/s on channels 0, 4, 8, 10 and 12, one in each pattern bank");
     foreach (isi_chans[k]) begin
       plcp_frame f;
@@ -1338,6 +1333,192 @@ module cckrx_tb;
       send_tail(c);
       if (k > 0) hold_after(c, isi_chans[k - 1], TRAIN_SPACING);
       note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[k]));
+    end
+
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+    check_trained_taps('{0, 4, 8, 10, 12}, trained);
+  endtask
+
+  // value times j to the power turns
+  function automatic void turn(input real re, input real im, input int turns, output real out_re,
+                               output real out_im);
+    case (turns % 4)
+      0: begin
+        out_re = re;
+        out_im = im;
+      end
+      1: begin
+        out_re = -im;
+        out_im = re;
+      end
+      2: begin
+        out_re = -re;
+        out_im = -im;
+      end
+      default: begin
+        out_re = im;
+        out_im = -re;
+      end
+    endcase
+  endfunction
+
+  // How far a frame's codeword number index (0 for the first) stays ahead of
+  // the best other codeword, as a share of its own correlation, after the
+  // matched filter and the sum over the chains, without noise. The weight
+  // previous_weight scales the ISI that the symbol before leaves on chips 0
+  // to 2: 0 when it is cancelled, 2 when the opposite pattern is subtracted.
+  // ISI from the next codeword stays.
+  function automatic real codeword_margin(chain_channel channel, plcp_frame f, int index, int previous_weight);
+    real g_re [2 * N_PATHS - 1];
+    real g_im [2 * N_PATHS - 1];
+    real y_re [8];
+    real y_im [8];
+    int chip [8];
+    int start;
+    int sent;
+    real sent_size;
+    real best_other;
+
+    // combined response h(n + l) conj(h(n)), lag l at l + N_PATHS - 1
+    for (int l = 1 - N_PATHS; l < N_PATHS; l++) begin
+      g_re[l + N_PATHS - 1] = 0.0;
+      g_im[l + N_PATHS - 1] = 0.0;
+      for (int k = 0; k < N_CHAINS; k++) begin
+        for (int n = 0; n < N_PATHS; n++) begin
+          if (n + l < 0 || n + l >= N_PATHS) continue;
+          g_re[l + N_PATHS - 1] += channel.gain_re[k][n + l] * channel.gain_re[k][n] +
+                                   channel.gain_im[k][n + l] * channel.gain_im[k][n];
+          g_im[l + N_PATHS - 1] += channel.gain_im[k][n + l] * channel.gain_re[k][n] -
+                                   channel.gain_re[k][n + l] * channel.gain_im[k][n];
+        end
+      end
+    end
+
+    // the codeword as the correlator sees it
+    start = f.psdu_start + 8 * index;
+    for (int i = 0; i < 8; i++) begin
+      chip[i] = int'(f.chips[start + i]);
+      y_re[i] = 0.0;
+      y_im[i] = 0.0;
+      for (int l = 1 - N_PATHS; l < N_PATHS; l++) begin
+        int m;
+        real weight;
+        real term_re;
+        real term_im;
+        m = start + i - l;
+        if (m < 0 || m >= f.chips.size()) continue;
+        weight = (m < start && i < 3) ? real'(previous_weight) : 1.0;
+        turn(g_re[l + N_PATHS - 1], g_im[l + N_PATHS - 1], int'(f.chips[m]), term_re, term_im);
+        y_re[i] += weight * term_re;
+        y_im[i] += weight * term_im;
+      end
+    end
+
+    // sent codeword phi2 + 4 phi3 + 16 phi4, from its chips 3, 5 and 6
+    sent = (chip[6] - chip[7] + 6) % 4 + 4 * ((chip[5] - chip[7] + 4) % 4) + 16 * ((chip[3] - chip[7] + 6) % 4);
+
+    sent_size = 0.0;
+    best_other = 0.0;
+    for (int codeword = 0; codeword < 64; codeword++) begin
+      int p2;
+      int p3;
+      int p4;
+      int quads [8];
+      real sum_re;
+      real sum_im;
+      real size;
+      p2 = codeword % 4;
+      p3 = codeword / 4 % 4;
+      p4 = codeword / 16;
+      quads = '{p2 + p3 + p4, p3 + p4, p2 + p4, p4 + 2, p2 + p3, p3, p2 + 2, 0};
+      sum_re = 0.0;
+      sum_im = 0.0;
+      for (int i = 0; i < 8; i++) begin
+        real part_re;
+        real part_im;
+        turn(y_re[i], y_im[i], 4 - quads[i] % 4, part_re, part_im);
+        sum_re += part_re;
+        sum_im += part_im;
+      end
+      size = $sqrt(sum_re * sum_re + sum_im * sum_im);
+      if (codeword == sent)
+        sent_size = size;
+      else if (size > best_other)
+        best_other = size;
+    end
+    return (sent_size - best_other) / sent_size;
+  endfunction
+
+  // Over the severe channel a few codewords in a hundred come within 5% of
+  // another one, because ISI from the next codeword is not cancelled, and
+  // noise then decides them. Such losses were seen at margins up to 4%. The
+  // late run keeps every codeword at 8% or more, so that it fails for a
+  // wrong preset and not for that known limit.
+  localparam real LATE_MARGIN = 0.08;
+
+  // A random 11 Mb/s payload for the late run, drawn until every codeword
+  // keeps LATE_MARGIN. With flat_end, the last three chips are equal, so
+  // the last codeword has phi2 = 180 and phi3 = 0 degrees and leaves the
+  // ISI of codeword 2. With sensitive, the first codeword is lost by 10% if
+  // the header's ISI is doubled.
+  function automatic plcp_frame make_late_frame(int chan, int bytes, bit flat_end, bit sensitive);
+    plcp_frame f;
+    f = make_frame(TX_11M, 1'b1, bytes);
+    for (int draw = 0; draw < 2000; draw++) begin
+      bit good;
+      int last;
+      foreach (f.psdu[i]) f.psdu[i] = byte'($urandom);
+      f.build();
+      last = f.chips.size() - 1;
+      good = !flat_end || (f.chips[last] == f.chips[last - 1] && f.chips[last] == f.chips[last - 2]);
+      if (good && sensitive) good = codeword_margin(streams[chan].channel, f, 0, 2) < -0.1;
+      for (int index = 0; good && index < bytes; index++)
+        good = codeword_margin(streams[chan].channel, f, index, 0) >= LATE_MARGIN;
+      if (good) return f;
+    end
+    fail($sformatf("channel %0d: no payload found for %s", chan, f.describe()));
+    return f;
+  endfunction
+
+  // The same channels, each with a second frame whose PSDU starts at offset
+  // 0 or 57 to 63 of a half. Its first codeword then ends in the next half,
+  // where the engine presets the correlator from the channel context, not
+  // from the header's answer. The first frame ends in a codeword of the
+  // class of codeword 2, so a context that still held it at the Barker
+  // quadrant would subtract the header's ISI with the wrong sign, doubling
+  // it. The second frame's first codeword is one that is then lost.
+  task automatic run_isi_late();
+    int isi_chans [5];
+    int fitting [5];
+    int offsets [5];
+    int trained;
+
+    power_on();
+    tready_percent = 85;
+    smp_rate = OFFER_ALL;
+    isi_chans = '{0, 4, 8, 10, 12};
+    fitting = '{1, 19, 37, 50, 56};
+    offsets = '{0, 57, 60, 62, 63};
+    note("severe ISI at 11 Mb/s on channels 0, 4, 8, 10 and 12, second PSDUs late in their half");
+    foreach (isi_chans[k]) begin
+      plcp_frame f;
+      int c;
+      c = isi_chans[k];
+      set_multipath_severe(c, 2.0);
+
+      f = make_late_frame(c, 8, 1'b1, 1'b0);
+      void'(send_frame(c, f, idle_for_offset(c, f, fitting[k], 20)));
+      send_tail(c);
+      note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), fitting[k]));
+
+      f = make_late_frame(c, 16, 1'b0, 1'b1);
+      void'(send_frame(c, f, idle_for_offset(c, f, offsets[k], 20)));
+      send_tail(c);
+      note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offsets[k]));
+
+      if (k > 0) hold_after(c, isi_chans[k - 1], TRAIN_SPACING);
     end
 
     wait_traffic_done();
@@ -2024,8 +2205,8 @@ module cckrx_tb;
       "hdrfail": run_hdrfail();
       "fwtaps": run_fwtaps();
       "registers": run_registers();
-      "isi": run_isi(1'b0);
-      "isi_late": run_isi(1'b1);
+      "isi": run_isi();
+      "isi_late": run_isi_late();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
