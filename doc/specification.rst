@@ -1476,8 +1476,8 @@ We close both paths with scheduled skew and write the schedule down. The
 schedule is a table with each sink that is moved, its planned offset at SS
 and at FF, the reason, and the routed offset measured at both corners
 (``flow/skew_schedule.csv``; ``scripts/clock_report.py --update`` writes the
-measured columns, which now come from the database of run r06, all within
-10 ps of plan at both corners). Its rules are these.
+measured columns, which now come from the database of run r08, all within
+14 ps of plan at SS and 11 ps at FF). Its rules are these.
 
 * SRAM clock pins are made early, by at most 100 ps at SS. The first plan
   moves the tap store and the five pattern banks by 100 ps. The chip-buffer
