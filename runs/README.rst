@@ -17,6 +17,7 @@ r04     before c5dbb4c           routed          +24.5    0.0      +5.4 FF   non
 r05     efbffde                  whole sign-off  +31.1    0.0      +7.2 FF   none        0 rt   125,943     20,787 (standard cells)
 r06     48fcc2a                  routed, IR      +21.6    0.0      +5.0 FF   none        0 rt   126,007     20,770 (standard cells)
 r07     3bee4cd                  whole sign-off  +33.1    0.0      +5.7 FF   none        0      125,310     20,735 (standard cells)
+r08     f1964d5 (RTL 6b52fdb)    whole sign-off  +22.4    0.0      +1.9 FF   none        0      125,777     20,742 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -32,3 +33,4 @@ WNS and hold are the sign-off command's. The records:
 - ``r05_whole_signoff.rst``: the first whole sign-off run on the frozen RTL.
 - ``r06_supply_grid.rst``: static IR drop, the bump pads and the M8 pitch.
 - ``r07_grid_whole_signoff.rst``: M6 and M7 supply straps, and the first whole run that ended.
+- ``r08_r18_whole_signoff.rst``: the engine fix of review row R18, the whole run on its database, and the mutants' survivors.

@@ -1,0 +1,22 @@
+name,figure,value
+cckrx,bench_cmac_gps,5.6306
+cckrx,bench_cycles,243057
+cckrx,bench_fullband_beats_per_ns,0.14299
+cckrx,bench_fullband_cmac_gps,4.5756
+cckrx,bench_fullband_end_ns,209975
+cckrx,bench_fullband_start_ns,417.9
+cckrx,bench_saturation_end_ns,215388
+cckrx,bench_saturation_start_ns,211836
+cckrx,cell_area_um2,20742.3
+cckrx,core_area_um2,59700.1
+cckrx,die_area_um2,61847.9
+cckrx,excepted_endpoints,362
+cckrx,exceptions,14
+cckrx,hold_slack_ns,0.001854
+cckrx,max_delays_ns,12.6667
+cckrx,period_ns,0.888889
+cckrx,power_mw,93.7075
+cckrx,setup_slack_ns,0.022446
+cckrx,synth_cells,105718
+cckrx,timed_endpoints,125867
+cckrx,wire_length_um,1.09795e+06

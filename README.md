@@ -11,85 +11,94 @@ flat timing across a hierarchy does not apply.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed database of run r06 (commit 48fcc2a): the north
-band with the tap store and the chip buffers, the pass-through corridor on
-M4 and M6 across the middle, the row of five pattern memories, and the
-decision engine and back end in the south band.
+The picture is the routed database of run r08 (the RTL of commit 6b52fdb,
+built by `make` at any later commit): the north band with the tap store and
+the chip buffers, the pass-through corridor on M4 and M6 across the middle,
+the row of five pattern memories, and the decision engine and back end in
+the south band. The yellow lines are the M7 supply straps, the red ones the
+M6 straps and signal wires.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 62b225d and
-the outline is fixed (die 282.80 x 218.70 um, core 278.48 x 214.38 um). The
-first whole sign-off run in both modes (r05, commit efbffde, `make
-signoff`) is recorded in `runs/r05_whole_signoff.rst`. It failed static IR
-drop, which run r06 then mended with a denser M8 supply mesh and bump pads
-fed over their width (commit 48fcc2a). `make` at the current commit builds
-the r06 database, on which the power, IR, placement, macro, grid, antenna,
-routing, LVS, slack and electrical checks pass; a whole run on it has not been made
-yet. Every open item is in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL was frozen at commit 62b225d, and
+one change followed for a failing test (commit 6b52fdb, review row R18); the
+outline is fixed (die 282.80 x 218.70 um, core 278.48 x 214.38 um). Two
+whole sign-off runs in both modes at SS, TT and FF have ended: r07 on the
+supply grid of commit 3bee4cd and r08 on the database that `make` builds
+now. In both, every check passed every item of its own except mutants,
+which the command's own simulator cannot run on this RTL (a `tool:` row).
+Every open item is in `signoff/pending`.
 
 ## Targets
 
-Figures come from run r05 (commit efbffde) and run r06 (commit 48fcc2a,
-the database that `make` builds now), as the run column says.
+Figures come from run r08 (RTL of commit 6b52fdb, flow of commit 3bee4cd,
+configuration of commit f1964d5) unless the run column says otherwise. The
+sign-off figures of r08 are in `runs/signoff.csv`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock with OCV, extracted | 888.9 ps | setup +31.1 ps at SS, hold +7.2 ps at FF (r06: +21.6 and +5.0 ps) | r05 and r06, sign-off slack check |
-| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | r05, sign-off slack check |
+| core clock with OCV, extracted | 888.9 ps | setup +22.4 ps at SS, hold +1.9 ps at FF (thin: r07 had +5.7 ps) | r08, sign-off slack check |
+| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | r08, sign-off slack check |
 | codeword loop, decision to decision | at most 12 cycles | 11 cycles (RTL assertion on every CCK codeword) | engine unit tests, bench |
-| lanes' capacity | at least 4.6 complex MACs/ns | 5.62 at saturation (4.58 carried at the full band) | bench workload, commit 9c9e2a2 |
+| lanes' capacity | at least 4.6 complex MACs/ns | 5.62 at saturation (4.58 carried at the full band) | r08, bench workload |
 | lanes | 5 to 8 | 5 | r01, r02 |
-| size | about 51,000 cells planned; at most 153,000 synthesized | 104,703 synthesized, 125,943 placed with the tree and repair | r05, sign-off size check |
-| outline | 1.3:1, long side east-west, 52% | core 278.48 x 214.38 um, 1.30:1, 52.00%, fixed | r05 |
-| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the routed DEF | r05 |
-| SLVT share | at most 28% of cells | 8.5% (r06: 10.1%) | r05 and r06, `make vt-share` |
-| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r05, sign-off slack check |
-| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 308.4 ps, 32.8 ps, all six within 15 ps of plan at SS and 10 ps at FF (r06: 317.3 ps, 38.2 ps, within 6 and 10 ps; `flow/skew_schedule.csv`) | r05 and r06, `make clock-report` |
-| hold buffers | under 10% of standard-cell area | 3.98% (r06: 3.82%) | r05 and r06, `make hold-area` |
-| static IR drop per rail | at most 3% | VDD 1.12%, VSS 2.09% at 93.0 mW (r05 read 4.15% and 5.99% before the M8 pitch and the bump pads changed) | r06, sign-off power and ir checks |
-| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r06, sign-off routing check |
-| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r05, `make scan-shift` |
-| coverage | 90% of lines and branches | 98.85% of lines, 97.92% of branches | commit 9c9e2a2, sign-off coverage check |
+| size | about 51,000 cells planned; at most 153,000 synthesized | 105,728 synthesized (105,718 by the sign-off command), 125,777 placed with the tree and repair | r08, sign-off size check |
+| outline | 1.3:1, long side east-west, 52% | core 278.48 x 214.38 um, 1.30:1, fixed at 52.00%; 52.13% after R18 | r05, r08 |
+| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the routed DEF | r08, `make check-final` |
+| SLVT share | at most 28% of cells | 7.5% | r08, `make vt-share` |
+| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r08, sign-off slack check |
+| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 313.3 ps, 41.5 ps, all six within 14 ps of plan at SS and 11 ps at FF (`flow/skew_schedule.csv`) | r08, `make clock-report` |
+| hold buffers | under 10% of standard-cell area | 3.29% | r08, `make hold-area` |
+| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 93.7 mW | r08, sign-off power and ir checks |
+| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r08, sign-off routing check |
+| DRC | no marker beyond the rules that stock blocks break | none on 128 windows | r07 and r08, sign-off drc check |
+| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r08, `make scan-shift` |
+| coverage | 90% of lines and branches | 98.85% of lines, 97.92% of branches | commit e32b6f4, sign-off coverage check |
+
+Timing is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Testbench
 
-Twelve runs of the top-level testbench pass under the sign-off command's
-bench check (commit 9c9e2a2): workload, rates_long, rates_short, multipath,
-noise55, resets, backpressure, hdrfail, fwtaps, simultaneous, registers and
-multipath_trained. Together they simulate 1.29 ms and take about 67 s,
-above the 40 s that the bench was meant to keep to.
+Ten runs of the top-level testbench pass under the sign-off command's bench
+check (commit e32b6f4): workload, multipath, noise55, resets, backpressure,
+hdrfail, fwtaps, registers, isi and isi_late. Together they take 33 to 38 s
+depending on the machine's load, under the 40 s that the bench keeps to.
+The isi run has echoes strong enough that it fails when the ISI canceller
+is disabled, and isi_late fails on the engine fault of review row R18; both
+faults are kept as patches in `tests/cases/`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface description and review table (R1 to
-R17); the reference model and its checks; the whole RTL at full size with
+R18); the reference model and its checks; the whole RTL at full size with
 unit tests; the testbench with every run passing; coverage; constraints for
 both modes; the flow from synthesis to GDS in `make`, on the fixed outline;
 scan chains with a shift simulation through each; clock trees with the
-skew schedule; the four-state reset check, now with every assertion on from
-time zero; the hand-off views (`make views`: LEF, Liberty at SS, TT and
-FF, netlist, SPEF, GDS and SDC).
+skew schedule; the supply grid (M6 and M7 straps since run r07), with DRC
+clean beyond the stock classes; the four-state reset check; the hand-off
+views (`make views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and
+SDC), which have not been rebuilt on the r08 database.
 
 Open, each also in `signoff/pending`:
 
 - Mutants: the sign-off command's mutant check cannot run, because its
-  simulator evaluates the RTL as Yosys writes it wrongly at one part-select
-  in the back end (a `tool:` row). On a scratch copy with that line written
-  as a loop, the bench caught 18 of 30 mutants (bar 26) and 11 of 20 in
-  control logic (bar 14). The ISI canceller's mutants survive: no run has
-  echoes strong enough for cancellation to change a decision, so the
-  canceller is not shown to matter by any test. That needs a severe-ISI
-  channel, checked first against the reference model.
-- DRC: the check of run r05 had not ended when its record was written; the
-  deck marked about 21,000 shapes, mostly via enclosure rules, not yet
-  compared with a stock block's. The routing check passed on the r06
-  database, and gate-level simulation passed all 96 runs on both netlists
-  of r05.
-- No whole run on the r06 database, and none with `--record`, so
-  `runs/signoff.csv` does not exist.
-- The twelve bench runs take about 67 s, over the 40 s meant for them.
+  simulator evaluates two variable part-select writes wrongly in the RTL as
+  Yosys writes it (the back end's byte insert and the pattern builder's
+  store); with no mutant on, the runs lose bytes (a `tool:` row). On a
+  scratch copy with both lines written as loops, the nine runs of commit
+  8db56ec caught 19 of 30 mutants (bar 26) and 13 of 20 in control logic
+  (bar 14). The survivors are listed in run record r08; they need better
+  tests.
+- Late-offset losses: a probe outside the bench saw frames at PSDU offsets 0
+  and 57 to 63 of a half lose a codeword over the severe-ISI channel more
+  often than frames at fitting offsets (15 of 64 runs against 0 of 32). The
+  cause is not found.
+- Hold margin: the whole run r08 passed hold at FF with +1.9 ps, against
+  +5.7 ps in r07, which leaves little for a top's flat timing.
 
+Also listed as weaknesses: three RTL assertions (lane scheduler, chip
+stream, stream FIFO) fire on the first clock edge before reset when flops
+start at random values, so runs with random start values report them.
 Carrier and chip-timing tracking is not in the design (a known limit of the
 receiver, in the specification's Known limits).
 
@@ -100,7 +109,10 @@ testbenches, the four-state reset check, the sign-off command's lock, design,
 bench, coverage and mutants checks, then the flow through placement with the
 floorplan check, the scan shift simulation (and its broken-chain case, which
 must fail), the early sign-off check and the equivalence check of the placed
-netlist against the RTL.
+netlist against the RTL. A clean clone of commit f8da95c passed it with an
+empty HOME (10 of 10 steps, about 20 minutes); the commits after it change
+only the README, the run records, the recorded figures, the pending list and
+the routed picture.
 
 `make signoff` rebuilds the design from the RTL to GDS and runs the whole
 sign-off command, then the project's own scripts (`make scripts`: clock
