@@ -74,8 +74,10 @@ static IR, VDD and VSS     1.37%, 1.98%        1.37%, 1.98%
 
 Hold at FF came out at +1.9 ps, against +5.7 ps in r07: it passes, but
 leaves little of the 4 to 6 ps that flat timing at a top can take from a
-block. The worst hold path and a margin for the hold repair are the next
-step for the flow.
+block. The worst hold path runs from ``u_chip_buffer.wdata_q[21]`` into
+``wd_in[21]`` of ``g_chip_ram[1]``, whose timing view is typical only. A
+margin for the hold repair at the chip-buffer macros is the next step for
+the flow.
 
 The bench, coverage and gate-level checks on the same database with ten
 runs (commit e32b6f4)::
