@@ -109,10 +109,9 @@ testbenches, the four-state reset check, the sign-off command's lock, design,
 bench, coverage and mutants checks, then the flow through placement with the
 floorplan check, the scan shift simulation (and its broken-chain case, which
 must fail), the early sign-off check and the equivalence check of the placed
-netlist against the RTL. A clean clone of commit f8da95c passed it with an
+netlist against the RTL. A clean clone of commit 10d752e passed it with an
 empty HOME (10 of 10 steps, about 20 minutes); the commits after it change
-only the README, the run records, the recorded figures, the pending list and
-the routed picture.
+only the README, a run record and the pending list.
 
 `make signoff` rebuilds the design from the RTL to GDS and runs the whole
 sign-off command, then the project's own scripts (`make scripts`: clock
