@@ -102,3 +102,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cmac_gps"
 min = 4.6
+
+# outline fixed at RTL freeze: 52% utilization, 1.3:1, die 282.80 x 218.70 um
+[[goal]]
+figure = "die_area_um2"
+min = 61840
+max = 61850
