@@ -312,9 +312,15 @@ module cckrx_back_end
   assign byte_slot = cur_bitpos[4:3];
   assign byte_packed = 8'({plain, cur_word[8*byte_slot +: 8]} >> a_nbits);
 
+  // One constant select a slot: some simulators misread a write through a
+  // select whose base is a variable.
   always_comb begin
     word_packed = cur_word;
-    word_packed[8*byte_slot +: 8] = byte_packed;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (byte_slot == 2'(slot)) begin
+        word_packed[8*slot +: 8] = byte_packed;
+      end
+    end
   end
 
   assign sfd_window = 16'({plain, cur_word[15:0]} >> a_nbits);

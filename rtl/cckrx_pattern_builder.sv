@@ -276,7 +276,14 @@ module cckrx_pattern_builder
     end else if (state_q == PAT_WAIT && pat_rvalid) begin
       word_q <= pat_rdata;
     end else if (state_q == PAT_STORE) begin
-      word_q[PAT_W*slot_q + 28*chip_q +: 28] <= {saturate(pat_im_q), saturate(pat_re_q)};
+      // constant selects only, since some simulators misread a variable base
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int chip = 0; chip < 3; chip++) begin
+          if (slot_q == 2'(slot) && chip_q == 2'(chip)) begin
+            word_q[PAT_W*slot + 28*chip +: 28] <= {saturate(pat_im_q), saturate(pat_re_q)};
+          end
+        end
+      end
     end
   end
 
