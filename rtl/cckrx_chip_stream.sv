@@ -133,9 +133,23 @@ module cckrx_chip_stream
     end
   end
 
-  // Checked only once the reset is known to be high: until the synchronizer
-  // has taken three edges its output is unknown and so are the counters.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cb_rd_data_valid == returning_2)
+`ifndef SYNTHESIS
+  // Checked only after the first edge with the reset low, and while the
+  // reset is known to be high. Until the synchronizer has taken three edges
+  // its output is unknown, and in runs whose flops start at random values
+  // the counters mean nothing before that edge.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) cb_rd_data_valid == returning_2)
     else $error("chip buffer read data out of step");
+`endif
 
 endmodule

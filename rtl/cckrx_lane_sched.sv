@@ -550,8 +550,21 @@ module cckrx_lane_sched
   // ---------------------------------------------------------------------------
   // checks
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // The checks start after the first edge with the reset low. In runs whose
+  // flops start at random values, the state before that edge means nothing.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(trn_wr_valid && !trn_wr_first && !trn_has_set_q))
         else $error("trainer write without a first write");
       assert ((retired & (spare_q | retiring_q)) == '0)
@@ -560,5 +573,6 @@ module cckrx_lane_sched
         else $error("tap set allocated while not spare");
     end
   end
+`endif
 
 endmodule

@@ -86,12 +86,26 @@ module cckrx_stream_fifo #(
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
 
+`ifndef SYNTHESIS
+  // The checks start after the first edge with the reset low. In runs whose
+  // flops start at random values, the state before that edge means nothing.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the back end reserves room for frame ends, so a push never meets a full FIFO
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(push && used_q == COUNT_W'(DEPTH) && !pop))
         else $error("stream FIFO overflow");
     end
   end
+`endif
 
 endmodule
