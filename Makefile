@@ -12,10 +12,12 @@ RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 SDC_FILES := $(wildcard constraints/*.sdc)
 EQUIV_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
-.PHONY: all ci synth floorplan place report check-floorplan early equiv cts route signoff FORCE
+.PHONY: all ci synth floorplan place report check-floorplan early equiv cts route eco signoff FORCE
 
 # checks of the whole sign-off run side by side; more runs out of memory on this design
 SIGNOFF_JOBS ?= 2
+# further options of the sign-off command, such as --record or --release
+SIGNOFF_FLAGS ?=
 all: place report
 
 # Each stage reruns only when the content of its inputs changes: the stamp
@@ -175,16 +177,27 @@ $(B)/route/cckrx.odb: $(B)/route/inputs.sha256
 	$(call pnr_run,flow/route.tcl,$(B)/cts,$(B)/route,)
 	@grep -h "^extracted: \|DRT-0199" $(B)/route/route.log | tail -6
 
-# The final database is the routed one; its GDS joins the kit's cell layouts
-# and the memories' abstracts, and a picture goes beside it.
-FINAL_INPUTS = $(B)/route/cckrx.odb flow/gds.py flow/settings.tcl
+# hold ECO on the routed and extracted database, with incremental routing
+ECO_INPUTS = $(B)/route/cckrx.odb flow/eco.tcl flow/settings.tcl $(SDC_FILES) $(wildcard tools/hooks/eco_*.tcl)
+eco: $(B)/eco/cckrx.odb
+
+$(B)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(PNR_VERSION))
+
+$(B)/eco/cckrx.odb: $(B)/eco/inputs.sha256
+	$(call pnr_run,flow/eco.tcl,$(B)/route,$(B)/eco,)
+	@grep -h "^eco: \|^extracted: " $(B)/eco/eco.log
+
+# The final database is the one after the hold ECO; its GDS joins the kit's
+# cell layouts and the memories' abstracts, and a picture goes beside it.
+FINAL_INPUTS = $(B)/eco/cckrx.odb flow/gds.py flow/settings.tcl
 final: $(B)/final/cckrx.gds
 
 $(B)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),$(shell klayout -v 2>/dev/null))
 
 $(B)/final/cckrx.gds: $(B)/final/inputs.sha256
-	cp $(B)/route/cckrx.def $(B)/route/cckrx.v $(B)/route/cckrx.spef $(B)/final/
+	cp $(B)/eco/cckrx.def $(B)/eco/cckrx.v $(B)/eco/cckrx.spef $(B)/final/
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd in_def=$(B)/final/cckrx.def \
 	  -rd out_gds=$(B)/final/cckrx.gds -rd out_png=$(B)/final/cckrx.png > $(B)/final/gds.log 2>&1
 	@tail -2 $(B)/final/gds.log
@@ -201,7 +214,7 @@ views: $(VIEW_CORNERS:%=$(B)/views/%/view.done)
 
 $(B)/views/%/view.done: $(B)/final/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(B)/route,$(@D),)
+	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(B)/eco,$(@D),)
 	@touch $@
 
 # Scan shift through every chain of the placed or final netlist, simulated from
@@ -249,7 +262,7 @@ scripts: $(B)/final/cckrx.gds
 
 # the whole sign-off run on the final database, then the project's own scripts
 signoff: $(B)/final/cckrx.gds
-	signoff run signoff/cckrx.toml -j $(SIGNOFF_JOBS) ; status=$$?; \
+	signoff run signoff/cckrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) ; status=$$?; \
 	$(MAKE) --no-print-directory scripts || status=1; exit $$status
 
 FORCE:

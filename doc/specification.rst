@@ -1496,14 +1496,39 @@ read buses, and even the full 170 ps would leave a little. We therefore
 plan 50 ps at FF for each 100 ps at SS, and the first clock tree replaces
 that ratio with the measured one.
 
-An early SRAM clock moves hold onto the SRAM inputs. Their derated hold time
-is 55 ps, plus 8 ps of uncertainty and up to 50 ps of early clock at FF,
-against roughly 35 ps of flop clock to output. About 78 ps must come from
-hold buffers. The floorplan keeps room for five ``BUFx2`` on every input
+An early SRAM clock moves hold onto the SRAM inputs. Their hold time is
+50 ps, plus 8 ps of uncertainty, the 11 ps of hold margin below and up to
+50 ps of early clock at FF, against roughly 35 ps of flop clock to output.
+About 84 ps must come from hold buffers. The floorplan keeps room for five ``BUFx2`` on every input
 pin of the six early macros, 7,950 buffers and 580 um2. The hold-buffer
 limit is 10% of the standard-cell area, 1,876 um2 for the five-lane scan
 netlist, so the SRAM inputs may take 31% of it. Hold buffers of both modes
 count.
+
+Hold margin
+-----------
+
+The block keeps 11 ps of hold slack at SS and FF in both modes on top of
+the constraints' 8 ps of hold uncertainty, measured by sign-off on the
+extracted block. The margin has two parts.
+
+* Flat timing of a top reads hold inside an ASAP7 block of this size 4 to
+  6 ps worse than the block timed alone, because the top's tree and loads
+  change the arrivals at the block's clock ports (the sign-off tool's notes
+  on closing, section asap7 at 20,000 cells and more). We keep 6 ps for it.
+* The SRAM views are typical only. The constraints derate the memories'
+  delays by 10%, but a cell-delay derate does not reach a timing check, so
+  the 50 ps hold time at every memory input is used as it stands at every
+  corner. We keep 10% of it, 5 ps, for the corners that the view lacks.
+
+One margin of 11 ps holds at every endpoint, which costs little against the
+hold-buffer limit and leaves no endpoint to be picked out by class. The
+margin is met by a hold ECO on the routed and extracted database
+(``flow/eco.tcl``, ``make eco``). It repairs hold to 15 ps on the flow's own
+extraction, since that read the worst FF hold about 3 ps above sign-off's
+in run r08, then routes the changed nets again in the detailed router and
+extracts once more. The sign-off configuration holds the figure as a goal
+on the run's hold slack.
 
 
 Scan
@@ -1610,6 +1635,9 @@ Main sizes and margins
    * - hold buffers on SRAM inputs
      - 7,950 x 0.0729 um2 of 1,876 um2
      - 31% of the limit
+   * - hold margin kept by the block
+     - 6 ps for a top's flat timing + 10% of the SRAMs' 50 ps hold time
+     - 11 ps
    * - longest scan chain
      - 2,210 flops at 10 ns
      - 22 us

@@ -7,6 +7,12 @@ patience = 3
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# hold margin kept for a top's flat timing and the typical-only SRAM views
+# (specification, section Hold margin)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.011
+
 [files]
 synth = "build/synth/cckrx.v"
 def = "build/final/cckrx.def"
