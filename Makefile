@@ -89,6 +89,16 @@ equiv: $(B)/place/cckrx.odb
 	$(call equiv_run,$(B)/synth/rtl_files.txt,$(B)/place/cckrx.v,$(realpath $(B))/equiv,$(B)/synth/stages)
 	@tail -3 $(B)/equiv/equiv.log
 
+# Units of the RTL against the same units of the frozen RTL, for changes that
+# keep their function. Each unit is proved on its own.
+FROZEN_RTL ?= 6b52fdb
+EQUIV_UNITS ?= cckrx_back_end cckrx_pattern_builder
+
+.PHONY: equiv-units
+equiv-units:
+	@mkdir -p $(B)/equiv_units
+	sh tools/equiv_units.sh $(FROZEN_RTL) $(realpath $(B))/equiv_units $(EQUIV_UNITS)
+
 # unit testbenches, each run named after its bench or a variant of it
 UNIT_RUNS := tb_ingress_fifo tb_chip_buffer tb_mac_lane tb_front tb_front_8_lanes \
   engine_walsh_tb engine_barker_tb engine_frames_tb tb_tap_trainer tb_pattern_builder \

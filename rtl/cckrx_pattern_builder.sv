@@ -268,6 +268,16 @@ module cckrx_pattern_builder
   // ---------------------------------------------------------------------------
   // It holds the tap word during the products and the pattern word during the
   // read-modify-write. Its reset value is the zero word of the sweep.
+  // The store goes through a shifted mask, since some simulators misread a
+  // write through a select whose base is a variable.
+  logic [8:0]               store_at;
+  logic [255:0]             store_mask;
+  logic [255:0]             store_entry;
+
+  assign store_at = 9'(PAT_W) * 9'(slot_q) + 9'd28 * 9'(chip_q);
+  assign store_mask = 256'(28'hFFF_FFFF) << store_at;
+  assign store_entry = 256'({saturate(pat_im_q), saturate(pat_re_q)}) << store_at;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_q <= '0;
@@ -276,14 +286,7 @@ module cckrx_pattern_builder
     end else if (state_q == PAT_WAIT && pat_rvalid) begin
       word_q <= pat_rdata;
     end else if (state_q == PAT_STORE) begin
-      // constant selects only, since some simulators misread a variable base
-      for (int slot = 0; slot < 3; slot++) begin
-        for (int chip = 0; chip < 3; chip++) begin
-          if (slot_q == 2'(slot) && chip_q == 2'(chip)) begin
-            word_q[PAT_W*slot + 28*chip +: 28] <= {saturate(pat_im_q), saturate(pat_re_q)};
-          end
-        end
-      end
+      word_q <= (word_q & ~store_mask) | store_entry;
     end
   end
 
