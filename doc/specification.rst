@@ -1524,10 +1524,12 @@ extracted block. The margin has two parts.
 One margin of 11 ps holds at every endpoint, which costs little against the
 hold-buffer limit and leaves no endpoint to be picked out by class. The
 margin is met by a hold ECO on the routed and extracted database
-(``flow/eco.tcl``, ``make eco``). It repairs hold to 15 ps on the flow's own
-extraction, since that read the worst FF hold about 3 ps above sign-off's
-in run r08, then routes the changed nets again in the detailed router and
-extracts once more. The sign-off configuration holds the figure as a goal
+(``flow/eco.tcl``, ``make eco``). It repairs hold to 17 ps on the flow's own
+extraction, then routes the changed nets again in the detailed router and
+extracts once more. The flow's extraction reads the worst FF hold about
+3 ps above sign-off's: on the database of run r08 with a first version of
+the ECO (15 ps), the flow read 14.3 ps and the sign-off slack check
+11.6 ps. The sign-off configuration holds the figure as a goal
 on the run's hold slack.
 
 

@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
 
 # Sign-off must find 11 ps of hold at SS and FF (specification, section
 # Hold margin). The routed stage's own extraction read the fast corner's
-# hold about 3 ps above sign-off's in run r08, so the repair aims 4 ps further.
-set hold_margin 15
+# hold about 3 ps above sign-off's, so the repair aims 6 ps further.
+set hold_margin 17
 
 # Fillers make way for the new buffers, and cells already placed stay where
 # they are, so that only the nets of new and resized cells are routed again.
