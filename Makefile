@@ -213,19 +213,35 @@ $(B)/final/cckrx.gds: $(B)/final/inputs.sha256
 	@tail -2 $(B)/final/gds.log
 
 # hand-off views: abstract LEF, a timing view for each corner, the netlist,
-# parasitics, GDS and the constraints as the timer writes them back
+# parasitics, GDS and the constraints of both modes as the timer writes them
+# back. VIEWS_IN is the folder of the final layout, which holds its DEF,
+# netlist, SPEF and GDS.
+VIEWS_IN ?= $(B)/final
 VIEW_CORNERS := slow typical fast
-.PHONY: views
+.PHONY: views views-check
 views: $(VIEW_CORNERS:%=$(B)/views/%/view.done)
-	cp $(B)/final/cckrx.v $(B)/final/cckrx.spef $(B)/final/cckrx.def $(B)/final/cckrx.gds $(B)/views/
-	cp $(B)/views/typical/cckrx.lef $(B)/views/typical/cckrx_func.sdc $(B)/views/
+	cp $(VIEWS_IN)/cckrx.v $(VIEWS_IN)/cckrx.spef $(VIEWS_IN)/cckrx.def $(VIEWS_IN)/cckrx.gds $(B)/views/
+	cp $(B)/views/slow/cckrx.lef $(B)/views/slow/cckrx_func.sdc $(B)/views/slow/cckrx_scan_shift.sdc $(B)/views/
 	cp $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(corner)/cckrx_$(corner).lib) $(B)/views/
 	@ls $(B)/views
 
-$(B)/views/%/view.done: $(B)/final/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+$(B)/views/%/view.done: $(VIEWS_IN)/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(B)/eco,$(@D),)
+	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(VIEWS_IN),$(@D),)
 	@touch $@
+
+# The views read back as the chip's flow reads them, and the slow timing view's
+# port arcs against the netlist's own timing at SS. VIEWS_CASE names a folder
+# of bad views that replace the built ones in a linked copy, and that run must
+# fail.
+VIEWS_DIR ?= $(B)/views
+VIEWS_CASE ?=
+VIEWS_CHECK_OUT ?= $(B)/views_check/$(if $(VIEWS_CASE),$(notdir $(VIEWS_CASE)),built)
+
+views-check:
+	@rm -rf $(VIEWS_CHECK_OUT) && mkdir -p $(VIEWS_CHECK_OUT)
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_OUT) \
+	  --threads $(THREADS) $(if $(VIEWS_CASE),--case $(VIEWS_CASE))
 
 # Scan shift through every chain of the placed or final netlist, simulated from
 # X with the kit's cell models. The chain description is the stitcher's, which

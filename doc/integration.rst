@@ -1,0 +1,546 @@
+=========================
+CCKRX integration notes
+=========================
+
+CCKRX is delivered as one hard block, ``cckrx``, for the ASAP7 kit. It is a
+rectangle of 282.80 x 218.70 um that holds about 126,000 placed cells, ten
+SRAM macros and the two pipeline stages of the 6 GHz baseband's receive bus.
+Signals use M1 to M7 inside it, and its supply pins are M9 straps. These
+notes are for the team that instantiates, constrains, supplies and tests it
+in the chip. The ports and registers are specified in the CCKRX interface
+description, and the design behind them in the CCKRX specification.
+
+Every figure below names the run that gave it. Run r08 is the whole run on
+the RTL of commit 6b52fdb. The block is not signed off yet, and its open
+items are listed in the README. Figures that rest on the SRAMs' typical-only
+timing and power views are marked as estimates.
+
+
+Pins
+====
+
+Pins sit on all four edges, placed as the data flows through the block. The
+table gives the routed DEF of run r08, with positions in um from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 20 12 50
+
+   * - edge
+     - pins
+     - position
+     - layers
+     - ports
+   * - north
+     - 71
+     - x = 28.28 to 42.01
+     - M5, M7
+     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 42.01)
+   * - west
+     - 545
+     - y = 129.04 to 155.10
+     - M4, M6
+     - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.42
+   * - east
+     - 544
+     - y = 128.99 to 155.05
+     - M4
+     - ``pt_out`` on M4, bit 0 at the top, 48 nm apart
+   * - south
+     - 198
+     - x = 59.63 to 268.62
+     - M5, M7
+     - MAC stream at x = 59.6 to 94.7, resets at 103.4 to 123.5, ``cfg_clk`` at 117.0, AXI4-Lite at 122.3 to 141.3, ``irq`` at 128.2, ``core_clk`` at 175.9, scan ports spread over 103.9 to 268.6
+
+The abstract LEF blocks every layer from M1 to M9 over the whole die, so the
+top routes nothing across the block. The pass-through bus is the block's
+own and crosses it inside.
+
+
+Clocks
+======
+
+The block has four clock pins, and each clock has a tree of its own inside.
+``core_clk`` and ``cfg_clk`` must come from one source, with ``cfg_clk`` at
+half the frequency and its rising edges aligned with those of ``core_clk``
+at the block's pins. ``chip_clk`` and ``bus_clk`` are asynchronous to them
+and to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14 20
+
+   * - clock
+     - frequency
+     - mean insertion at SS (ps)
+     - skew at SS (ps)
+     - mean insertion at FF (ps)
+     - skew at FF (ps)
+     - pin
+   * - ``core_clk``
+     - 1.125 GHz
+     - 289.8 (latest 313.3)
+     - 41.5
+     - 190.6 (latest 206.7)
+     - 27.2
+     - south
+   * - ``cfg_clk``
+     - 562.5 MHz
+     - 294.4
+     - 12.3
+     - 189.4
+     - 6.2
+     - south
+   * - ``chip_clk``
+     - 308 MHz
+     - 148.6
+     - 14.7
+     - 89.0
+     - 8.7
+     - north
+   * - ``bus_clk``
+     - 1.0 GHz
+     - 170.8
+     - 5.8
+     - 120.6
+     - 5.4
+     - west
+
+The figures are the clock report of run r08 (``make clock-report``). They
+are late arrivals at the flops, with the 5% derate and the assumed
+``BUFx4_ASAP7_75t_R`` at the clock pin, and the ``core_clk`` figures count
+the 26,717 flops that the skew schedule does not move. Inside the block, six SRAMs are clocked
+about 100 ps early at SS on purpose, which the top sees only through the
+timing views.
+
+Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block, with
+both clocks taken as aligned at the pins. We balanced the two trees to each
+other (4.6 ps apart at SS, 1.2 ps at FF), so the top must balance the two
+pins in the same way, and any skew that it leaves between them goes straight
+into those paths. On the r08 database, with its SPEF and the delivered
+``func`` constraints, the worst paths between the two clocks leave the
+following window for ``cfg_clk`` against ``core_clk`` at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - corner
+     - ``cfg_clk`` later than ``core_clk``, at most
+     - ``cfg_clk`` earlier than ``core_clk``, at most
+   * - SS
+     - 49.7 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 100.0 ps (hold, ``cfg_clk`` to ``core_clk``)
+   * - FF
+     - 16.2 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 33.3 ps (hold, ``cfg_clk`` to ``core_clk``)
+
+Note that this window is the paths' whole slack, so a top that uses it
+takes the block's hold margin too (see Hold margin below).
+
+
+Port timing
+===========
+
+Each port budget is the time that the logic outside the block may take, and
+it counts from the mean clock arrival at the block's registers of the
+port's clock, not from the clock pin. For an input, the neighbour's launch
+and the wire must arrive within the budget after that mean arrival. For an
+output, the wire and the neighbour's capture may take the budget before the
+next mean arrival. The minimum delay is 0 on every port, so an input may
+change at the mean arrival and the block holds its outputs until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - interface
+     - clock
+     - input budget
+     - output budget
+     - mean arrival at SS
+   * - samples (``smp_*``)
+     - ``chip_clk``
+     - 1.30 ns
+     - 1.30 ns
+     - 134.5 ps
+   * - AXI4-Lite and ``irq``
+     - ``cfg_clk``
+     - 0.98 ns
+     - 0.98 ns
+     - 276.0 ps
+   * - MAC stream (``m_axis_*``)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 269.9 ps
+   * - pass-through (``pt_in``, ``pt_out``)
+     - ``bus_clk``
+     - 500 ps
+     - 500 ps
+     - 167.8 ps
+   * - scan ports, scan shift only
+     - the chain's clock
+     - 3.0 ns
+     - 3.0 ns
+     - as above
+
+The mean arrival is taken midway between the early and the late arrival
+at each register, as sign-off counts it (run r08, sign-off slack check).
+For example, at SS ``m_axis_tready`` may reach its pin as late as
+269.9 + 400 = 669.9 ps after the ``core_clk`` edge at the block's clock
+pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+to drive 10 fF. Every budget was met in run r08 (sign-off slack check).
+Resets are asynchronous at the pins and have no budget. Inside the block
+each reaches the first stage of its synchronizers within one period of the
+fastest clock that it serves. ``scan_in`` and ``scan_out`` are false paths
+in ``func``.
+
+The delivered SDC gives each budget against one register clock pin inside
+the block, the one whose arrival at SS is nearest the mean. The timing views
+give the same ports as arcs from the clock pin. They were checked against
+the block's own timing at SS (``make views-check``). We gave every compared
+port a delay of 0 against its clock pin and timed it both through the slow
+view, in a wrapper with the same port environment and the 5% derate for
+on-chip variation, and through the routed netlist with its SPEF and the
+``func`` constraints. The table gives the worst figure of each group and the
+largest difference between the two, views of the r08 database. A positive
+difference on a setup, hold or late figure, or a negative one on an early
+figure, means that the view is the more pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 8 12 12 18
+
+   * - ports
+     - arc
+     - count
+     - view (ps)
+     - netlist (ps)
+     - largest difference (ps)
+   * - samples, inputs
+     - setup
+     - 69
+     - 370.6
+     - 370.6
+     - +0.3
+   * -
+     - hold
+     - 69
+     - 74.4
+     - 74.2
+     - +5.9
+   * - ``smp_ready``
+     - clock to output, late
+     - 1
+     - 364.5
+     - 363.9
+     - +0.6
+   * -
+     - clock to output, early
+     - 1
+     - 310.0
+     - 309.9
+     - +0.1
+   * - AXI4-Lite, inputs
+     - setup
+     - 73
+     - 34.7
+     - 34.2
+     - +0.5
+   * -
+     - hold
+     - 73
+     - 194.2
+     - 193.4
+     - +6.3
+   * - AXI4-Lite outputs and ``irq``
+     - clock to output, late
+     - 42
+     - 616.4
+     - 616.2
+     - +0.7
+   * -
+     - clock to output, early
+     - 42
+     - 412.9
+     - 413.1
+     - -0.5
+   * - ``m_axis_tready``
+     - setup
+     - 1
+     - 142.0
+     - 136.4
+     - +5.5
+   * -
+     - hold
+     - 1
+     - 112.7
+     - 112.3
+     - +0.4
+   * - MAC stream, outputs
+     - clock to output, late
+     - 43
+     - 460.9
+     - 460.5
+     - +0.6
+   * -
+     - clock to output, early
+     - 43
+     - 363.4
+     - 363.5
+     - -0.2
+   * - ``pt_in``
+     - setup
+     - 544
+     - 46.0
+     - 44.1
+     - +2.7
+   * -
+     - hold
+     - 544
+     - 90.1
+     - 90.2
+     - -2.2
+   * - ``pt_out``
+     - clock to output, late
+     - 544
+     - 442.0
+     - 441.3
+     - +0.8
+   * -
+     - clock to output, early
+     - 544
+     - 299.3
+     - 299.3
+     - -0.2
+
+Setup and hold times are those that the port sees against its clock pin,
+and clock to output is the arrival after the edge at the clock pin. The
+view is within 0.8 ps of the netlist on every output and up to 6.3 ps
+pessimistic on the inputs' checks. The one optimistic figure of note is the
+hold of ``pt_in``, by up to 2.2 ps, which the top should keep as margin on
+that bus.
+
+Note that the views hold the block's own on-chip variation in their setup
+and hold checks only. Their delays from a clock pin to an output are
+nominal, so the top must derate them by 5% like any cell to match the
+block's sign-off. Without that derate the view's late clock to output came
+out 17 to 29 ps short of the netlist's in the same comparison.
+
+
+Resets
+======
+
+The block has three reset pins, ``core_rst_n``, ``cfg_rst_n`` and
+``chip_rst_n``. They are active low and asynchronous at the pins. Each is
+synchronized by three flops in every domain that it reaches, so its
+assertion and its release both take effect on the third rising edge of that
+domain's clock. A pulse must last at least 16 ns on ``core_rst_n`` and
+``chip_rst_n`` and 8 ns on ``cfg_rst_n``. The pass-through stages have no
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - what the ports show
+   * - ``core_rst_n``
+     - ``smp_ready`` goes low and stays low until the core's reset sweep (about 320 core cycles) has finished. ``m_axis_tvalid`` drops, and a frame in progress ends without ``tlast``, so the MAC must drop it. The register port keeps working, but ``STATUS`` and ``TAP_CMD`` answer SLVERR. ``irq`` and ``pt_out`` are not affected.
+   * - ``cfg_rst_n``
+     - The AXI4-Lite ready outputs are low, every register returns to its reset value and ``irq`` goes low. Decoding and the MAC stream go on.
+   * - ``chip_rst_n``
+     - ``smp_ready`` goes low until the ingress FIFO is out of reset. Frames in progress end with ``tuser`` set on their last word. The register port and ``irq`` are not affected.
+
+Ready and valid outputs are flops that change only on their clock edge, the
+same edge on which the logic behind them enters reset. A port therefore
+takes no transfer while its logic is in reset, and a transfer offered from
+its first ready cycle after the release is taken.
+
+The specification requires no order between the three resets. Each may be
+asserted and released at any time, alone or together with the others, and
+each has the effect in the table. The ingress FIFO stays in reset while
+either ``core_rst_n`` or ``chip_rst_n`` is asserted, so ``smp_ready`` rises
+only once both are released and the sweep has finished. Because the
+synchronizers act on clock edges, a reset takes effect only while its
+clocks run, so at power-up each reset must stay asserted for its pulse
+width after the clocks have started.
+
+
+Scan
+====
+
+Every functional flop is a scan flop (``SDFHx1`` to ``SDFHx3``), stitched
+into 16 chains that each stay in one clock domain. ``scan_mode`` high holds
+the synchronized resets inactive and opens the clock gates. ``scan_en`` high
+makes every flop take its scan input. Both must be low in functional use,
+and the ``func`` constraints hold them at 0. Shift runs at 100 MHz on all
+four clocks. The chains below are those of run r08 (the stitcher's chain
+list).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flops per chain
+     - contents
+   * - 0 to 11
+     - ``core_clk``
+     - 2,225 to 2,230
+     - 26,717 flops of the core, stitched by location
+   * - 12
+     - ``cfg_clk``
+     - 1,278
+     - register file
+   * - 13
+     - ``chip_clk``
+     - 1,117
+     - ingress FIFO storage, pointers and synchronizers
+   * - 14 and 15
+     - ``bus_clk``
+     - 544 each
+     - the two pass-through stages
+
+Each flop takes its scan input and drives the next one from its inverted
+output, so a chain of odd length (0, 6, 9 and 13) delivers ``scan_in``
+inverted at ``scan_out``. The longest chain takes 2,230 shift cycles,
+22.3 us at 100 MHz. The block has no lockup latch. No chain crosses a clock
+domain, and the clock schedule moves only SRAMs, which are on no chain, so
+every chain shifts on one tree. A top that joins the block's chains to
+others of another clock must add its own lockup latches. The shift of every
+chain was simulated on the final netlist of run r08 (``make scan-shift``).
+
+
+Pass-through bus
+================
+
+The 544-bit bus enters on the west edge (``pt_in``) and leaves on the east
+edge (``pt_out``). It passes two register stages on ``bus_clk``, the first
+against the west edge and the second against the east edge, with the 544
+wires between them in a 30 um corridor across the middle of the block. The
+latency is two ``bus_clk`` cycles, so ``pt_out`` shows ``pt_in`` two
+``bus_clk`` edges later. The stages have no reset and react to none of the
+three resets, since the bus carries its qualifiers with it. Both rows sit on
+M4 at nearly the same height, y = 129.04 to 155.10 um on the west edge and
+128.99 to 155.05 um on the east edge, with bit 0 at the top, so the top's
+pipeline stages on either side can line up with them.
+
+
+Supply
+======
+
+The block's supply pins, ``VDD`` and ``VSS``, are 13 M9 straps each, 1.6 um
+wide and 21.6 um apart, running north and south over the core (y = 2.15 to
+216.55 um). The ``VDD`` straps are centred at x = 10.76 um and every
+21.6 um up to 269.96 um, and each ``VSS`` strap lies 3.2 um west of its
+``VDD`` strap, from x = 7.56 um. M8 straps run east and west under them at
+a pitch of 10.8 um, and the grid reaches M5 through M6 and M7 straps. The top must feed the
+M9 straps at the bumps that the block's IR analysis used, each a 16 um pad
+centred on its strap, or put its own straps on those points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - rail
+     - bumps
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 35
+     - 10.76 to 269.96 in steps of 43.2
+     - 21.6 to 194.4 in steps of 43.2
+   * - ``VSS``
+     - 24
+     - 29.16 to 245.16 in steps of 43.2
+     - 43.2 to 172.8 in steps of 43.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure, run r08 at the workload
+     - value
+   * - power at the workload run's activity
+     - 93.7 mW, of which 51.7 mW in the SRAMs (estimates, from the SRAMs' typical-only view)
+   * - static IR drop, ``VDD``
+     - 1.37% (9.6 mV)
+   * - static IR drop, ``VSS``
+     - 1.98% (13.8 mV)
+   * - the block's share of the drop
+     - 3% per rail (21 mV), measured from the M9 pins
+
+The IR analysis counts each SRAM at 2 mW and the cells at the workload's
+activity. The block's share is 3% of its own pins, and the drop from the
+bumps down to those pins is the top's. The two add, so the top must budget
+its own drop against whatever the chip allows in total, less the block's
+3%.
+
+
+Hold margin
+===========
+
+The block keeps 11 ps of hold slack at SS and FF, in both modes and on top
+of the 8 ps of hold uncertainty, for the top's flat timing (the CCKRX
+specification, Hold margin). Flat timing can read hold inside a block of
+this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
+come from a typical-only view. Run r08, before the hold repair that keeps
+this margin, had +1.9 ps at FF.
+
+
+Views
+=====
+
+``make views`` writes the hand-off views from the final database into
+``build/views/``, and ``make views-check`` reads them back. The views are
+built from a checkout and are not kept in the repository. ``make views``
+rebuilds every view, and first every stage before it whose inputs have
+changed. ``VIEWS_IN`` names the folder of the final layout when it is not
+``build/final/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``cckrx.gds``
+     - layout with the kit's cell layouts merged in. The ten SRAMs are empty cells (``fakeram7_64x256``, ``fakeram_256x64``) that the chip's merge must fill.
+   * - ``cckrx.lef``
+     - abstract with the die's outline, every pin and an obstruction on each layer over the whole die
+   * - ``cckrx_slow.lib``, ``cckrx_typical.lib``, ``cckrx_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own corner and without the port driver, which would otherwise count into every arc of the clock pins
+   * - ``cckrx.v``
+     - routed netlist, with tap and fill cells
+   * - ``cckrx.spef``
+     - parasitics of the routed database, one extraction for every corner
+   * - ``cckrx_func.sdc``, ``cckrx_scan_shift.sdc``
+     - the constraints of both modes as the timer writes them back, with the port driver and with the budgets' reference pins found at SS
+   * - ``cckrx.def``
+     - routed layout
+
+``make views-check`` fails on any view that is missing or cannot be read. It
+reads the LEF with the kit's technology LEF in OpenROAD and compares its
+size and pins with the DEF. It reads the GDS in KLayout and checks the top
+cell, its extent against the die and a label on every pin. It reads each
+timing view alone in OpenSTA, then the netlist with its SPEF, and writes the
+port comparison above to ``port_arcs.txt``. With
+``VIEWS_CASE=tests/cases/views_truncated_lib`` it takes a truncated slow
+view instead and must fail.
+
+
+Known limits
+============
+
+The receiver's limits are those of the CCKRX specification, Known limits.
+Nothing in the block tracks carrier frequency or chip timing, so the
+channelizer must remove both offsets. Only the post-cursor ISI on the first
+three chips of a CCK codeword is removed, and the trained filter spans two
+chips before the strongest path to five after it. The tap trainer serves
+one channel at a time, so of the preambles that start together only some
+are trained. PBCC frames are decoded as CCK, and only the MAC's frame check
+sequence catches them.
