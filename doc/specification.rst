@@ -1203,6 +1203,12 @@ its read side is out of reset and the sweep is done.
    * - none (``bus_clk``)
      - The pass-through stages have no reset and ignore all three.
 
+The three resets are independent and may be asserted and released in any
+order. The ingress FIFO, the only logic that two resets reach, is held in
+reset while either of them is asserted. The bench asserts each
+reset alone in mid-traffic (``test=resets``). Overlapping resets in other
+orders are not simulated.
+
 
 Floorplan
 =========
@@ -1372,7 +1378,8 @@ Pins
      - 198
      - AXI4-Lite and ``irq``, MAC stream, ``core_clk``, ``cfg_clk``, the three resets, scan, over 5% to 95% of the die width
 
-West and east pins are on M4 and M6, north and south pins on M5 and M7.
+West and east pins may use M4 and M6, north and south pins M5 and M7. The
+pin placer puts every bus pin on M4 and ``bus_clk`` on M6 (run r08).
 
 Routing and supply
 ------------------
@@ -1578,9 +1585,11 @@ from the five-lane synthesis.
      - 544
 
 The longest chain, about 2,210 flops, shifts in 22 us at 100 MHz. Within a
-domain, chains are stitched by location and ordered by clock-offset group
-first, with a lockup latch where a chain enters a group offset by 100 ps or
-more. In ``func`` mode ``scan_in`` and ``scan_out`` carry a false path,
+domain, chains are stitched by location. Only the SRAM clocks are
+scheduled and no scan flop is, so no chain crosses an offset group and the
+chains need no lockup latch. A later schedule that moves flops by 100 ps or
+more would order the chains by offset group and put a lockup latch where a
+chain enters such a group (``scan_offset_groups`` in the flow's settings). In ``func`` mode ``scan_in`` and ``scan_out`` carry a false path,
 because they are used only in scan shift. A simulation of all chains in
 scan shift flushes them.
 
