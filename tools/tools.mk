@@ -66,6 +66,18 @@ unit_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps --threads 
 xcheck_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 \
   --build-threads $(THREADS) > $(3) 2>&1
 
+# bench from a random start state: $(1) file list, $(2) top, $(3) seed,
+# $(4) module whose instances start at random, $(5) plusargs, $(6) log. The
+# module runs in two states from values that the seed draws, and the bench
+# stays in four.
+random_start_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads 1 \
+  --build-threads $(THREADS) --two-state=random:$(3) --two-state-module $(4) $(5) > $(6) 2>&1
+
+# top-level bench in four states: $(1) file list, $(2) top, $(3) seed,
+# $(4) plusargs, $(5) log
+bench_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads 1 \
+  --build-threads $(THREADS) $(4) > $(5) 2>&1
+
 # scan shift bench on a netlist: $(1) file list, $(2) top, $(3) log. The kit's
 # cell models hold only zero-valued paths and timing checks, which time nothing
 # without SDF, so both are off. The netlist runs from X in four states.
