@@ -153,6 +153,30 @@ xcheck:
 	  echo "xcheck: 0 passed, 1 failed"; exit 1; \
 	fi
 
+# Random 11 Mb/s payloads over the severe ISI channel, each sent with its PSDU
+# late in a half and again at a fitting offset. A seed passes when its run
+# prints the bench's pass line, which needs every frame whole.
+LATE_SEEDS ?= $(shell seq 1 32)
+
+.PHONY: late-offset
+late-offset:
+	@mkdir -p $(B)/late_offset
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	  $(DESIGN_JSON) $(wildcard tb/models/*.sv) > $(B)/late_offset/bench.f
+	@failed=0; \
+	for seed in $(LATE_SEEDS); do \
+	  log=$(B)/late_offset/seed_$$seed.log; \
+	  $(call bench_run,$(B)/late_offset/bench.f,cckrx_tb,$$seed,+test=isi_late_random +seed=$$seed,$$log); \
+	  lost="$$(awk '/^FIGURE .*_lost/ {printf "%s%s %s of %s", sep, $$2, $$3, $$5; sep = ", "}' $$log)"; \
+	  if grep -qx 'BENCH PASS' $$log; then \
+	    echo "PASS seed $$seed: $$lost"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL seed $$seed: $${lost:-no figures}, see $$log"; \
+	  fi; \
+	done; \
+	echo "late-offset: $$(( $(words $(LATE_SEEDS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
 # landing checks: model, documents, unit benches, the sign-off bench, and the
 # flow through placement with its floorplan, early and equivalence checks
 ci:

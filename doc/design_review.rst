@@ -9,7 +9,9 @@ architecture that came after the RTL, when the reference model's multipath
 check showed the fault. R17 raised the trainer's capacity after the bench's
 multipath run had failed, within one channel at a time. R18 came after
 RTL freeze, when the severe-ISI run's late-offset case failed in
-four-state simulation and with random flop start values. The fixes are part of the CCKRX specification.
+four-state simulation and with random flop start values. R19 took the
+same case to random payloads after that fix and found no further fault of
+the design. The fixes are part of the CCKRX specification.
 
 Covers are bench runs, named by their ``test=`` plusarg, the unit test
 scripts in ``tests/unit``, the reference model's checks and project
@@ -121,3 +123,8 @@ ran on the routed layouts of runs r05 to r08.
      - high
      - When the header's answer starts a CCK PSDU, the working context also takes codeword 2 and the last Barker quadrant plus two, the same previous symbol that the preset uses within the block, so the next block presets from it.
      - ``test=isi_late`` (on each of five channels a first frame that ends in a codeword of codeword 2's class, then a PSDU at offset 0, 57, 60, 62 or 63; passes, and fails on every late frame with the fault put back by ``tests/cases/engine_no_cck_context_preset.patch``; over seeds 1 to 16 the same split), four-state runs of ``workload``, ``registers`` and ``isi`` (pass)
+   * - R19
+     - Random 11 Mb/s payloads over the severe ISI channel, each sent once with its PSDU at offset 0 or 57 to 63 of a half and once at a fitting offset. Over seeds 1 to 32 of ``test=isi_late_random``, 2 of 256 late frames lost a codeword and none of the 256 fitting ones. Seed 12 lost codeword 1 of channel 8's frame at offset 60, and seed 23 lost codeword 8 of channel 12's frame at offset 62, which is the split first codeword of the frame's third block.
+     - low
+     - None, because both losses are the known limit of the uncancelled ISI from the next codeword and not a late-offset fault. In both frames the previous codeword and quadrant were right, and the engine's decisions on all 64 codewords of the channel match the reference model's arithmetic on the same chips, pattern entries and quadrants. The lost codewords won by 0.1% (48 over 33) and 1.3% (43 over 40), and the same payloads at offsets 16 and 53 kept them by 2.0% and 3.3%, with other noise and other trained taps. In seed 12 the model's own decode gives the same metrics and loses the same two bytes.
+     - ``make late-offset``, which runs ``test=isi_late_random`` at seeds 1 to 32 and fails at seeds 12 and 23 on the two losses above (a listed miss); seeds 1 to 8 lose no frame, and fail at every seed with the R18 fault put back by ``tests/cases/engine_no_cck_context_preset.patch`` (33 of 64 late frames lost, no fitting one).

@@ -1527,6 +1527,79 @@ module cckrx_tb;
     check_trained_taps('{0, 4, 8, 10, 12}, trained);
   endtask
 
+  // Random 11 Mb/s payloads over the severe ISI channel. Each payload is
+  // sent twice on its channel, once with its PSDU at offset 0 or 57 to 63 of
+  // a half and once at a random offset from 1 to 56 as a control. The
+  // channels start TRAIN_SPACING beats apart and every frame gets a slot of
+  // LATE_SLOT chips, so that each preamble finds the trainer free. The run
+  // counts the frames of each kind that lose a codeword.
+  // Payloads are not screened against LATE_MARGIN, so a codeword within a
+  // few percent of another can be lost to noise at any offset. Seeds 12 and
+  // 23 lose one late frame each that way.
+  localparam int LATE_SLOT = 1400;
+
+  task automatic run_isi_late_random();
+    int isi_chans [4];
+    int late_offsets [8];
+    rx_expect late_frames [$];
+    rx_expect fitting_frames [$];
+    int late_lost;
+    int fitting_lost;
+
+    power_on();
+    tready_percent = 85;
+    smp_rate = OFFER_ALL;
+    isi_chans = '{0, 4, 8, 12};
+    late_offsets = '{0, 57, 58, 59, 60, 61, 62, 63};
+    note("severe ISI at 11 Mb/s on channels 0, 4, 8 and 12, random payloads late in their half and fitting");
+    foreach (isi_chans[k]) begin
+      int c;
+      c = isi_chans[k];
+      set_multipath_severe(c, 2.0);
+      for (int slot = 0; slot < 4; slot++) begin
+        plcp_frame f;
+        rx_expect e;
+        int offset;
+        int pair;
+        bit late;
+        pair = 2 * k + slot / 2;
+        late = slot % 2 == 0;
+        if (late) begin
+          f = make_frame(TX_11M, 1'b1, 16);
+          foreach (f.psdu[i]) f.psdu[i] = byte'($urandom);
+          offset = late_offsets[pair];
+        end else begin
+          plcp_frame first;
+          first = late_frames[late_frames.size() - 1].frame;
+          f = make_frame(TX_11M, 1'b1, 16);
+          f.psdu = first.psdu;
+          offset = $urandom_range(1, 56);
+        end
+        if (streams[c].chips_planned < slot * LATE_SLOT)
+          send_idle(c, int'(longint'(slot * LATE_SLOT) - streams[c].chips_planned));
+        e = send_frame(c, f, idle_for_offset(c, f, offset, 20));
+        if (late) late_frames.push_back(e);
+        else fitting_frames.push_back(e);
+        send_tail(c);
+        note($sformatf("channel %0d: %s, PSDU at offset %0d of its half", c, f.describe(), offset));
+      end
+      if (k > 0) hold_after(c, isi_chans[k - 1], TRAIN_SPACING);
+    end
+
+    wait_traffic_done();
+    check_frames();
+    check_counters();
+
+    late_lost = 0;
+    fitting_lost = 0;
+    foreach (late_frames[i])
+      if (late_frames[i].corrupt || !late_frames[i].finished) late_lost++;
+    foreach (fitting_frames[i])
+      if (fitting_frames[i].corrupt || !fitting_frames[i].finished) fitting_lost++;
+    $display("FIGURE late_frames_lost %0d of %0d", late_lost, late_frames.size());
+    $display("FIGURE fitting_frames_lost %0d of %0d", fitting_lost, fitting_frames.size());
+  endtask
+
   // 5.5 Mb/s with noise of sigma 16 on an amplitude of 40 per chain, about
   // 5 dB per chain. From sigma 18 on, the reference model itself loses a
   // byte now and then, and a design that rounds differently loses other
@@ -2207,6 +2280,7 @@ module cckrx_tb;
       "registers": run_registers();
       "isi": run_isi();
       "isi_late": run_isi_late();
+      "isi_late_random": run_isi_late_random();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
