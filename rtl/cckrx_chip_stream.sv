@@ -148,8 +148,12 @@ module cckrx_chip_stream
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) cb_rd_data_valid == returning_2)
-    else $error("chip buffer read data out of step");
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
+      assert (cb_rd_data_valid == returning_2)
+        else $error("chip buffer read data out of step");
+    end
+  end
 `endif
 
 endmodule

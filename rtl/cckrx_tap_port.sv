@@ -228,8 +228,19 @@ module cckrx_tap_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
       for (int source = 0; source < 3; source++) begin
         assert (wait_q[source] <= 5'(WAIT_LIMIT))
           else $error("tap port request %0d waited %0d cycles", source, wait_q[source]);
@@ -238,5 +249,6 @@ module cckrx_tap_port
         else $error("two lanes read the tap store in one cycle");
     end
   end
+`endif
 
 endmodule
