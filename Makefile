@@ -153,6 +153,32 @@ xcheck:
 	  echo "xcheck: 0 passed, 1 failed"; exit 1; \
 	fi
 
+# Short sign-off bench runs with every flop, memory and variable of the design
+# starting at random values, one draw for each seed. A run passes when the
+# simulator exits 0, so no assertion fired, and the bench prints its pass line.
+RANDOM_START_RUNS ?= registers resets
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: random-start
+random-start:
+	@mkdir -p $(B)/random_start
+	@printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.sv) $(BENCH_FILES) > $(B)/random_start/bench.f
+	@failed=0; \
+	for run in $(RANDOM_START_RUNS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(B)/random_start/$$run.$$seed.log; \
+	    if $(call random_start_run,$(B)/random_start/bench.f,cckrx_tb,$$seed,cckrx,+test=$$run +seed=1,$$log) && \
+	      grep -qx 'BENCH PASS' $$log; then \
+	      echo "PASS $$run, start $$seed"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      echo "FAIL $$run, start $$seed: $$(grep -m1 -E '^ERROR|BENCH FAIL' $$log)"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "random-start: $$failed failed"; test $$failed -eq 0
+
 # Random 11 Mb/s payloads over the severe ISI channel, each sent with its PSDU
 # late in a half and again at a fitting offset. A seed passes when its run
 # prints the bench's pass line, which needs every frame whole.
@@ -301,6 +327,12 @@ vt-share: $(B)/final/cckrx.gds
 check-final: $(B)/final/cckrx.gds
 	python3 scripts/check_floorplan.py --def $(B)/final/cckrx.def --settings flow/settings.tcl --stitched
 
+# the README's floorplan picture: bands, corridor fences, memories and cells,
+# without the supply straps that cover the routed picture
+.PHONY: floorplan-picture
+floorplan-picture: $(B)/final/cckrx.gds
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(B)/final/cckrx.def --out doc/layout_floorplan.png
+
 # Every script runs even when one before it fails, and the target fails if any did.
 scripts: $(B)/final/cckrx.gds
 	@failed=0; \
@@ -310,8 +342,11 @@ scripts: $(B)/final/cckrx.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || failed=$$((failed + 1)); \
 	echo "scripts: $$failed failed"; test $$failed -eq 0
 
-# the whole sign-off run on the final database, then the project's own scripts
+# the whole sign-off run on the final database, then the project's own scripts.
+# The clock report runs first, since the sign-off run's planted faults damage
+# its arrival tables; its verdict counts with the scripts after the run.
 signoff: $(B)/final/cckrx.gds
+	-$(MAKE) --no-print-directory clock-report
 	signoff run signoff/cckrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) ; status=$$?; \
 	$(MAKE) --no-print-directory scripts || status=1; exit $$status
 

@@ -38,6 +38,7 @@ step model python3 -m pytest -q -p no:cacheprovider tests/model
 step documents docs
 step unit make unit
 step reset_xcheck make xcheck
+step random_start make random-start
 step place make place check-floorplan
 step scan_shift make scan-shift
 step scan_shift_broken_fails bash -c '! make scan-shift SCAN_BREAK=tests/cases/scan_shift_broken.txt'

@@ -178,3 +178,86 @@ reason = "the register file answers op 3 with SLVERR itself and never issues it 
 module = "cckrx_chan_context"
 text = ["assign index = sel_chan < 4'(N_CHAN) ? sel_chan : 4'd0;"]
 reason = "the engine's cur_chan is encoded from a one-hot pick of channels 0 to 12, so the guard for 13 to 15 only covers the flop's power-up value before the first block"
+
+# planted faults
+[[fault]]
+patch = "tests/cases/isi_cancel_zero.patch"
+fails = "bench:run/test=isi,seed=1"
+
+[[fault]]
+patch = "tests/cases/engine_no_cck_context_preset.patch"
+fails = "bench:run/test=isi_late,seed=1"
+
+[[fault]]
+patch = "tests/cases/tap_trainer_no_extension.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/cases/tap_trainer_lowest_first.patch"
+command = "make unit UNIT_RUNS=tb_tap_trainer THREADS=2"
+says = "FAIL tb_tap_trainer"
+
+[[fault]]
+patch = "tests/cases/model_long_run_8.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/model/test_trainer.py"
+says = "test_a_short_sync_needs_five_raw_errors_to_look_long"
+
+[[fault]]
+patch = "tests/cases/assertions_before_reset.patch"
+command = "make random-start THREADS=2"
+says = "FAIL registers, start"
+
+# The script faults replace a file of the final build with a bad case, so the
+# same command passes on the build as it is.
+[[fault]]
+name = "clock_arrivals_bad_slow"
+build = "cp tests/cases/clock_arrivals_bad_slow.tsv build/final/clocks/arrivals_slow.tsv"
+command = "python3 scripts/clock_report.py --arrivals build/final/clocks/arrivals_slow.tsv build/final/clocks/arrivals_fast.tsv"
+says = "MISS SS: insertion delay"
+needs = ["build/final/clocks/arrivals_slow.tsv", "build/final/clocks/arrivals_fast.tsv"]
+
+[[fault]]
+name = "clock_arrivals_bad_fast"
+build = "cp tests/cases/clock_arrivals_bad_fast.tsv build/final/clocks/arrivals_fast.tsv"
+command = "python3 scripts/clock_report.py --arrivals build/final/clocks/arrivals_slow.tsv build/final/clocks/arrivals_fast.tsv"
+says = "MISS FF: u_tap_ram.u_macro offset"
+needs = ["build/final/clocks/arrivals_slow.tsv", "build/final/clocks/arrivals_fast.tsv"]
+
+[[fault]]
+name = "floorplan_bad_def"
+build = "cp tests/cases/floorplan_bad.def build/final/cckrx.def"
+command = "python3 scripts/check_floorplan.py --def build/final/cckrx.def --settings flow/settings.tcl --stitched"
+says = "u_tap_ram.u_macro at R0 or MY (found E)"
+needs = ["build/final/cckrx.def"]
+
+# The bad settings file sources the real one first, so only its own lines are
+# appended to it.
+[[fault]]
+name = "floorplan_bad_settings"
+build = "grep -v '^source' tests/cases/floorplan_bad_settings.tcl >> flow/settings.tcl"
+command = "python3 scripts/check_floorplan.py --def build/final/cckrx.def --settings flow/settings.tcl --stitched"
+says = "top signal layer M9 is M7 or below"
+needs = ["build/final/cckrx.def"]
+
+[[fault]]
+name = "hold_area_bad"
+build = "cp tests/cases/hold_area_bad.def build/final/cckrx.def"
+command = "python3 scripts/hold_area.py --def build/final/cckrx.def"
+says = "hold_area: FAIL"
+needs = ["build/final/cckrx.def"]
+
+[[fault]]
+name = "vt_share_bad"
+build = "cp tests/cases/vt_share_bad.def build/final/cckrx.def"
+command = "python3 scripts/vt_share.py --def build/final/cckrx.def"
+says = "vt_share: FAIL"
+needs = ["build/final/cckrx.def"]
+
+# The broken-chain case goes into the final netlist itself. Make is told not
+# to remake the GDS, which would start the layout again in the copy.
+[[fault]]
+name = "scan_shift_broken"
+build = "python3 scripts/scan_shift.py prepare --netlist build/final/cckrx.v --chains build/place/scan_chains.txt --out build/scan_shift/broken_case --break tests/cases/scan_shift_broken.txt && cp build/scan_shift/broken_case/netlist.v build/final/cckrx.v"
+command = "make -o build/final/cckrx.gds scan-shift SCAN_STAGE=final THREADS=2"
+says = "FAIL chain 3 ("
+needs = ["build/final/cckrx.v", "build/place/scan_chains.txt"]
