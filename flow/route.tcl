@@ -42,13 +42,17 @@ proc report_scenes {stage} {
 set_global_routing_layer_adjustment $signal_layers 0.1
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt
 
-# Repair on the global routes, which now give the wire lengths.
+# Repair on the global routes, which now give the wire lengths. Hold is
+# repaired past the block's 11 ps margin here, while every net is still to be
+# routed: hold buffers that the ECO adds after detailed routing make the
+# router reroute clock leaves beside them, and in run r09 that moved
+# pass-through flops' clocks by up to 10 ps.
 estimate_parasitics -global_routing
 report_scenes global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 22
 detailed_placement
 global_route -end_incremental
 check_placement
