@@ -3,24 +3,27 @@ CCKRX integration notes
 =========================
 
 CCKRX is delivered as one hard block, ``cckrx``, for the ASAP7 kit. It is a
-rectangle of 282.80 x 218.70 um that holds about 126,000 placed cells, ten
+rectangle of 282.80 x 218.70 um that holds about 138,000 placed cells, ten
 SRAM macros and the two pipeline stages of the 6 GHz baseband's receive bus.
 Signals use M1 to M7 inside it, and its supply pins are M9 straps. These
 notes are for the team that instantiates, constrains, supplies and tests it
 in the chip. The ports and registers are specified in the CCKRX interface
 description, and the design behind them in the CCKRX specification.
 
-Every figure below names the run that gave it. Run r08 is the whole run on
-the RTL of commit 6b52fdb. The block is not signed off yet, and its open
-items are listed in the README. Figures that rest on the SRAMs' typical-only
-timing and power views are marked as estimates.
+Every figure below names the run that gave it. Run r10 is the whole run on
+commit 1d678ad, built from a clean clone. Its sign-off figures (power, IR
+drop, slack and the scan shift simulation) are still given from run r08,
+the whole run on the RTL of commit 6b52fdb, and each of them is marked
+"(r08; r10 figure to follow)". The block is not signed off yet, and its
+open items are listed in the README. Figures that rest on the SRAMs'
+typical-only timing and power views are marked as estimates.
 
 
 Pins
 ====
 
 Pins sit on all four edges, placed as the data flows through the block. The
-table gives the routed DEF of run r08, with positions in um from the die's
+table gives the routed DEF of run r10, with positions in um from the die's
 lower left corner.
 
 .. list-table::
@@ -34,24 +37,24 @@ lower left corner.
      - ports
    * - north
      - 71
-     - x = 28.28 to 42.01
+     - x = 42.96 to 93.20
      - M5, M7
-     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 42.01)
+     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 92.18)
    * - west
      - 545
-     - y = 129.04 to 155.10
+     - y = 129.28 to 155.34
      - M4, M6
-     - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.42
+     - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.48
    * - east
      - 544
-     - y = 128.99 to 155.05
+     - y = 129.23 to 155.29
      - M4
      - ``pt_out`` on M4, bit 0 at the top, 48 nm apart
    * - south
      - 198
-     - x = 59.63 to 268.62
+     - x = 47.92 to 268.62
      - M5, M7
-     - MAC stream at x = 59.6 to 94.7, resets at 103.4 to 123.5, ``cfg_clk`` at 117.0, AXI4-Lite at 122.3 to 141.3, ``irq`` at 128.2, ``core_clk`` at 175.9, scan ports spread over 103.9 to 268.6
+     - MAC stream at x = 47.9 to 88.5, AXI4-Lite at 96.2 to 160.5 with its write address among the MAC stream at 52.6 to 96.5, ``cfg_clk`` at 76.9, resets at 91.7 to 93.7, ``irq`` at 108.3, ``core_clk`` at 165.0, scan ports spread over 100.5 to 268.6
 
 The abstract LEF blocks every layer from M1 to M9 over the whole die, so the
 top routes nothing across the block. The pass-through bus is the block's
@@ -80,45 +83,45 @@ and to each other.
      - pin
    * - ``core_clk``
      - 1.125 GHz
-     - 289.8 (latest 313.3)
-     - 41.5
-     - 190.6 (latest 206.7)
-     - 27.2
+     - 284.3 (latest 303.6)
+     - 37.8
+     - 185.9 (latest 196.6)
+     - 21.1
      - south
    * - ``cfg_clk``
      - 562.5 MHz
-     - 294.4
-     - 12.3
-     - 189.4
-     - 6.2
+     - 296.5
+     - 11.1
+     - 190.6
+     - 9.4
      - south
    * - ``chip_clk``
      - 308 MHz
-     - 148.6
-     - 14.7
-     - 89.0
-     - 8.7
+     - 154.4
+     - 12.8
+     - 93.4
+     - 17.0
      - north
    * - ``bus_clk``
      - 1.0 GHz
-     - 170.8
-     - 5.8
-     - 120.6
-     - 5.4
+     - 182.6
+     - 6.7
+     - 125.0
+     - 7.0
      - west
 
-The figures are the clock report of run r08 (``make clock-report``). They
+The figures are the clock report of run r10 (``make clock-report``). They
 are late arrivals at the flops, with the 5% derate and the assumed
 ``BUFx4_ASAP7_75t_R`` at the clock pin, and the ``core_clk`` figures count
-the 26,717 flops that the skew schedule does not move. Inside the block, six SRAMs are clocked
-about 100 ps early at SS on purpose, which the top sees only through the
-timing views.
+the 26,717 flops that the skew schedule does not move. Inside the block,
+six SRAMs are clocked early on purpose (planned 100 ps at SS, 76 to 110 ps
+as routed), which the top sees only through the timing views.
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block, with
 both clocks taken as aligned at the pins. We balanced the two trees to each
-other (4.6 ps apart at SS, 1.2 ps at FF), so the top must balance the two
+other (12.2 ps apart at SS, 4.7 ps at FF), so the top must balance the two
 pins in the same way, and any skew that it leaves between them goes straight
-into those paths. On the r08 database, with its SPEF and the delivered
+into those paths. On the r10 database, with its SPEF and the delivered
 ``func`` constraints, the worst paths between the two clocks leave the
 following window for ``cfg_clk`` against ``core_clk`` at the pins.
 
@@ -130,11 +133,11 @@ following window for ``cfg_clk`` against ``core_clk`` at the pins.
      - ``cfg_clk`` later than ``core_clk``, at most
      - ``cfg_clk`` earlier than ``core_clk``, at most
    * - SS
-     - 49.7 ps (hold, ``core_clk`` to ``cfg_clk``)
-     - 100.0 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 92.6 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 116.5 ps (hold, ``cfg_clk`` to ``core_clk``)
    * - FF
-     - 16.2 ps (hold, ``core_clk`` to ``cfg_clk``)
-     - 33.3 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 33.6 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 43.7 ps (hold, ``cfg_clk`` to ``core_clk``)
 
 Note that this window is the paths' whole slack, so a top that uses it
 takes the block's hold margin too (see Hold margin below).
@@ -164,22 +167,22 @@ change at the mean arrival and the block holds its outputs until then.
      - ``chip_clk``
      - 1.30 ns
      - 1.30 ns
-     - 134.5 ps
+     - 134.5 ps (r08; r10 figure to follow)
    * - AXI4-Lite and ``irq``
      - ``cfg_clk``
      - 0.98 ns
      - 0.98 ns
-     - 276.0 ps
+     - 276.0 ps (r08; r10 figure to follow)
    * - MAC stream (``m_axis_*``)
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 269.9 ps
+     - 269.9 ps (r08; r10 figure to follow)
    * - pass-through (``pt_in``, ``pt_out``)
      - ``bus_clk``
      - 500 ps
      - 500 ps
-     - 167.8 ps
+     - 167.8 ps (r08; r10 figure to follow)
    * - scan ports, scan shift only
      - the chain's clock
      - 3.0 ns
@@ -187,11 +190,12 @@ change at the mean arrival and the block holds its outputs until then.
      - as above
 
 The mean arrival is taken midway between the early and the late arrival
-at each register, as sign-off counts it (run r08, sign-off slack check).
-For example, at SS ``m_axis_tready`` may reach its pin as late as
-269.9 + 400 = 669.9 ps after the ``core_clk`` edge at the block's clock
+at each register, as the sign-off slack check counts it. For example, at
+SS ``m_axis_tready`` may reach its pin as late as 269.9 + 400 = 669.9 ps
+(r08; r10 figure to follow) after the ``core_clk`` edge at the block's clock
 pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
-to drive 10 fF. Every budget was met in run r08 (sign-off slack check).
+to drive 10 fF. Every budget was met in the sign-off slack check (r08; r10
+figure to follow).
 Resets are asynchronous at the pins and have no budget. Inside the block
 each reaches the first stage of its synchronizers within one period of the
 fastest clock that it serves. ``scan_in`` and ``scan_out`` are false paths
@@ -205,7 +209,7 @@ port a delay of 0 against its clock pin and timed it both through the slow
 view, in a wrapper with the same port environment and the 5% derate for
 on-chip variation, and through the routed netlist with its SPEF and the
 ``func`` constraints. The table gives the worst figure of each group and the
-largest difference between the two, views of the r08 database. A positive
+largest difference between the two, views of the r10 database. A positive
 difference on a setup, hold or late figure, or a negative one on an early
 figure, means that the view is the more pessimistic.
 
@@ -222,112 +226,112 @@ figure, means that the view is the more pessimistic.
    * - samples, inputs
      - setup
      - 69
-     - 370.6
-     - 370.6
-     - +0.3
+     - 366.8
+     - 367.1
+     - -0.3
    * -
      - hold
      - 69
-     - 74.4
-     - 74.2
-     - +5.9
+     - 58.3
+     - 57.8
+     - +0.5
    * - ``smp_ready``
      - clock to output, late
      - 1
-     - 364.5
-     - 363.9
-     - +0.6
+     - 349.4
+     - 348.6
+     - +0.8
    * -
      - clock to output, early
      - 1
-     - 310.0
-     - 309.9
-     - +0.1
+     - 291.1
+     - 290.7
+     - +0.4
    * - AXI4-Lite, inputs
      - setup
      - 73
-     - 34.7
-     - 34.2
-     - +0.5
+     - 64.0
+     - 63.6
+     - +5.2
    * -
      - hold
      - 73
-     - 194.2
-     - 193.4
-     - +6.3
+     - 177.9
+     - 177.3
+     - +13.2
    * - AXI4-Lite outputs and ``irq``
      - clock to output, late
      - 42
-     - 616.4
-     - 616.2
-     - +0.7
-   * -
-     - clock to output, early
-     - 42
-     - 412.9
-     - 413.1
-     - -0.5
-   * - ``m_axis_tready``
-     - setup
-     - 1
-     - 142.0
-     - 136.4
-     - +5.5
-   * -
-     - hold
-     - 1
-     - 112.7
-     - 112.3
-     - +0.4
-   * - MAC stream, outputs
-     - clock to output, late
-     - 43
-     - 460.9
-     - 460.5
+     - 636.5
+     - 636.2
      - +0.6
    * -
      - clock to output, early
+     - 42
+     - 404.2
+     - 404.5
+     - -0.6
+   * - ``m_axis_tready``
+     - setup
+     - 1
+     - 106.1
+     - 103.7
+     - +2.4
+   * -
+     - hold
+     - 1
+     - 149.0
+     - 143.3
+     - +5.7
+   * - MAC stream, outputs
+     - clock to output, late
      - 43
-     - 363.4
-     - 363.5
-     - -0.2
+     - 520.2
+     - 519.8
+     - +0.4
+   * -
+     - clock to output, early
+     - 43
+     - 368.0
+     - 368.3
+     - -0.5
    * - ``pt_in``
      - setup
      - 544
-     - 46.0
-     - 44.1
-     - +2.7
+     - 43.5
+     - 43.2
+     - +3.0
    * -
      - hold
      - 544
-     - 90.1
-     - 90.2
-     - -2.2
+     - 76.0
+     - 76.1
+     - -2.6
    * - ``pt_out``
      - clock to output, late
      - 544
-     - 442.0
-     - 441.3
+     - 454.2
+     - 453.6
      - +0.8
    * -
      - clock to output, early
      - 544
-     - 299.3
-     - 299.3
+     - 308.4
+     - 308.3
      - -0.2
 
 Setup and hold times are those that the port sees against its clock pin,
 and clock to output is the arrival after the edge at the clock pin. The
-view is within 0.8 ps of the netlist on every output and up to 6.3 ps
-pessimistic on the inputs' checks. The one optimistic figure of note is the
-hold of ``pt_in``, by up to 2.2 ps, which the top should keep as margin on
-that bus.
+view is within 0.8 ps of the netlist on every output and up to 13.2 ps
+pessimistic on the inputs' checks (the hold of ``s_axil_rready``). The one
+optimistic figure of note is the hold of ``pt_in``, by up to 2.6 ps, which
+the top should keep as margin on that bus.
 
 Note that the views hold the block's own on-chip variation in their setup
 and hold checks only. Their delays from a clock pin to an output are
 nominal, so the top must derate them by 5% like any cell to match the
 block's sign-off. Without that derate the view's late clock to output came
-out 17 to 29 ps short of the netlist's in the same comparison.
+out 16 to 30 ps short of the netlist's in the same comparison.
 
 
 Resets
@@ -377,7 +381,7 @@ into 16 chains that each stay in one clock domain. ``scan_mode`` high holds
 the synchronized resets inactive and opens the clock gates. ``scan_en`` high
 makes every flop take its scan input. Both must be low in functional use,
 and the ``func`` constraints hold them at 0. Shift runs at 100 MHz on all
-four clocks. The chains below are those of run r08 (the stitcher's chain
+four clocks. The chains below are those of run r10 (the stitcher's chain
 list).
 
 .. list-table::
@@ -390,7 +394,7 @@ list).
      - contents
    * - 0 to 11
      - ``core_clk``
-     - 2,225 to 2,230
+     - 2,225 to 2,231
      - 26,717 flops of the core, stitched by location
    * - 12
      - ``cfg_clk``
@@ -406,13 +410,14 @@ list).
      - the two pass-through stages
 
 Each flop takes its scan input and drives the next one from its inverted
-output, so a chain of odd length (0, 6, 9 and 13) delivers ``scan_in``
-inverted at ``scan_out``. The longest chain takes 2,230 shift cycles,
-22.3 us at 100 MHz. The block has no lockup latch. No chain crosses a clock
-domain, and the clock schedule moves only SRAMs, which are on no chain, so
+output, so a chain of odd length (0, 3, 5, 6, 9 and 13) delivers
+``scan_in`` inverted at ``scan_out``. The longest chain takes 2,231 shift
+cycles, 22.3 us at 100 MHz. The block has no lockup latch. No chain crosses
+a clock domain, and the clock schedule moves only SRAMs, which are on no chain, so
 every chain shifts on one tree. A top that joins the block's chains to
 others of another clock must add its own lockup latches. The shift of every
-chain was simulated on the final netlist of run r08 (``make scan-shift``).
+chain was simulated on the final netlist with ``make scan-shift`` (r08; r10
+figure to follow).
 
 
 Pass-through bus
@@ -425,8 +430,8 @@ wires between them in a 30 um corridor across the middle of the block. The
 latency is two ``bus_clk`` cycles, so ``pt_out`` shows ``pt_in`` two
 ``bus_clk`` edges later. The stages have no reset and react to none of the
 three resets, since the bus carries its qualifiers with it. Both rows sit on
-M4 at nearly the same height, y = 129.04 to 155.10 um on the west edge and
-128.99 to 155.05 um on the east edge, with bit 0 at the top, so the top's
+M4 at nearly the same height, y = 129.28 to 155.34 um on the west edge and
+129.23 to 155.29 um on the east edge, with bit 0 at the top, so the top's
 pipeline stages on either side can line up with them.
 
 
@@ -463,14 +468,14 @@ centred on its strap, or put its own straps on those points.
    :header-rows: 1
    :widths: 50 50
 
-   * - figure, run r08 at the workload
+   * - figure at the workload
      - value
    * - power at the workload run's activity
-     - 93.7 mW, of which 51.7 mW in the SRAMs (estimates, from the SRAMs' typical-only view)
+     - 93.7 mW, of which 51.7 mW in the SRAMs, estimates from the SRAMs' typical-only view (r08; r10 figure to follow)
    * - static IR drop, ``VDD``
-     - 1.37% (9.6 mV)
+     - 1.37%, 9.6 mV (r08; r10 figure to follow)
    * - static IR drop, ``VSS``
-     - 1.98% (13.8 mV)
+     - 1.98%, 13.8 mV (r08; r10 figure to follow)
    * - the block's share of the drop
      - 3% per rail (21 mV), measured from the M9 pins
 
@@ -488,8 +493,11 @@ The block keeps 11 ps of hold slack at SS and FF, in both modes and on top
 of the 8 ps of hold uncertainty, for the top's flat timing (the CCKRX
 specification, Hold margin). Flat timing can read hold inside a block of
 this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
-come from a typical-only view. Run r08, before the hold repair that keeps
-this margin, had +1.9 ps at FF.
+come from a typical-only view. The margin is met by the hold ECO stage on
+the routed and extracted database. After it, the flow's own extraction of
+run r10 reads 19.6 ps at FF and 48.6 ps at SS, in both modes. Run r08,
+which had no ECO stage yet, had +1.9 ps at FF in the sign-off slack check
+(r08; r10 figure to follow).
 
 
 Views

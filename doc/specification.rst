@@ -1483,8 +1483,8 @@ We close both paths with scheduled skew and write the schedule down. The
 schedule is a table with each sink that is moved, its planned offset at SS
 and at FF, the reason, and the routed offset measured at both corners
 (``flow/skew_schedule.csv``; ``scripts/clock_report.py --update`` writes the
-measured columns, which now come from the database of run r08, all within
-14 ps of plan at SS and 11 ps at FF). Its rules are these.
+measured columns, which now come from the database of run r10, all within
+24 ps of plan at SS and 13 ps at FF). Its rules are these.
 
 * SRAM clock pins are made early, by at most 100 ps at SS. The first plan
   moves the tap store and the five pattern banks by 100 ps. The chip-buffer
@@ -1528,12 +1528,16 @@ extracted block. The margin has two parts.
   the 50 ps hold time at every memory input is used as it stands at every
   corner. We keep 10% of it, 5 ps, for the corners that the view lacks.
 
-One margin of 11 ps holds at every endpoint, which costs little against the
-hold-buffer limit and leaves no endpoint to be picked out by class. The
-margin is met by a hold ECO on the routed and extracted database
-(``flow/eco.tcl``, ``make eco``). It repairs hold to 17 ps on the flow's own
-extraction, then routes the changed nets again in the detailed router and
-extracts once more. The flow's extraction reads the worst FF hold about
+One margin of 11 ps holds at every endpoint, so that no endpoint has to be
+picked out by class. It takes the hold buffers from 3.3% of the
+standard-cell area in run r08 to 7.9% in run r10, under the 10% limit.
+The routing stage repairs hold to 22 ps on the global routes, while every
+net is still to be routed. The rest is a hold ECO on the routed and
+extracted database (``flow/eco.tcl``, ``make eco``). It repairs hold to
+17 ps on the flow's own extraction, then routes the changed nets again in
+the detailed router and extracts once more. An ECO that adds thousands of
+buffers makes the router reroute clock leaves beside them, which moved
+capture clocks by up to 7 ps in run r09, so the ECO is kept small. The flow's extraction reads the worst FF hold about
 3 ps above sign-off's: on the database of run r08 with a first version of
 the ECO (15 ps), the flow read 14.3 ps and the sign-off slack check
 11.6 ps. The sign-off configuration holds the figure as a goal
