@@ -95,7 +95,8 @@
       "+test=fwtaps +seed=1",
       "+test=registers +seed=1",
       "+test=isi +seed=1",
-      "+test=isi_late +seed=1"
+      "+test=isi_late +seed=1",
+      "+test=lowlevel +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

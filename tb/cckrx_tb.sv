@@ -1312,6 +1312,7 @@ module cckrx_tb;
   // bank, trained on short preambles that start far enough apart for the
   // trainer to take each in turn. The PSDUs start at offsets 1 to 56 of a
   // half, so that the first codeword ends in the same half as the header.
+  // Bank 3 is served by channel 9 here and by channel 10 in the late run.
   task automatic run_isi();
     int isi_chans [5];
     int offsets [5];
@@ -1320,9 +1321,9 @@ module cckrx_tb;
     power_on();
     tready_percent = 85;
     smp_rate = OFFER_ALL;
-    isi_chans = '{0, 4, 8, 10, 12};
+    isi_chans = '{0, 4, 8, 9, 12};
     offsets = '{1, 19, 37, 50, 56};
-    note("severe ISI at 11 Mb/s on channels 0, 4, 8, 10 and 12, one in each pattern bank");
+    note("severe ISI at 11 Mb/s on channels 0, 4, 8, 9 and 12, one in each pattern bank");
     foreach (isi_chans[k]) begin
       plcp_frame f;
       int c;
@@ -1338,7 +1339,7 @@ module cckrx_tb;
     wait_traffic_done();
     check_frames();
     check_counters();
-    check_trained_taps('{0, 4, 8, 10, 12}, trained);
+    check_trained_taps('{0, 4, 8, 9, 12}, trained);
   endtask
 
   // value times j to the power turns
@@ -2231,6 +2232,81 @@ module cckrx_tb;
     check_frames();
   endtask
 
+  // Search threshold: with every chain at (8, 0), a window on the symbol
+  // offset has the magnitude 11 x 16 x 8 = 1408, and a block holds at most
+  // six windows of one offset (64 windows over 11 offsets).
+  localparam int PEAK_SUM = 6 * 11 * 16 * 8;
+
+  // firmware tap word with the one tap (re, im) at the given lag
+  function automatic bit [255:0] lag_tap(int lag, int re, int im);
+    bit [255:0] word;
+    word = '0;
+    word[32 * lag +: 16] = re[15:0];
+    word[32 * lag + 16 +: 16] = im[15:0];
+    return word;
+  endfunction
+
+  // Exact low-level signals with the noise off. On the unit tap a chip is 16
+  // times its sample, so every correlation here is known to the bit, and a
+  // single wrong bit in the chip path can decide the outcome.
+  task automatic run_lowlevel();
+    rx_expect e;
+    bit [255:0] word;
+
+    power_on();
+    tready_percent = 90;
+    smp_rate = OFFER_ALL;
+    for (int c = 0; c < N_CHAN; c++) streams[c].idle_noise = 0;
+
+    note($sformatf("channel 6: block sums of %0d at most against detect_min %0d", PEAK_SUM, PEAK_SUM + 1));
+    reg_write(REG_DETECT, (32'(PEAK_SUM + 1) << 16) | 32'd2);
+    for (int k = 0; k < N_CHAINS; k++) streams[6].channel.gain_re[k][0] = 8.0;
+    e = send_frame(6, make_frame(TX_2M, 1'b1, 2), 30, 1'b0);
+    e.required = 0;
+    send_idle(6, TAIL_CHIPS, 1'b0);
+    wait_traffic_done();
+    if (e.started) fail("channel 6 detected a preamble whose block sums stay below detect_min");
+    reg_write(REG_DETECT, DETECT_DEFAULT);
+
+    // Channels 1 and 10 at 11 Mb/s with training off and their own taps.
+    // Chain 0 carries the signal at (1, 0). Chains 1 to 3 carry nothing but
+    // have a tap of (32767, 32767) at lags 1, 2 and 3, where a wrong sample
+    // in a window slot moves a chip by 64 or more. One tap a chain leaves
+    // the composite without post-cursors from these chains.
+    note("channels 1 and 10: probe taps at lags 1 to 3 on the silent chains 1 to 3, 11 Mb/s from (1, 0) on chain 0");
+    reg_write(REG_TRAIN_EN, 32'h1FFF & ~32'h0402);
+    streams[1].channel.add_path(0, 0, 1.0, 0.0);
+    streams[10].channel.add_path(0, 0, 1.0, 0.0);
+
+    // Channel 1 has chips of 2 through a tap of 2048, so that the best
+    // codeword leads the next by a few units.
+    note("channel 1: chips of 2");
+    tap_command(OP_WRITE, 1, 0, lag_tap(PEAK_LAG, 2048, 0), RESP_OKAY);
+    for (int k = 1; k < N_CHAINS; k++) tap_command(OP_WRITE, 1, k, lag_tap(k, 32767, 32767), RESP_OKAY);
+    tap_command(OP_COMMIT, 1, 0, '0, RESP_OKAY);
+    void'(send_frame(1, make_frame(TX_11M, 1'b1, 32), 25, 1'b0));
+    send_tail(1, 1'b0);
+
+    // Channel 10 has chips of 4 from a tap of 4096 and a tap of (0, 64)
+    // three lags earlier. That small tap rounds away in the lanes but gives
+    // the composite a post-cursor of -j at lag 3, so the canceller takes -j
+    // off chip 2 of every codeword: a pattern of -1, in which every bit
+    // above bit 0 is set.
+    note("channel 10: chips of 4 beside a post-cursor of -j at lag 3");
+    word = lag_tap(PEAK_LAG, 4096, 0) | lag_tap(PEAK_LAG - 3, 0, 64);
+    tap_command(OP_WRITE, 10, 0, word, RESP_OKAY);
+    for (int k = 1; k < N_CHAINS; k++) tap_command(OP_WRITE, 10, k, lag_tap(k, 32767, 32767), RESP_OKAY);
+    tap_command(OP_COMMIT, 10, 0, '0, RESP_OKAY);
+    void'(send_frame(10, make_frame(TX_11M, 1'b1, 64), 20, 1'b0));
+    send_tail(10, 1'b0);
+
+    wait_traffic_done();
+    tap_read_word(10, 1, word);
+    if (word !== lag_tap(1, 32767, 32767)) fail($sformatf("channel 10 chain 1 taps read back %h", word));
+    check_frames();
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------------
   // main
   // ---------------------------------------------------------------------------
@@ -2278,6 +2354,7 @@ module cckrx_tb;
       "hdrfail": run_hdrfail();
       "fwtaps": run_fwtaps();
       "registers": run_registers();
+      "lowlevel": run_lowlevel();
       "isi": run_isi();
       "isi_late": run_isi_late();
       "isi_late_random": run_isi_late_random();

@@ -273,6 +273,10 @@ package cckrx_tb_pkg;
     int history [N_PATHS];
     noise_source noise;
 
+    // a constant added to every sample of a chain, signal or not
+    int offset_re [N_CHAINS];
+    int offset_im [N_CHAINS];
+
     function new(int seed);
       noise = new(seed);
       sigma = 0.0;
@@ -280,6 +284,10 @@ package cckrx_tb_pkg;
       foreach (gain_re[k, l]) begin
         gain_re[k][l] = 0.0;
         gain_im[k][l] = 0.0;
+      end
+      foreach (offset_re[k]) begin
+        offset_re[k] = 0;
+        offset_im[k] = 0;
       end
     endfunction
 
@@ -345,8 +353,8 @@ package cckrx_tb_pkg;
         real im;
         real noise_re;
         real noise_im;
-        re = 0.0;
-        im = 0.0;
+        re = real'(offset_re[k]);
+        im = real'(offset_im[k]);
         for (int l = 0; l < N_PATHS; l++) begin
           case (history[l])
             0: begin
