@@ -56,6 +56,16 @@ set hold_margin 17
 # they are, so that only the nets of new and resized cells are routed again.
 remove_fillers
 global_route -start_incremental
+
+# Both modes hold scan_en and scan_mode by case analysis, so their trees
+# carry no slew in either mode and no repair sees them. Sign-off checks
+# their slew all the same, and in run r10 an inverter of the scan_en tree
+# drove 26 fF at 405 ps. Their design rules are repaired with the case
+# analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 foreach inst [$block getInsts] {
