@@ -11,11 +11,10 @@ in the chip. The ports and registers are specified in the CCKRX interface
 description, and the design behind them in the CCKRX specification.
 
 Every figure below names the run that gave it. Run r10 is the whole run on
-commit 1d678ad, built from a clean clone. Its sign-off figures (power, IR
-drop, slack and the scan shift simulation) are still given from run r08,
-the whole run on the RTL of commit 6b52fdb, and each of them is marked
-"(r08; r10 figure to follow)". The block is not signed off yet, and its
-open items are listed in the README. Figures that rest on the SRAMs'
+commit 1d678ad, built from a clean clone. Run r12 is the same database
+after the hold ECO of commit e979b13, which also repairs the slew of the
+``scan_en`` tree, and it is the database that ``make`` builds now. The
+block is not signed off yet, and its open items are listed in the README. Figures that rest on the SRAMs'
 typical-only timing and power views are marked as estimates.
 
 
@@ -167,22 +166,22 @@ change at the mean arrival and the block holds its outputs until then.
      - ``chip_clk``
      - 1.30 ns
      - 1.30 ns
-     - 134.5 ps (r08; r10 figure to follow)
+     - 147.3 ps (r12)
    * - AXI4-Lite and ``irq``
      - ``cfg_clk``
      - 0.98 ns
      - 0.98 ns
-     - 276.0 ps (r08; r10 figure to follow)
+     - 282.5 ps (r12)
    * - MAC stream (``m_axis_*``)
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 269.9 ps (r08; r10 figure to follow)
+     - 269.5 ps (r12)
    * - pass-through (``pt_in``, ``pt_out``)
      - ``bus_clk``
      - 500 ps
      - 500 ps
-     - 167.8 ps (r08; r10 figure to follow)
+     - 174.4 ps (r12)
    * - scan ports, scan shift only
      - the chain's clock
      - 3.0 ns
@@ -190,12 +189,15 @@ change at the mean arrival and the block holds its outputs until then.
      - as above
 
 The mean arrival is taken midway between the early and the late arrival
-at each register, as the sign-off slack check counts it. For example, at
-SS ``m_axis_tready`` may reach its pin as late as 269.9 + 400 = 669.9 ps
-(r08; r10 figure to follow) after the ``core_clk`` edge at the block's clock
+at each register, as the sign-off slack check counts it. The r12 figures
+are the late arrival at SS at the register that the check takes as its
+reference, times (1 + 0.95 / 1.05) / 2, since the 5% derates scale every
+clock delay alike. For example, at
+SS ``m_axis_tready`` may reach its pin as late as 269.5 + 400 = 669.5 ps
+(r12) after the ``core_clk`` edge at the block's clock
 pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
-to drive 10 fF. Every budget was met in the sign-off slack check (r08; r10
-figure to follow).
+to drive 10 fF. Every budget was met in the sign-off slack check (r10 and
+r12).
 Resets are asynchronous at the pins and have no budget. Inside the block
 each reaches the first stage of its synchronizers within one period of the
 fastest clock that it serves. ``scan_in`` and ``scan_out`` are false paths
@@ -416,8 +418,8 @@ cycles, 22.3 us at 100 MHz. The block has no lockup latch. No chain crosses
 a clock domain, and the clock schedule moves only SRAMs, which are on no chain, so
 every chain shifts on one tree. A top that joins the block's chains to
 others of another clock must add its own lockup latches. The shift of every
-chain was simulated on the final netlist with ``make scan-shift`` (r08; r10
-figure to follow).
+chain was simulated on the final netlist with ``make scan-shift`` (r12,
+17 of 17 items).
 
 
 Pass-through bus
@@ -495,9 +497,9 @@ specification, Hold margin). Flat timing can read hold inside a block of
 this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
 come from a typical-only view. The margin is met by the hold ECO stage on
 the routed and extracted database. After it, the flow's own extraction of
-run r10 reads 19.6 ps at FF and 48.6 ps at SS, in both modes. Run r08,
-which had no ECO stage yet, had +1.9 ps at FF in the sign-off slack check
-(r08; r10 figure to follow).
+run r10 reads 19.6 ps at FF and 48.6 ps at SS, in both modes, and the
+sign-off slack check read 18.8 ps at FF and 46.5 ps at SS (r10 and r12).
+Run r08, which had no ECO stage yet, had +1.9 ps at FF.
 
 
 Views

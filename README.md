@@ -9,120 +9,149 @@ and a back end that sends the decoded bytes to the MAC on AXI4-Stream. The
 stages. It is one flat level in ASAP7 at 1.125 GHz with ten SRAM macros, so
 flat timing across a hierarchy does not apply.
 
-![routed layout](doc/layout_routed.png)
+![floorplan](doc/layout_floorplan.png)
 
-The picture is the routed database of run r08 (the RTL of commit 6b52fdb,
-built by `make` at any later commit): the north band with the tap store and
-the chip buffers, the pass-through corridor on M4 and M6 across the middle,
-the row of five pattern memories, and the decision engine and back end in
-the south band. The yellow lines are the M7 supply straps, the red ones the
-M6 straps and signal wires.
+The picture is the final database of run r10 (commit 1d678ad), drawn by
+`make floorplan-picture` without wires or supply straps: the north band with
+the tap store and the four chip buffers, the pass-through corridor with its
+two register stages at the west and east edges, the five pattern memories,
+and the decision engine and back end in the south band. The routed layout
+with its straps is `doc/layout_routed.png` (run r08).
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 62b225d, and
-one change followed for a failing test (commit 6b52fdb, review row R18); the
-outline is fixed (die 282.80 x 218.70 um, core 278.48 x 214.38 um). Two
-whole sign-off runs in both modes at SS, TT and FF have ended: r07 on the
-supply grid of commit 3bee4cd and r08 on the database that `make` builds
-now. In both, every check passed every item of its own except mutants,
-which the command's own simulator cannot run on this RTL (a `tool:` row).
-Every open item is in `signoff/pending`.
+The design is **not signed off**. The RTL was frozen at commit 62b225d. Two
+changes followed for failing tests (commit 6b52fdb, review row R18, and the
+function-keeping rewrite of two writes for the mutant check, proved equal
+to the frozen units by `make equiv-units`), and the RTL assertions now wait
+for the reset. The outline is fixed (die 282.80 x 218.70 um, core 278.48 x
+214.38 um).
+
+The whole run r10 (commit 1d678ad, from a clean clone) passed every check
+of its own except two. Electrical failed slew at SS on one net of the
+scan_en tree, which the flow could not see because both modes hold scan_en
+constant; the hold ECO of commit e979b13 repairs it, and run r12 on that
+database passed electrical, slack and the hold-margin goal, and every other
+check it ran (all but routing and clocks, which r10 passed on the database
+before that one-cell change). Mutants were below the bars in r10 with the
+bench of that commit; the bench of commit 9cb5254 passes both bars (26 of
+30, 14 of 20) in CI and in r12. No single whole run has yet given SIGNOFF
+PASS: the next step is a whole run of `make signoff` at the current commit
+from an empty `build/`. Release 1.0 has not been made.
 
 ## Targets
 
-Figures come from run r08 (RTL of commit 6b52fdb, flow of commit 3bee4cd,
-configuration of commit f1964d5) unless the run column says otherwise. The
-sign-off figures of r08 are in `runs/signoff.csv`.
+Figures come from the whole run r10 (commit 1d678ad, a clean clone, `make
+signoff` with `--record`) unless the run column says otherwise. The sign-off
+figures are in `runs/signoff.csv`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock with OCV, extracted | 888.9 ps | setup +22.4 ps at SS, hold +1.9 ps at FF (thin: r07 had +5.7 ps) | r08, sign-off slack check |
-| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | r08, sign-off slack check |
+| core clock with OCV, extracted | 888.9 ps | setup +22.0 ps at SS, hold +18.8 ps at FF | r10 and r12, sign-off slack check |
+| hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 18.8 ps (r08: 1.9 ps) | r10 and r12, sign-off goals |
+| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | r10 and r12, sign-off slack check |
+| slew, capacitance, fanout | Liberty limits | every item passed on the ECO of e979b13 (r10: 9 pins of one scan_en net over the slew limit) | r12, sign-off electrical check |
 | codeword loop, decision to decision | at most 12 cycles | 11 cycles (RTL assertion on every CCK codeword) | engine unit tests, bench |
-| lanes' capacity | at least 4.6 complex MACs/ns | 5.62 at saturation (4.58 carried at the full band) | r08, bench workload |
+| lanes' capacity | at least 4.6 complex MACs/ns | 5.63 at saturation (4.58 carried at the full band) | r10, bench workload |
 | lanes | 5 to 8 | 5 | r01, r02 |
-| size | about 51,000 cells planned; at most 153,000 synthesized | 105,728 synthesized (105,718 by the sign-off command), 125,777 placed with the tree and repair | r08, sign-off size check |
-| outline | 1.3:1, long side east-west, 52% | core 278.48 x 214.38 um, 1.30:1, fixed at 52.00%; 52.13% after R18 | r05, r08 |
-| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the routed DEF | r08, `make check-final` |
-| SLVT share | at most 28% of cells | 7.5% | r08, `make vt-share` |
-| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r08, sign-off slack check |
-| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 313.3 ps, 41.5 ps, all six within 14 ps of plan at SS and 11 ps at FF (`flow/skew_schedule.csv`) | r08, `make clock-report` |
-| hold buffers | under 10% of standard-cell area | 3.29% | r08, `make hold-area` |
-| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 93.7 mW | r08, sign-off power and ir checks |
-| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r08, sign-off routing check |
-| DRC | no marker beyond the rules that stock blocks break | none on 128 windows | r07 and r08, sign-off drc check |
-| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r08, `make scan-shift` |
-| coverage | 90% of lines and branches | 98.85% of lines, 97.92% of branches | commit e32b6f4, sign-off coverage check |
+| size | about 51,000 cells planned; at most 153,000 synthesized | 105,428 synthesized, 137,908 placed with the tree, repair and hold buffers | r10, sign-off size check and `make vt-share` |
+| outline | 1.3:1, long side east-west, 52% | die 282.80 x 218.70 um (61,848 um2), core 278.48 x 214.38 um, 1.30:1, 52.13% | r10, sign-off goals and floorplan log |
+| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the final DEF | r10, `make check-final` |
+| SLVT share | at most 28% of cells | 7.8% | r10, `make vt-share` |
+| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r10 and r12, sign-off slack check |
+| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 303.6 ps, 37.8 ps, all six within 24 ps of plan at SS and 13 ps at FF (`flow/skew_schedule.csv`) | r10, `make clock-report` |
+| hold buffers | under 10% of standard-cell area | 7.85% | r10, `make hold-area` |
+| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 93.7 mW (r10's IR check had not ended when this was written) | r08, sign-off power and ir checks |
+| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation after the ECO (r10's routing check had not ended when this was written; r08 passed every routing item) | r10 flow, r08 sign-off routing check |
+| DRC | no marker beyond the rules that stock blocks break | none on 128 windows | r10, sign-off drc check |
+| LVS | clean | every item passed | r10 and r12, sign-off lvs check |
+| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r12, `make scan-shift` on the final netlist |
+| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | r12 (commit e979b13), sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | commit 9cb5254 (CI) and r12 |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
-
-## Testbench
-
-Ten runs of the top-level testbench pass under the sign-off command's bench
-check (commit e32b6f4): workload, multipath, noise55, resets, backpressure,
-hdrfail, fwtaps, registers, isi and isi_late. Together they take 33 to 38 s
-depending on the machine's load, under the 40 s that the bench keeps to.
-The isi run has echoes strong enough that it fails when the ISI canceller
-is disabled, and isi_late fails on the engine fault of review row R18; both
-faults are kept as patches in `tests/cases/`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface description and review table (R1 to
-R18); the reference model and its checks; the whole RTL at full size with
-unit tests; the testbench with every run passing; coverage; constraints for
-both modes; the flow from synthesis to GDS in `make`, on the fixed outline;
-scan chains with a shift simulation through each; clock trees with the
-skew schedule; the supply grid (M6 and M7 straps since run r07), with DRC
-clean beyond the stock classes; the four-state reset check; the hand-off
-views (`make views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and
-SDC), which have not been rebuilt on the r08 database.
+R19); the reference model and its checks; the whole RTL at full size with
+unit tests; the testbench with every run passing and the mutant bars met;
+coverage; constraints for both modes; the flow from synthesis to GDS in
+`make`, on the fixed outline, with the hold ECO that keeps the 11 ps margin
+(the `hold_margin` row is gone); scan chains with a shift simulation
+through each; clock trees with the skew schedule measured on the final
+database; the supply grid with DRC clean beyond the stock classes; the
+four-state reset check and the random-start runs; the planted faults as
+sign-off faults; the hand-off views with their read-back (`make views`,
+`make views-check`) and the integration notes (`doc/integration.rst`).
 
-Open, each also in `signoff/pending`:
+Open:
 
-- Mutants: the sign-off command's mutant check cannot run, because its
-  simulator evaluates two variable part-select writes wrongly in the RTL as
-  Yosys writes it (the back end's byte insert and the pattern builder's
-  store); with no mutant on, the runs lose bytes (a `tool:` row). On a
-  scratch copy with both lines written as loops, the nine runs of commit
-  8db56ec caught 19 of 30 mutants (bar 26) and 13 of 20 in control logic
-  (bar 14). The survivors are listed in run record r08; they need better
-  tests.
-- Late-offset losses: a probe outside the bench saw frames at PSDU offsets 0
-  and 57 to 63 of a half lose a codeword over the severe-ISI channel more
-  often than frames at fitting offsets (15 of 64 runs against 0 of 32). The
-  cause is not found.
-- Hold margin: the whole run r08 passed hold at FF with +1.9 ps, against
-  +5.7 ps in r07, which leaves little for a top's flat timing.
+- SIGNOFF PASS from one whole run. r10 is the last whole run; its two
+  misses (electrical, mutants) are mended at later commits and passed in
+  r12 and CI, but routing and clocks were not run again on the ECO of
+  commit e979b13, which resized one inverter and rerouted the nets of the
+  hold ECO. The next whole run is `make signoff SIGNOFF_FLAGS=--record` at
+  the current commit, and then the release run with `--release`.
+- Late-offset losses (`signoff/pending`): `make late-offset` loses a
+  codeword in 2 of 256 late frames (0 of 256 fitting) over 32 seeds. Both
+  are codewords decided by noise within 1.3% of another, the known limit of
+  the uncancelled ISI from the next codeword (review row R19), so the run
+  fails at seeds 12 and 23 as a listed miss.
+- The bench's eleven runs take 33.6 s on a quiet machine but up to 46 s
+  beside other checks, against the 40 s it keeps to.
+- Pin positions follow the pin placer, which moved the north and south pins
+  between runs r08 and r10; `doc/integration.rst` gives those of r10.
+- Ten mutants of the two draws survive (four of 30, six of 20; listed in run record r10, each with the
+  reason), within both bars.
+- Carrier and chip-timing tracking is not in the design (a known limit of
+  the receiver, in the specification's Known limits).
 
-Also listed as weaknesses: three RTL assertions (lane scheduler, chip
-stream, stream FIFO) fire on the first clock edge before reset when flops
-start at random values, so runs with random start values report them.
-Carrier and chip-timing tracking is not in the design (a known limit of the
-receiver, in the specification's Known limits).
+## Testbench
+
+Eleven runs of the top-level testbench pass under the sign-off command's
+bench check: workload, multipath, noise55, resets, backpressure, hdrfail,
+fwtaps, registers, isi, isi_late and lowlevel. Together they take 33.6 s in
+the bench check on a quiet machine (commit 9cb5254), and up to 46 s when
+other checks run beside them. The isi run fails when the ISI canceller is
+disabled, isi_late fails on the engine fault of review row R18, and
+lowlevel drives exact low-level signals so that single bits of window
+slots, lanes and pattern banks decide its checks. These faults and the bad
+inputs of the project's own scripts are registered as planted faults in
+`signoff/cckrx.toml`, so every whole run confirms that each one still fails.
+
+Outside the bench: `make late-offset` (random payloads over the severe-ISI
+channel, review row R19), `make random-start` (bench runs from random flop
+start values, which every RTL assertion must survive) and `make xcheck`
+(the four-state reset check).
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests, the unit
-testbenches, the four-state reset check, the sign-off command's lock, design,
-bench, coverage and mutants checks, then the flow through placement with the
-floorplan check, the scan shift simulation (and its broken-chain case, which
-must fail), the early sign-off check and the equivalence check of the placed
-netlist against the RTL. A clean clone of commit 10d752e passed it with an
-empty HOME (10 of 10 steps, about 20 minutes); the commits after it change
-only the README, a run record and the pending list.
+The test command is `make ci`. It runs the reference model's tests, the
+document build, the unit testbenches, the four-state reset check, the
+random-start runs, the sign-off command's lock, design, bench, coverage and
+mutants checks, then the flow through placement with the floorplan check,
+the scan shift simulation (and its broken-chain case, which must fail), the
+early sign-off check and the equivalence check of the placed netlist
+against the RTL. A clean clone of commit 9cb5254 passed it with an
+empty HOME (11 of 11 steps); the commits after it change the hold ECO
+script, which CI does not run, and documents.
 
-`make signoff` rebuilds the design from the RTL to GDS and runs the whole
-sign-off command, then the project's own scripts (`make scripts`: clock
-targets and skew schedule, hold-buffer area, threshold-voltage share,
-floorplan and chains, scan shift on the final netlist).
+`make signoff` rebuilds the design from the RTL to GDS (synthesis,
+floorplan, placement, clock trees, routing, the hold ECO and the GDS) and
+runs the clock report, the whole sign-off command (`SIGNOFF_FLAGS` passes
+`--record` or `--release`), then the project's own scripts (`make scripts`:
+clock targets and skew schedule, hold-buffer area, threshold-voltage share,
+floorplan and chains, scan shift on the final netlist). `make views` writes
+the hand-off views and `make views-check` reads them back; the integration
+notes are `doc/integration.rst`.
 
 The project needs the installed `signoff` command (the project's sign-off:
 only its SIGNOFF PASS signs the design off), the synthesis, layout, simulation
-and equivalence tools listed with their versions in `tools/README.rst`, and
-OpenROAD, Verilator and KLayout with the ASAP7 platform under `$FLOW_HOME`.
-`build/` may be a link to a cache folder; a clean checkout creates it.
+and equivalence tools listed with their versions and steps in
+`tools/README.rst`, and OpenROAD, Verilator and KLayout with the ASAP7
+platform under `$FLOW_HOME`. `build/` may be a link to a cache folder; a
+clean checkout creates it.
 
 | folder | holds |
 |---|---|
@@ -131,9 +160,9 @@ OpenROAD, Verilator and KLayout with the ASAP7 platform under `$FLOW_HOME`.
 | `tests/` | unit testbenches, model tests and test inputs |
 | `model/` | the bit-accurate reference model |
 | `constraints/` | SDC for `func` and `scan_shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, GDS and view scripts, and the skew schedule |
-| `scripts/` | the project's own checks of the targets that the sign-off command does not measure |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, hold ECO, GDS and view scripts, and the skew schedule |
+| `scripts/` | the project's own checks of the targets that the sign-off command does not measure, the view read-back and the floorplan picture |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
