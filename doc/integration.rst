@@ -473,11 +473,11 @@ centred on its strap, or put its own straps on those points.
    * - figure at the workload
      - value
    * - power at the workload run's activity
-     - 93.7 mW, of which 51.7 mW in the SRAMs, estimates from the SRAMs' typical-only view (r08; r10 figure to follow)
+     - 94.0 mW (r10), an estimate from the SRAMs' typical-only view; in r08 the SRAMs took 51.7 of 93.7 mW
    * - static IR drop, ``VDD``
-     - 1.37%, 9.6 mV (r08; r10 figure to follow)
+     - 1.37%, 9.6 mV (r10)
    * - static IR drop, ``VSS``
-     - 1.98%, 13.8 mV (r08; r10 figure to follow)
+     - 1.98%, 13.9 mV (r10)
    * - the block's share of the drop
      - 3% per rail (21 mV), measured from the M9 pins
 

@@ -113,9 +113,38 @@ sign-off command. Its database is the one that the ECO above made::
   PASS  clocks       28 of 28 items passed, 8982 s
   PASS  sdc          23 of 23 items passed, 8996 s
   PASS  power        6 of 6 items passed, 9505 s
+  PASS  ir           2 of 2 items passed, 10388 s
+  PASS  routing      6 of 6 items passed, 11574 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 800 s
+  SIGNOFF FAIL cckrx (not signed off): 27 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+  PASS chain 0 (core_clk, 2225 flops): 2302 bits through
+  PASS chain 1 (core_clk, 2230 flops): 2297 bits through
+  PASS chain 2 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 3 (core_clk, 2225 flops): 2302 bits through
+  PASS chain 4 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 5 (core_clk, 2231 flops): 2296 bits through
+  PASS chain 6 (core_clk, 2225 flops): 2302 bits through
+  PASS chain 7 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 8 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 9 (core_clk, 2225 flops): 2302 bits through
+  PASS chain 10 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 11 (core_clk, 2226 flops): 2301 bits through
+  PASS chain 12 (cfg_clk, 1278 flops): 3249 bits through
+  PASS chain 13 (chip_clk, 1117 flops): 3410 bits through
+  PASS chain 14 (bus_clk, 544 flops): 3983 bits through
+  PASS chain 15 (bus_clk, 544 flops): 3983 bits through
+  PASS every scan flop on a chain (30200)
           fail slew/func/SS: 9 pins over; worst rebuffer12393/A 0.4054 ns (at most 0.32), g_lane[2].u_lane.u_acc_gate.u_icg/SE 0.4052 ns (at most 0.32)
 
-Every other check passed every item of its own. The two misses:
+The run took 3 hours 9 minutes beside other work on the machine. Every
+other check passed every item of its own, the hold-margin goal, the
+thirteen planted faults (each caught) and the DRC beyond the stock classes
+among them. The project's scripts passed after it (``scripts: 0 failed``:
+clock report, hold buffers 7.85%, SLVT 7.8%, floorplan and chains, scan
+shift 17 of 17). Power at TT is 94.0 mW and static IR drop 1.37% on VDD
+and 1.98% on VSS, estimates on the SRAMs' typical-only views. The two
+misses:
 
 * Electrical failed slew at SS in both modes on 9 pins of one net of the
   scan_en tree, an inverter that a setup repair had put in to drive six
@@ -146,7 +175,12 @@ that commit in two parts: ``--only electrical,slack,goals`` and
 ``--only`` every other check but routing and clocks. Routing and clocks
 were not run again, because their run takes over two hours; the ECO
 changed one inverter's size beside r10's and routed the same hold ECO's
-nets again. The project's scripts ran on its final DEF and netlist::
+nets again. Of the second part, these checks had not ended when the session had to
+land, and are unchecked on this database: mutants, macros, ir, drc, sdc, constrained, exceptions, faults. r10 passed each of them
+(mutants only with its own bench); the mutants of the bench of commit
+9cb5254 passed both bars in CI (a clean clone of 9cb5254) and in the run
+that measured them (26 of 30, 14 of 20). The project's scripts ran on its
+final DEF and netlist::
 
   PASS  electrical   13 of 13 items passed, 2528 s
   PASS  slack        36 of 36 items passed, 2534 s
@@ -161,6 +195,11 @@ nets again. The project's scripts ran on its final DEF and netlist::
   PASS  grid         7 of 7 items passed, 999 s
   PASS  crossings    9 of 9 items passed, 1164 s
   PASS  lvs          7 of 7 items passed, 1324 s
+  PASS  rtl          7 of 7 items passed, 4789 s
+  PASS  parasitics   3 of 3 items passed, 4813 s
+  PASS  corners      11 of 11 items passed, 4817 s
+  PASS  gatesim      22 of 22 items passed, 5125 s
+  PASS  power        6 of 6 items passed, 5804 s
   hold_area: 21197 hold buffers, 1710.4 um2 of 21776.0 um2 in 137737 standard cells
   hold_area: PASS, 7.85% against a limit under 10%
   vt_share: RVT 113905 (82.6%), LVT 13221 (9.6%), SLVT 10782 (7.8%) of 137908 cells
@@ -180,9 +219,9 @@ electrical                  pass                9 slew pins over    pass
 hold buffers                3.29%               7.85%               7.85%
 placed cells                125,777             137,908             137,908
 SLVT                        7.5%                7.8%                7.8%
-mutants (all, control)      not run             19/30, 14/20        26/30, 14/20 (CI)
-power at TT                 93.7 mW             not ended           --
-IR drop VDD, VSS            1.37%, 1.98%        not ended              not ended
+mutants (all, control)      not run             19/30, 14/20        not ended
+power at TT                 93.7 mW             94.0 mW             passed
+IR drop VDD, VSS            1.37%, 1.98%        1.37%, 1.98%        not ended
 ==========================  ==================  ==================  ==================
 
 Mutants that survive
@@ -215,7 +254,8 @@ Unchecked and open
 
 * No single whole run has passed yet: r10 missed electrical and mutants,
   and the run that joins the fixes is still to be made.
-* Routing and clocks were not run on r12's database.
+* Routing and clocks were not run on r12's database, nor were the checks of
+  the second part that had not ended.
 * The bench's eleven runs took 33.6 s in the bench check on a quiet
   machine, and 46 s beside other checks.
 * ``make late-offset`` fails at seeds 12 and 23 (review row R19).

@@ -7,16 +7,16 @@ cckrx,bench_fullband_end_ns,209975
 cckrx,bench_fullband_start_ns,417.9
 cckrx,bench_saturation_end_ns,215388
 cckrx,bench_saturation_start_ns,211836
-cckrx,cell_area_um2,20742.3
+cckrx,cell_area_um2,21783.5
 cckrx,core_area_um2,59700.1
 cckrx,die_area_um2,61847.9
 cckrx,excepted_endpoints,362
 cckrx,exceptions,14
-cckrx,hold_slack_ns,0.001854
+cckrx,hold_slack_ns,0.018804
 cckrx,max_delays_ns,12.6667
 cckrx,period_ns,0.888889
-cckrx,power_mw,93.7075
-cckrx,setup_slack_ns,0.022446
-cckrx,synth_cells,105718
+cckrx,power_mw,93.995
+cckrx,setup_slack_ns,0.021973
+cckrx,synth_cells,105418
 cckrx,timed_endpoints,125867
-cckrx,wire_length_um,1.09795e+06
+cckrx,wire_length_um,1.10731e+06

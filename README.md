@@ -31,19 +31,21 @@ The whole run r10 (commit 1d678ad, from a clean clone) passed every check
 of its own except two. Electrical failed slew at SS on one net of the
 scan_en tree, which the flow could not see because both modes hold scan_en
 constant; the hold ECO of commit e979b13 repairs it, and run r12 on that
-database passed electrical, slack and the hold-margin goal, and every other
-check it ran (all but routing and clocks, which r10 passed on the database
-before that one-cell change). Mutants were below the bars in r10 with the
-bench of that commit; the bench of commit 9cb5254 passes both bars (26 of
-30, 14 of 20) in CI and in r12. No single whole run has yet given SIGNOFF
+database passed electrical, slack with the hold-margin goal, and every
+other check of it that ended (mutants, macros, ir, drc, sdc, constrained,
+exceptions and faults had not ended, and routing and clocks were not run;
+r10 passed them on the database before that one-cell change). Mutants were
+below the bars in r10 with the bench of that commit; the bench of commit
+9cb5254 passes both bars (26 of 30, 14 of 20) in CI. No single whole run has yet given SIGNOFF
 PASS: the next step is a whole run of `make signoff` at the current commit
 from an empty `build/`. Release 1.0 has not been made.
 
 ## Targets
 
 Figures come from the whole run r10 (commit 1d678ad, a clean clone, `make
-signoff` with `--record`) unless the run column says otherwise. The sign-off
-figures are in `runs/signoff.csv`.
+signoff` with `--record`) and from r12 (the ECO of commit e979b13 on r10's
+database, the one that `make` builds now), as the run column says. The
+sign-off figures of r10 are in `runs/signoff.csv`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -61,13 +63,13 @@ figures are in `runs/signoff.csv`.
 | port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r10 and r12, sign-off slack check |
 | core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 303.6 ps, 37.8 ps, all six within 24 ps of plan at SS and 13 ps at FF (`flow/skew_schedule.csv`) | r10, `make clock-report` |
 | hold buffers | under 10% of standard-cell area | 7.85% | r10, `make hold-area` |
-| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 93.7 mW (r10's IR check had not ended when this was written) | r08, sign-off power and ir checks |
-| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation after the ECO (r10's routing check had not ended when this was written; r08 passed every routing item) | r10 flow, r08 sign-off routing check |
+| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 94.0 mW (estimates: typical-only SRAM views) | r10, sign-off power and ir checks |
+| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r10, sign-off routing check |
 | DRC | no marker beyond the rules that stock blocks break | none on 128 windows | r10, sign-off drc check |
 | LVS | clean | every item passed | r10 and r12, sign-off lvs check |
 | scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r12, `make scan-shift` on the final netlist |
-| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | r12 (commit e979b13), sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | commit 9cb5254 (CI) and r12 |
+| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | bench of commit 9cb5254, sign-off coverage check (passed again in r12) |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | commit 9cb5254, CI of a clean clone |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -91,7 +93,7 @@ Open:
   misses (electrical, mutants) are mended at later commits and passed in
   r12 and CI, but routing and clocks were not run again on the ECO of
   commit e979b13, which resized one inverter and rerouted the nets of the
-  hold ECO. The next whole run is `make signoff SIGNOFF_FLAGS=--record` at
+  hold ECO, and eight checks of r12 had not ended when the session landed. The next whole run is `make signoff SIGNOFF_FLAGS=--record` at
   the current commit, and then the release run with `--release`.
 - Late-offset losses (`signoff/pending`): `make late-offset` loses a
   codeword in 2 of 256 late frames (0 of 256 fitting) over 32 seeds. Both
