@@ -38,7 +38,17 @@ r10 passed them on the database before that one-cell change). Mutants were
 below the bars in r10 with the bench of that commit; the bench of commit
 9cb5254 passes both bars (26 of 30, 14 of 20) in CI. No single whole run has yet given SIGNOFF
 PASS: the next step is a whole run of `make signoff` at the current commit
-from an empty `build/`. Release 1.0 has not been made.
+from an empty `build/`; the release run below is that run.
+
+## Release
+
+Release 1.0 is the commit on main whose message begins "Release 1.0". Its
+whole run is `make signoff SIGNOFF_FLAGS="--release --record"` from a clean
+checkout of that commit with an empty `build/`, followed by `make scripts`;
+the run and its verdict are named here once it has ended. One row of
+`signoff/pending` (late-offset losses) is open at that commit, so release
+1.0 is not signed off whatever the command's verdict, until that row is
+closed.
 
 ## Targets
 
