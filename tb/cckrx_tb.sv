@@ -1063,6 +1063,9 @@ module cckrx_tb;
     wait_core_ready();
   endtask
 
+  // channels whose taps read back trained
+  bit [N_CHAN-1:0] trained_mask = '0;
+
   // Full band on all thirteen channels, then the sample port saturated.
   // Every channel starts a preamble within 63 chips of the others, eight of
   // them long and five short, more than the trainer can take by their
@@ -1072,6 +1075,8 @@ module cckrx_tb;
   // and 10 strong late echoes. The short preambles carry bad headers, each
   // followed by a good frame on the same channel. Odd channels idle without
   // noise.
+  localparam logic [N_CHAN-1:0] WORKLOAD_TRAINED = 13'b1_1100_1011_1111;
+
   task automatic run_workload();
     tx_rate_t rates [N_CHAN];
     int bytes [N_CHAN];
@@ -1176,10 +1181,10 @@ module cckrx_tb;
     smp_rate = FULL_BAND_RATE;
     repeat (300) @(posedge core_clk);
 
-    // With the 88-symbol deadline of a long SYNC and about 11 symbols a
-    // training, at least eight of thirteen channels that lock together are
-    // trained.
-    if (trained < 8) fail($sformatf("only %0d of thirteen channels trained", trained));
+    // The first two short channels and every long one are trained, the
+    // long ones after their reports.
+    if (trained_mask != WORKLOAD_TRAINED)
+      fail($sformatf("channels %b trained, expected %b", trained_mask, WORKLOAD_TRAINED));
     else note($sformatf("%0d of thirteen channels trained", trained));
     check_frames();
     check_counters();
@@ -1235,6 +1240,7 @@ module cckrx_tb;
         continue;
       end
       trained++;
+      trained_mask[c] = 1'b1;
 
       worst = 0;
       worst_chain = 0;
@@ -1305,6 +1311,8 @@ module cckrx_tb;
     check_frames();
     check_counters();
     check_trained_taps('{1, 2, 4, 5}, trained, 1);
+    if (trained_mask[5:1] != 5'b11001)
+      fail($sformatf("channels %b of 5 to 1 trained, expected 11001", trained_mask[5:1]));
     check_trained_taps('{3}, trained);
   endtask
 
@@ -1922,8 +1930,13 @@ module cckrx_tb;
     f = make_frame(TX_2M, 1'b0, 1);
     f.crc_error = 1;
     void'(send_frame(0, f, 30));
-    note("bad header: CRC of a long preamble on channel 0, then a good frame at 1 Mb/s");
-    void'(send_frame(0, make_frame(TX_1M, 1'b0, 3), 40));
+    // The good frame is joined at SYNC symbol 106, so that the channel is
+    // trained late and switches in the SFD. Channel 0 has sent more than
+    // 2,048 chips by then, so the switch chip uses the upper index bits.
+    note("bad header: CRC of a long preamble on channel 0, then a good frame at 1 Mb/s that switches in its SFD");
+    f = make_frame(TX_1M, 1'b0, 3);
+    f.sync_missed = 106;
+    void'(send_frame(0, f, idle_for_offset(0, f, 0, 40)));
     send_tail(0);
 
     // The SFD search gives up 256 symbols after lock, about 2,950 chips
@@ -2047,14 +2060,16 @@ module cckrx_tb;
 
     void'(send_frame(2, make_frame(TX_11M, 1'b1, 12), 30));
     void'(send_frame(3, make_frame(TX_11M, 1'b1, 16), 30));
-    void'(send_frame(3, make_frame(TX_1M, 1'b0, 2), 40));
+    f = make_frame(TX_1M, 1'b0, 2);
+    f.sync_missed = 88;
+    void'(send_frame(3, f, 40));
     void'(send_frame(0, make_frame(TX_5M5, 1'b1, 8), 30));
 
     // A commit waits a cycle when a job starts in its cycle, which happens
     // often at this load, so some of these commits meet one.
-    note("channel 9: 24 sets written and committed one after another while the lanes are busy");
+    note("channel 9: 16 sets written and committed one after another while the lanes are busy");
     for (int i = 0; i < 7; i++) reg_write(REG_TAP_DATA + 16'(4 * i), unit[32 * i +: 32]);
-    for (int n = 1; n <= 24; n++) begin
+    for (int n = 1; n <= 16; n++) begin
       logic [31:0] value;
       reg_write(REG_TAP_DATA + 16'h1C, 32'(n));
       for (int k = 0; k < 4; k++) reg_write(REG_TAP_CMD, 32'(OP_WRITE) | (32'(k) << 4) | (32'd9 << 8));

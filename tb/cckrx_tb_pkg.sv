@@ -74,6 +74,10 @@ package cckrx_tb_pkg;
     int signal_override;
     int length_override;
 
+    // SYNC symbols sent before the receiver starts to listen, as when a
+    // channel is joined in mid-preamble
+    int sync_missed;
+
     byte unsigned chips[$];
     int psdu_start;
     bit [7:0] signal_field;
@@ -89,6 +93,7 @@ package cckrx_tb_pkg;
       sfd_error = 0;
       signal_override = -1;
       length_override = -1;
+      sync_missed = 0;
       for (int i = 0; i < psdu_bytes; i++) begin
         if (i == 0)
           psdu.push_back(id[7:0]);
@@ -217,6 +222,9 @@ package cckrx_tb_pkg;
         endcase
         symbol++;
       end
+
+      repeat (11 * sync_missed) void'(chips.pop_front());
+      psdu_start -= 11 * sync_missed;
     endfunction
 
     function void push_barker(int phase);
@@ -237,8 +245,9 @@ package cckrx_tb_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("frame %0d %s %s preamble, %0d bytes", id, rate_name(rate),
-                       short_preamble ? "short" : "long", psdu.size());
+      return $sformatf("frame %0d %s %s preamble%s, %0d bytes", id, rate_name(rate),
+                       short_preamble ? "short" : "long",
+                       sync_missed > 0 ? $sformatf(" joined at SYNC symbol %0d", sync_missed) : "", psdu.size());
     endfunction
   endclass
 
