@@ -863,6 +863,9 @@ trained.
    * - ``isi``
      - short on channels 0, 4, 8, 10 and 12, each held until the one before has sent 200 chips
      - all five
+   * - ``backpressure``
+     - short on channels 0, 5, 2 and 3 after 20, 30, 39 and 47 idle chips, then channels 4 and 1
+     - 0, 1, 3, 4 and 5
 
 In the workload run channels 4 and 5 are taken first, and channel 0, which
 is detected one block later, follows within its 16 symbols. The short
@@ -872,7 +875,10 @@ report, the last one about 63 symbols after its detection. The good frames
 that follow the bad headers start five short preambles together once more,
 and again only channels 4 and 5 are trained. In the multipath run
 channels 1 and 2 are detected one block after channels 4 and 5, so channel
-1 is taken third and channel 2 runs out of its 16 symbols.
+1 is taken third and channel 2 runs out of its 16 symbols. In the
+backpressure run channel 2 reaches its start search one chip after channel
+3's training ends, so it goes back to the queue and channel 5 is taken at
+once.
 
 Short and long preambles compete only within the first 16 symbols, while
 the long ones are not yet known, so a long channel can take a turn that a

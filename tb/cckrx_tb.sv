@@ -1083,7 +1083,9 @@ module cckrx_tb;
     int offsets [4];
     int all_chans [$];
     int trained;
+    int early;
     int slow;
+    rx_expect bad_header [N_CHAN];
     realtime band_start;
     realtime band_end;
     longint band_beats;
@@ -1121,7 +1123,7 @@ module cckrx_tb;
             8: f.length_override = 0;
             default: f.length_override = 'hFFFF;
           endcase
-          void'(send_frame(c, f, 48, c[0]));
+          bad_header[c] = send_frame(c, f, 48, c[0]);
           void'(send_frame(c, make_frame(rates[c], 1'b1, bytes[c]), 40, c[0]));
         end
         0, 3, 7, 12: begin
@@ -1141,7 +1143,18 @@ module cckrx_tb;
     band_start = $realtime;
     band_beats = beats_accepted;
     band_held = beats_held;
-    while (streams_busy()) @(posedge chip_clk);
+    fork
+      while (streams_busy()) @(posedge chip_clk);
+
+      // When channel 4's training ends, channel 5 shares the earliest
+      // deadline with channels 6, 8, 9 and 11 and is the lowest of them, so
+      // it is trained on its first preamble, ahead of channel 0.
+      begin
+        wait_chips(bad_header[5].item, bad_header[5].frame.psdu_start);
+        check_trained_taps('{5}, early, 1);
+        if (early != 1) fail("channel 5 was not trained on its first preamble");
+      end
+    join
     band_end = $realtime;
     band_beats = beats_accepted - band_beats;
     band_held = beats_held - band_held;
@@ -1817,6 +1830,10 @@ module cckrx_tb;
     rx_expect later [$];
     plcp_frame f;
     int offsets [4];
+    int idles [4];
+    int stall_chans [4];
+    int late_chans [2];
+    int trained;
 
     power_on();
     tready_percent = 100;
@@ -1827,19 +1844,30 @@ module cckrx_tb;
     // which has room for about five words of each. The frames after them
     // start their preambles during the stall, and their PSDUs at offsets 0,
     // 5, 37 and 63 within a half.
+    // The idle chips set exact trainer deadlines. Channel 2 is detected at
+    // chip 132 and channel 5 at chip 134, so when channel 3's training ends
+    // channel 2 reaches its start search one chip too late and goes back to
+    // the queue, and channel 5, the next in line, is taken at once.
     offsets = '{0, 5, 37, 63};
-    for (int c = 0; c < 4; c++) begin
+    idles = '{20, 30, 39, 47};
+    stall_chans = '{0, 5, 2, 3};
+    late_chans = '{4, 1};
+    foreach (stall_chans[i]) begin
       rx_expect e;
-      e = send_frame(c, make_frame(TX_11M, 1'b1, 40), 20 + 9 * c);
+      int c;
+      c = stall_chans[i];
+      e = send_frame(c, make_frame(TX_11M, 1'b1, 40), idles[i]);
       e.required = 0;
       e.may_drop = 1;
       stalled.push_back(e);
       f = make_frame(TX_11M, 1'b1, 12);
-      later.push_back(send_frame(c, f, idle_for_offset(c, f, offsets[c], 40)));
+      later.push_back(send_frame(c, f, idle_for_offset(c, f, offsets[i], 40)));
       send_tail(c);
     end
     // these start their PSDU after the stall, at 2 Mb/s at offset 37
-    for (int c = 4; c < 6; c++) begin
+    foreach (late_chans[i]) begin
+      int c;
+      c = late_chans[i];
       f = make_frame(c == 4 ? TX_11M : TX_2M, 1'b1, c == 4 ? 16 : 8);
       later.push_back(send_frame(c, f, c == 4 ? 40 : idle_for_offset(c, f, 37, 40), c == 4));
       send_tail(c);
@@ -1856,6 +1884,12 @@ module cckrx_tb;
     wait_traffic_done();
     foreach (stalled[i]) require_dropped(stalled[i]);
     check_frames();
+
+    // Channel 5 keeps the taps of its stalled frame. Channel 2 is left out,
+    // because whether its second preamble is trained rests on a few beats.
+    check_trained_taps('{0, 1, 3, 4, 5}, trained, 1);
+    if (trained != 5)
+      fail($sformatf("channels %b of 5 to 0 trained, expected 111x11", trained_mask[5:0]));
 
     run_overrun();
     check_frames();
