@@ -13,9 +13,12 @@ description, and the design behind them in the CCKRX specification.
 Every figure below names the run that gave it. Run r10 is the whole run on
 commit 1d678ad, built from a clean clone. Run r12 is the same database
 after the hold ECO of commit e979b13, which also repairs the slew of the
-``scan_en`` tree, and it is the database that ``make`` builds now. The
-block is not signed off yet, and its open items are listed in the README. Figures that rest on the SRAMs'
-typical-only timing and power views are marked as estimates.
+``scan_en`` tree. Run r13 is the release run of release 1.0 (commit
+5de034b), built again from a clean clone: its placed and routed layouts
+equal r10's and its final layout equals r12's, byte for byte, so the r10
+figures that the ECO does not touch and the r12 figures are also those of
+the delivered database. The open items are listed in the README.
+Figures that rest on the SRAMs' typical-only timing and power views are marked as estimates.
 
 
 Pins
@@ -109,7 +112,8 @@ and to each other.
      - 7.0
      - west
 
-The figures are the clock report of run r10 (``make clock-report``). They
+The figures are the clock report of run r10 (``make clock-report``), which
+run r13 repeated line for line. They
 are late arrivals at the flops, with the 5% derate and the assumed
 ``BUFx4_ASAP7_75t_R`` at the clock pin, and the ``core_clk`` figures count
 the 26,717 flops that the skew schedule does not move. Inside the block,
@@ -211,7 +215,8 @@ port a delay of 0 against its clock pin and timed it both through the slow
 view, in a wrapper with the same port environment and the 5% derate for
 on-chip variation, and through the routed netlist with its SPEF and the
 ``func`` constraints. The table gives the worst figure of each group and the
-largest difference between the two, views of the r10 database. A positive
+largest difference between the two, from the views of the r10 database;
+those of r13 gave every figure again. A positive
 difference on a setup, hold or late figure, or a negative one on an early
 figure, means that the view is the more pessimistic.
 

@@ -21,7 +21,8 @@ r08     f1964d5 (RTL 6b52fdb)    whole sign-off  +22.4    0.0      +1.9 FF   non
 r09     c82bc30                  stopped         --       --       +10.3 fl  none        0 rt   --          --
 r10     1d678ad                  whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,908     21,776 (standard cells)
 r11     9cb5254                  stopped         --       --       --        --          --     --          --
-r12     e979b13 (ECO of r10)     sign-off, part  +22.0    0.0      R12_HOLD  none        0 rt   R12_CELLS   --
+r12     e979b13 (ECO of r10)     sign-off, part  +22.0    0.0      +18.8 FF  none        0 rt   137,908     21,776 (standard cells)
+r13     5de034b (release 1.0)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,908     21,776 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -30,7 +31,9 @@ violations; the DRC deck's verdict for r05 is in its record, and from r07
 on the DRC column is the deck's count of rules beyond stock. From r05 on,
 WNS and hold are the sign-off command's; "fl" is the flow's own extraction.
 r09 and r11 were whole runs that were stopped (their record says why), and
-r12 ran the sign-off command's checks but routing and clocks. The records:
+r12 ran the sign-off command's checks but routing and clocks. r13 is the
+release run, made with ``--release``, and its database equals r12's. The
+records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
@@ -41,3 +44,4 @@ r12 ran the sign-off command's checks but routing and clocks. The records:
 - ``r07_grid_whole_signoff.rst``: M6 and M7 supply straps, and the first whole run that ended.
 - ``r08_r18_whole_signoff.rst``: the engine fix of review row R18, the whole run on its database, and the mutants' survivors.
 - ``r10_hold_eco_whole_signoff.rst``: runs r09 to r12, the hold ECO, the mutant check running again, and the whole run r10.
+- ``r13_release_signoff.rst``: the release run of release 1.0, the mutants after it, and the three attempts on the late-offset losses.
