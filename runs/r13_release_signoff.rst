@@ -225,8 +225,9 @@ Unchecked and open
   ``--record`` is refused), so ``runs/signoff.csv`` stays r10's, and r13's
   figures were compared with it.
 * The bench's eleven runs take over the 40 s they keep to when other work
-  runs beside them (41.6 s in the CI run above; 33.6 s on a quiet machine
-  at commit 9cb5254).
+  runs beside them (41.6 s in the CI run above, 40.0 s in CI of commit
+  f1c95f0 beside its own flow steps; 33.6 s on a quiet machine at commit
+  9cb5254).
 * Six mutants survive, within both bars (the table above).
 * Carrier and chip-timing tracking is not in the design (the
   specification's Known limits).

@@ -115,8 +115,10 @@ Open:
   Three attempts are in run record r13; the one that keeps both codewords,
   a look-ahead decision, needs a change of the architecture. Release 1.0 is
   not signed off as a release while this row is open.
-- The bench's eleven runs take 33.6 s on a quiet machine but 41.6 s beside
-  other checks (CI of commit 92b8902), against the 40 s they keep to.
+- The bench's eleven runs took 33.6 s on a quiet machine (commit 9cb5254),
+  but 41.6 s in CI of commit 92b8902 beside the release run's checks and
+  40.0 s in CI of commit f1c95f0 beside CI's own flow steps, against the
+  40 s they keep to.
 - Six mutants survive, within both bars (run record r13, each with its
   reason). In the backpressure run the two simulators disagree on whether
   channel 2's second preamble is trained, so the run leaves channel 2
@@ -130,7 +132,8 @@ Eleven runs of the top-level testbench pass under the sign-off command's
 bench check: workload, multipath, noise55, resets, backpressure, hdrfail,
 fwtaps, registers, isi, isi_late and lowlevel. Together they took 33.6 s in
 the bench check on a quiet machine (commit 9cb5254), and 41.6 s at commit
-92b8902 in CI beside the release run's checks. The workload and multipath
+92b8902 in CI beside the release run's checks (40.0 s at commit f1c95f0,
+beside CI's own flow steps). The workload and multipath
 runs check the exact set of trained channels, and the workload and
 backpressure runs set trainer deadlines one chip apart. The isi run fails when the ISI canceller is
 disabled, isi_late fails on the engine fault of review row R18, and
@@ -152,9 +155,10 @@ random-start runs, the sign-off command's lock, design, bench, coverage and
 mutants checks, then the flow through placement with the floorplan check,
 the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
-against the RTL. Clean clones of the release commit 5de034b and of commit
-92b8902 passed it with an empty HOME (11 of 11 steps each); the commits
-after 92b8902 change only documents and run records.
+against the RTL. Clean clones of the release commit 5de034b and of
+commits 92b8902 and f1c95f0 passed it with an empty HOME (11 of 11 steps
+each); the commits after f1c95f0 change only the README and run record
+r13.
 
 `make signoff` rebuilds the design from the RTL to GDS (synthesis,
 floorplan, placement, clock trees, routing, the hold ECO and the GDS) and
