@@ -266,7 +266,7 @@ $(B)/final/cckrx.gds: $(B)/final/inputs.sha256
 # parasitics, GDS and the constraints of both modes as the timer writes them
 # back. VIEWS_IN is the folder of the final layout, which holds its DEF,
 # netlist, SPEF and GDS.
-VIEWS_IN ?= $(B)/final
+VIEWS_IN ?= $(B)/v1.1/final
 VIEW_CORNERS := slow typical fast
 .PHONY: views views-check
 views: $(VIEW_CORNERS:%=$(B)/views/%/view.done)
@@ -303,7 +303,7 @@ SCAN_TIMEOUT ?= 1800
 SCAN_OUT ?= $(B)/scan_shift/$(if $(SCAN_BREAK),broken_)$(SCAN_STAGE)
 
 .PHONY: scan-shift
-scan-shift: $(B)/$(SCAN_STAGE)/$(if $(filter final,$(SCAN_STAGE)),cckrx.gds,cckrx.odb)
+scan-shift: $(B)/$(SCAN_STAGE)/$(if $(filter final %/final,$(SCAN_STAGE)),cckrx.gds,cckrx.odb)
 	@rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)
 	@python3 scripts/scan_shift.py prepare --netlist $(B)/$(SCAN_STAGE)/cckrx.v \
 	  --chains $(B)/place/scan_chains.txt --out $(SCAN_OUT) $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
@@ -312,42 +312,145 @@ scan-shift: $(B)/$(SCAN_STAGE)/$(if $(filter final,$(SCAN_STAGE)),cckrx.gds,cckr
 	  python3 scripts/scan_shift.py check --out $(SCAN_OUT) --status $$status | tee $(SCAN_OUT)/result.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# the project's own checks of the routed design: clock targets and the skew
-# schedule, hold-buffer area, threshold-voltage share, floorplan and chains
+# the project's own checks of a routed design: clock targets and the skew
+# schedule, hold-buffer area, threshold-voltage share, floorplan and chains.
+# FINAL names the final folder, release 1.0's by default.
+FINAL ?= $(B)/final
 .PHONY: final clock-report hold-area vt-share check-final scripts
-clock-report: $(B)/final/cckrx.gds
-	python3 scripts/clock_report.py --def $(B)/final/cckrx.def --spef $(B)/final/cckrx.spef --out $(B)/final/clocks
+clock-report: $(FINAL)/cckrx.gds
+	python3 scripts/clock_report.py --def $(FINAL)/cckrx.def --spef $(FINAL)/cckrx.spef --out $(FINAL)/clocks
 
-hold-area: $(B)/final/cckrx.gds
-	python3 scripts/hold_area.py --def $(B)/final/cckrx.def
+hold-area: $(FINAL)/cckrx.gds
+	python3 scripts/hold_area.py --def $(FINAL)/cckrx.def
 
-vt-share: $(B)/final/cckrx.gds
-	python3 scripts/vt_share.py --def $(B)/final/cckrx.def
+vt-share: $(FINAL)/cckrx.gds
+	python3 scripts/vt_share.py --def $(FINAL)/cckrx.def
 
-check-final: $(B)/final/cckrx.gds
-	python3 scripts/check_floorplan.py --def $(B)/final/cckrx.def --settings flow/settings.tcl --stitched
+check-final: $(FINAL)/cckrx.gds
+	python3 scripts/check_floorplan.py --def $(FINAL)/cckrx.def --settings flow/settings.tcl --stitched
 
 # the README's floorplan picture: bands, corridor fences, memories and cells,
 # without the supply straps that cover the routed picture
 .PHONY: floorplan-picture
-floorplan-picture: $(B)/final/cckrx.gds
-	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(B)/final/cckrx.def --out doc/layout_floorplan.png
+floorplan-picture: $(FINAL)/cckrx.gds
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(FINAL)/cckrx.def --out doc/layout_floorplan.png
 
 # Every script runs even when one before it fails, and the target fails if any did.
-scripts: $(B)/final/cckrx.gds
+scripts: $(FINAL)/cckrx.gds
 	@failed=0; \
 	for target in clock-report hold-area vt-share check-final; do \
-	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$target FINAL=$(FINAL) || failed=$$((failed + 1)); \
 	done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || failed=$$((failed + 1)); \
-	echo "scripts: $$failed failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=$(patsubst $(B)/%,%,$(FINAL)) || failed=$$((failed + 1)); \
+	echo "scripts on $(FINAL): $$failed failed"; test $$failed -eq 0
 
-# the whole sign-off run on the final database, then the project's own scripts.
-# The clock report runs first, since the sign-off run's planted faults damage
-# its arrival tables; its verdict counts with the scripts after the run.
-signoff: $(B)/final/cckrx.gds
+# Release 1.1: the PBCC change as an ECO on the release 1.0 database. The
+# patch in eco/ turns a copy of the sources into release 1.1's, and
+# flow/eco_pbcc.tcl changes the routed 1.0 database after its hold stage in
+# place. The release 1.0 sources and stages above stay as they are.
+V11 := $(B)/v1.1
+ECO_PATCH := eco/cckrx_1_1.patch
+V11_COPIED := rtl tb model tests doc design.json
+V11_SOURCES := $(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt tb/models/*.sv \
+  model/*.py model/*.rst model/cckrx_model/*.py tests/model/*.py tests/unit/* tests/xcheck/* doc/*.rst))
+.PHONY: v1.1-sources v1.1-synth v1.1-eco v1.1-final v1.1-equiv
+v1.1-sources: $(V11)/design.json
+
+$(V11)/sources.sha256: $(V11_SOURCES) FORCE
+	$(call stamp,$@,$(V11_SOURCES),sources)
+
+# The copy's design description names its files from the project's root,
+# as the sign-off command reads them.
+$(V11)/design.json: $(V11)/sources.sha256
+	rm -rf $(V11)/src && mkdir -p $(V11)/src
+	cp -r $(V11_COPIED) $(V11)/src/
+	patch -p1 -s -d $(V11)/src < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(V11)/src/design.json $(V11)/src $@
+
+# release 1.1's RTL synthesized as release 1.0's, the reference of the
+# equivalence check
+V11_SYNTH_INPUTS = $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES)
+v1.1-synth: $(V11)/synth/cckrx.v
+
+$(V11)/synth/inputs.sha256: $(V11_SYNTH_INPUTS) FORCE
+	$(call stamp,$@,$(V11_SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(V11)/synth/cckrx.v: $(V11)/synth/inputs.sha256 $(V11)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(V11)/design.json > $(V11)/synth/rtl_files.txt
+	$(call synth_run,$(V11)/synth/rtl_files.txt,$(V11)/synth)
+	@grep -h "FLOW-040" $(V11)/synth/synth.log
+
+# the ECO on the database after the hold stage
+V11_ECO_INPUTS = $(B)/eco/cckrx.odb flow/eco_pbcc.tcl flow/settings.tcl $(SDC_FILES)
+v1.1-eco: $(V11)/eco/cckrx.odb
+
+$(V11)/eco/inputs.sha256: $(V11_ECO_INPUTS) FORCE
+	$(call stamp,$@,$(V11_ECO_INPUTS),$(PNR_VERSION))
+
+$(V11)/eco/cckrx.odb: $(V11)/eco/inputs.sha256
+	$(call pnr_run,flow/eco_pbcc.tcl,$(B)/eco,$(V11)/eco,)
+	@grep -h "^eco: \|^extracted: " $(V11)/eco/eco_pbcc.log
+
+V11_FINAL_INPUTS = $(V11)/eco/cckrx.odb flow/gds.py flow/settings.tcl
+v1.1-final: $(V11)/final/cckrx.gds
+
+$(V11)/final/inputs.sha256: $(V11_FINAL_INPUTS) FORCE
+	$(call stamp,$@,$(V11_FINAL_INPUTS),$(shell klayout -v 2>/dev/null))
+
+$(V11)/final/cckrx.gds: $(V11)/final/inputs.sha256
+	cp $(V11)/eco/cckrx.def $(V11)/eco/cckrx.v $(V11)/eco/cckrx.spef $(V11)/final/
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd in_def=$(V11)/final/cckrx.def \
+	  -rd out_gds=$(V11)/final/cckrx.gds -rd out_png=$(V11)/final/cckrx.png > $(V11)/final/gds.log 2>&1
+	@tail -2 $(V11)/final/gds.log
+
+# the ECO's final netlist against release 1.1's RTL
+v1.1-equiv: $(V11)/final/cckrx.gds $(V11)/synth/cckrx.v
+	rm -rf $(V11)/equiv && mkdir -p $(V11)/equiv/in
+	$(call equiv_run,$(V11)/synth/rtl_files.txt,$(V11)/final/cckrx.v,$(realpath $(V11))/equiv,$(V11)/synth/stages)
+	@tail -3 $(V11)/equiv/equiv.log
+
+# Commands and Python packages that the build and the sign-off run need (the
+# README's Requirements). make signoff checks them before anything else.
+NEEDED_COMMANDS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator yosys tclsh patch sha256sum
+.PHONY: check-needs
+check-needs:
+	@missing=""; \
+	for command in $(NEEDED_COMMANDS); do \
+	  command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	for module in $$(sed -n 's/^\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' requirements.txt); do \
+	  python3 -c "import $$module" 2> /dev/null || missing="$$missing python3:$$module"; \
+	done; \
+	test -d "$$FLOW_HOME/platforms/asap7" || missing="$$missing FLOW_HOME/platforms/asap7"; \
+	if [ -n "$$missing" ]; then \
+	  echo "missing:$$missing; see the README, Requirements"; exit 1; \
+	fi; \
+	echo "check-needs: every command and package is there"
+
+# The whole sign-off run: both releases to GDS, the clock reports first
+# (the 1.0 run's planted faults damage its arrival tables), the sign-off
+# command on both configurations side by side, then the project's scripts
+# on both final databases. SIGNOFF_JOBS is each run's share.
+SIGNOFF_CONFIGS ?= cckrx cckrx_1_1
+signoff: check-needs
+	$(MAKE) --no-print-directory $(B)/final/cckrx.gds $(V11)/final/cckrx.gds $(V11)/synth/cckrx.v
 	-$(MAKE) --no-print-directory clock-report
-	signoff run signoff/cckrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) ; status=$$?; \
-	$(MAKE) --no-print-directory scripts || status=1; exit $$status
+	-$(MAKE) --no-print-directory clock-report FINAL=$(V11)/final
+	@status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(B)/signoff_$$config.log"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(B)/signoff_$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(B)/signoff_$$config.log; \
+	done; \
+	$(MAKE) --no-print-directory scripts || status=1; \
+	$(MAKE) --no-print-directory scripts FINAL=$(V11)/final || status=1; \
+	exit $$status
 
 FORCE:

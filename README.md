@@ -54,6 +54,16 @@ A clean clone of 5de034b passed CI with an empty HOME (11 of 11 steps).
 Release 1.0 is not signed off as a release, because the row
 `late_offset_losses` is open (see below).
 
+The machine of run r13 had pytest and docutils installed, by an earlier
+`.ci/run` in the same session; the README of release 1.0 did not list
+them. The faults check runs the model's tests with pytest, and a release
+run of commit ebec3e5 on a machine with only the tools that README named
+gave SIGNOFF FAIL on that check alone (model_long_run_8: "No module named
+pytest"; every other check passed with r13's figures). The packages are
+now listed under Requirements, and `make signoff` checks for them before
+it builds anything (`make check-needs`, which fails with the list of what
+is missing).
+
 ## Targets
 
 Figures come from the release run r13 (commit 5de034b), as the run column
@@ -169,12 +179,24 @@ floorplan and chains, scan shift on the final netlist). `make views` writes
 the hand-off views and `make views-check` reads them back; the integration
 notes are `doc/integration.rst`.
 
-The project needs the installed `signoff` command (the project's sign-off:
-only its SIGNOFF PASS signs the design off), the synthesis, layout, simulation
-and equivalence tools listed with their versions and steps in
-`tools/README.rst`, and OpenROAD, Verilator and KLayout with the ASAP7
-platform under `$FLOW_HOME`. `build/` may be a link to a cache folder; a
-clean checkout creates it.
+## Requirements
+
+`make signoff` and `make ci` need these, and `make signoff` stops at once
+with a list of what is missing (`make check-needs`):
+
+| what | where from |
+|---|---|
+| `signoff`, the project's sign-off command (only its SIGNOFF PASS signs the design off) | installed on the machine |
+| the synthesis, layout, simulation and equivalence tools | installed; versions and steps in `tools/README.rst` |
+| OpenROAD, Verilator, Yosys and KLayout, with the ASAP7 platform under `$FLOW_HOME` | installed with the flow |
+| `tclsh`, GNU `patch`, `sha256sum` | the system's packages (`apt-get install tcl patch coreutils`) |
+| numpy, pytest and docutils for `python3` | `python3 -m pip install -r requirements.txt` |
+
+`.ci/run` installs the Python packages from the same `requirements.txt`.
+The faults check runs the reference model's tests with pytest, so a
+machine without it fails that check only hours into a whole run; the
+check in `make signoff` finds it first. `build/` may be a link to a cache
+folder; a clean checkout creates it.
 
 | folder | holds |
 |---|---|
