@@ -265,17 +265,18 @@ $(B)/final/cckrx.gds: $(B)/final/inputs.sha256
 # hand-off views: abstract LEF, a timing view for each corner, the netlist,
 # parasitics, GDS and the constraints of both modes as the timer writes them
 # back. VIEWS_IN is the folder of the final layout, which holds its DEF,
-# netlist, SPEF and GDS.
+# netlist, SPEF and GDS: release 1.1's by default. VIEWS_OUT is where they go.
 VIEWS_IN ?= $(B)/v1.1/final
+VIEWS_OUT ?= $(B)/views
 VIEW_CORNERS := slow typical fast
 .PHONY: views views-check
-views: $(VIEW_CORNERS:%=$(B)/views/%/view.done)
-	cp $(VIEWS_IN)/cckrx.v $(VIEWS_IN)/cckrx.spef $(VIEWS_IN)/cckrx.def $(VIEWS_IN)/cckrx.gds $(B)/views/
-	cp $(B)/views/slow/cckrx.lef $(B)/views/slow/cckrx_func.sdc $(B)/views/slow/cckrx_scan_shift.sdc $(B)/views/
-	cp $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(corner)/cckrx_$(corner).lib) $(B)/views/
-	@ls $(B)/views
+views: $(VIEW_CORNERS:%=$(VIEWS_OUT)/%/view.done)
+	cp $(VIEWS_IN)/cckrx.v $(VIEWS_IN)/cckrx.spef $(VIEWS_IN)/cckrx.def $(VIEWS_IN)/cckrx.gds $(VIEWS_OUT)/
+	cp $(VIEWS_OUT)/slow/cckrx.lef $(VIEWS_OUT)/slow/cckrx_func.sdc $(VIEWS_OUT)/slow/cckrx_scan_shift.sdc $(VIEWS_OUT)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(corner)/cckrx_$(corner).lib) $(VIEWS_OUT)/
+	@ls $(VIEWS_OUT)
 
-$(B)/views/%/view.done: $(VIEWS_IN)/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+$(VIEWS_OUT)/%/view.done: $(VIEWS_IN)/cckrx.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(VIEWS_IN),$(@D),)
 	@touch $@
@@ -284,7 +285,7 @@ $(B)/views/%/view.done: $(VIEWS_IN)/cckrx.gds flow/views.tcl flow/settings.tcl $
 # port arcs against the netlist's own timing at SS. VIEWS_CASE names a folder
 # of bad views that replace the built ones in a linked copy, and that run must
 # fail.
-VIEWS_DIR ?= $(B)/views
+VIEWS_DIR ?= $(VIEWS_OUT)
 VIEWS_CASE ?=
 VIEWS_CHECK_OUT ?= $(B)/views_check/$(if $(VIEWS_CASE),$(notdir $(VIEWS_CASE)),built)
 
