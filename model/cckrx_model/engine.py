@@ -74,6 +74,42 @@ def subtract_isi(r_re, r_im, pattern_re, pattern_im, previous_quadrant):
     return r_re, r_im
 
 
+def mirror_codeword(index):
+    """Codeword m and turns k with conj(c_(7-i)(index)) = j**k c_i(m) for every chip i.
+
+    Reversed in time and conjugated, a codeword is another codeword turned
+    by a power of j, with half a turn more on phi2 and phi4 and
+    k = -(phi2 + phi3 + phi4).
+    """
+    phi2, phi3, phi4 = plcp.codeword_phases(index)
+    mirror = ((phi2 + 2) & 3) | (phi3 << 2) | (((phi4 + 2) & 3) << 4)
+    return mirror, -(phi2 + phi3 + phi4) & 3
+
+
+def next_isi(pattern_re, pattern_im, codeword, next_quadrant):
+    """ISI of the next codeword on chips 5, 6 and 7, from the stored pattern table.
+
+    The pre-cursors are the conjugate post-cursors, so the ISI that codeword
+    n + 1 leaves on chip 7 - t of codeword n is j**(q - k) conj(P_t(m)), with
+    (m, k) its mirror codeword and q its absolute quadrant.
+    """
+    mirror, turns = mirror_codeword(codeword)
+    isi_re = np.zeros(3, dtype=np.int64)
+    isi_im = np.zeros(3, dtype=np.int64)
+    for t in range(3):
+        entry = (int(pattern_re[mirror][t]), -int(pattern_im[mirror][t]))
+        isi_re[2 - t], isi_im[2 - t] = rotate(*entry, next_quadrant - turns)
+    return isi_re, isi_im
+
+
+def subtract_next_isi(r_re, r_im, isi_re, isi_im):
+    r_re = r_re.copy()
+    r_im = r_im.copy()
+    r_re[5:] -= isi_re
+    r_im[5:] -= isi_im
+    return r_re, r_im
+
+
 def _turn_back(re, im, turns):
     return rotate(re, im, -turns)
 

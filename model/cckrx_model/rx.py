@@ -12,11 +12,11 @@ from dataclasses import dataclass, field
 from . import plcp
 from .backend import ACK_ABORT, ACK_MODE, ACK_PSDU, BackEnd
 from .engine import (HALF, Search, barker_correlation, cck_bits, cck_decision, dbpsk_bits,
-                     dqpsk_bits, search_block, subtract_isi)
+                     dqpsk_bits, next_isi, search_block, subtract_isi, subtract_next_isi)
 from .fixed import METRIC_SHIFT, angle16, quadrant
 from .lanes import (MODE_LOCKED, MODE_SEARCH, MODE_TAPS, PEAK_LAG, FilterSchedule,
                     default_taps)
-from .trainer import TRAINING_SYMBOLS, WINDOW_LEAD, patterns, train
+from .trainer import TRAINING_SYMBOLS, WINDOW_LEAD, least_squares_taps, patterns, train
 
 # the last Barker chips are codeword 2 (phi2 = pi) negated
 BARKER_TAIL_CODEWORD = 2
@@ -37,6 +37,8 @@ class Config:
     metric_shift: int = METRIC_SHIFT
     peak_lag: int = PEAK_LAG
     sidelobe_correction: bool = True
+    tap_estimate: str = "barker"
+    look_ahead: bool = False
 
 
 @dataclass
@@ -129,11 +131,14 @@ class ChannelReceiver:
             if symbol + 11 * TRAINING_SYMBOLS + 10 < self.length:
                 training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
                                  config.sidelobe_correction)
+                taps = training.taps
+                if config.tap_estimate == "least_squares":
+                    taps = least_squares_taps(self.samples, symbol, training.decisions)
                 latest_beat = symbol + 11 * (TRAINING_SYMBOLS - 1) + 10 + config.train_latency
                 switch_chip = start + 11 * -(-(latest_beat + 11 - start) // 11)
-                self.schedule.set_mode(switch_chip, MODE_TAPS, training.taps)
+                self.schedule.set_mode(switch_chip, MODE_TAPS, taps)
                 switch = (switch_chip, training.switch_angle)
-                pattern_table = patterns(training.taps)
+                pattern_table = patterns(taps)
                 pattern_chip = switch_chip + config.rebuild_latency
                 frame.training_symbol = symbol
                 frame.switch_chip = switch_chip
@@ -182,6 +187,7 @@ class ChannelReceiver:
         # PSDU
         previous_codeword = BARKER_TAIL_CODEWORD
         previous_quadrant = (last_quadrant + 2) & 3
+        tentative = None
         symbol_chips = 11 if rate in (plcp.RATE_1M, plcp.RATE_2M) else 8
         for symbol in range(count):
             if position + symbol_chips > self.length:
@@ -202,6 +208,11 @@ class ChannelReceiver:
                     pattern_re = pattern_table[0][previous_codeword]
                     pattern_im = pattern_table[1][previous_codeword]
                     r_re, r_im = subtract_isi(r_re, r_im, pattern_re, pattern_im, previous_quadrant)
+                    if config.look_ahead and symbol + 1 < count and position + 16 <= self.length:
+                        tentative, following = self._look_ahead(position, rate, pattern_table,
+                                                                tentative or isi)
+                        isi_re, isi_im = next_isi(*pattern_table, *following)
+                        r_re, r_im = subtract_next_isi(r_re, r_im, isi_re, isi_im)
                 codeword, c_re, c_im = cck_decision(r_re, r_im, rate, config.rate_mask,
                                                     config.metric_shift)
                 angle = angle16(c_re, c_im)
@@ -219,6 +230,25 @@ class ChannelReceiver:
         frame.status = "ok"
         frame.data = backend.data()
         return self._release(frame, position - 1)
+
+    def _look_ahead(self, position, rate, pattern_table, previous):
+        """Tentative decisions of this codeword and the next one.
+
+        The tentative chain is the plain decision chain running one codeword
+        ahead of the final one, so each tentative codeword removes the ISI
+        of the tentative one before it.
+        """
+        config = self.config
+        chain = [previous]
+        for first in (position, position + 8):
+            r_re, r_im = self.schedule.chips(first, first + 8)
+            codeword, quadrant_before = chain[-1]
+            r_re, r_im = subtract_isi(r_re, r_im, pattern_table[0][codeword],
+                                      pattern_table[1][codeword], quadrant_before)
+            codeword, c_re, c_im = cck_decision(r_re, r_im, rate, config.rate_mask,
+                                                config.metric_shift)
+            chain.append((codeword, quadrant(angle16(c_re, c_im))))
+        return chain[1], chain[2]
 
     def _barker_symbol(self, position, rate, last_angle):
         corr = barker_correlation(self.schedule, position)

@@ -90,6 +90,28 @@ def train(samples, chain, first_symbol, reference_lag=REFERENCE_LAG, sidelobe_co
     return Training(first_symbol, z_re, z_im, decisions, (h_re, h_im), switch_angle)
 
 
+def least_squares_taps(samples, first_symbol, decisions):
+    """Taps solved by least squares from the six SYNC symbols, in place of the Barker sums.
+
+    With the trainer's symbol signs the SYNC chips are known, and the 59
+    samples of each chain whose eight lags all fall inside the six symbols
+    give the channel g[0..7] in sample units. The taps are rounded to whole
+    sample units like the trainer's, so only the estimate changes.
+    """
+    x_re, x_im = samples
+    sent = np.concatenate([sign * BARKER for sign in decisions]).astype(float)
+    rows = np.arange(N_TAPS - 1, 11 * TRAINING_SYMBOLS)
+    known = np.stack([sent[rows - j] for j in range(N_TAPS)], axis=1)
+    index = first_symbol - WINDOW_LEAD + rows
+    observed = x_re[:, index] + 1j * x_im[:, index]
+    solution = np.linalg.lstsq(known, observed.T.astype(complex), rcond=None)[0].T
+    g_re = np.floor(solution.real + 0.5).astype(np.int64)
+    g_im = np.floor(solution.imag + 0.5).astype(np.int64)
+    h_re = saturate(256 * g_re[:, ::-1], 16)
+    h_im = saturate(-256 * g_im[:, ::-1], 16)
+    return h_re, h_im
+
+
 def post_cursors(taps):
     """Composite response c[1..7] of the trained filter, c[0] left at zero.
 

@@ -1,6 +1,6 @@
 import numpy as np
 
-from cckrx_model import engine, lanes, plcp
+from cckrx_model import engine, lanes, plcp, trainer
 from cckrx_model.fixed import BARKER, angle16, quadrant
 
 QUARTER = np.array([1, 1j, -1, -1j])
@@ -80,3 +80,26 @@ def test_search_skips_windows_before_chip_zero():
     for start in range(54):
         expected[start % 11] += abs(int(BARKER @ y_re[start:start + 11]))
     assert np.array_equal(engine.search_block(schedule, 0), expected)
+
+
+def test_next_isi_is_a_conjugate_pattern_entry():
+    rng = np.random.default_rng(3)
+    for _ in range(16):
+        taps = tuple(rng.integers(-40, 41, (2, 4, 8)) * 256)
+        c_re, c_im = trainer.post_cursors(taps)
+        p_re, p_im = trainer.patterns(taps, bits=None)
+        for index in range(64):
+            exponents = plcp.CODEWORD_EXPONENTS[index]
+            for next_quadrant in range(4):
+                isi_re, isi_im = engine.next_isi(p_re, p_im, index, next_quadrant)
+                for t in range(5, 8):
+                    want = sum(QUARTER[(next_quadrant + exponents[i]) & 3]
+                               * complex(c_re[8 + i - t], -c_im[8 + i - t]) for i in range(t))
+                    assert (isi_re[t - 5], isi_im[t - 5]) == (round(want.real), round(want.imag))
+
+
+def test_mirror_codeword_reverses_and_conjugates():
+    for index in range(64):
+        mirror, turns = engine.mirror_codeword(index)
+        reversed_conjugate = -plcp.CODEWORD_EXPONENTS[index][::-1] & 3
+        assert list(reversed_conjugate) == list((plcp.CODEWORD_EXPONENTS[mirror] + turns) & 3)

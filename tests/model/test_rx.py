@@ -153,3 +153,22 @@ def test_event_latencies_do_not_change_the_bytes(latencies):
     last_beat = frame.training_symbol + 5 * 11 + 10 + train
     assert (frame.switch_chip - frame.first_symbol) % 11 == 0
     assert last_beat + 11 <= frame.switch_chip < last_beat + 22
+
+
+SEVERE_PROFILE = (1.0, 0.29j, 0.78, 0.5j)
+
+
+@pytest.mark.parametrize("options", [dict(look_ahead=True), dict(tap_estimate="least_squares")])
+def test_fixes_of_the_late_offset_losses_decode_without_noise(options):
+    channel = Channel.multipath(SEVERE_PROFILE, ALTERNATE_PHASES)
+    _, samples = send(PSDU, plcp.RATE_11M, "short", channel, np.random.default_rng(4))
+    found = decode(samples, Config(**options))
+    assert [(frame.status, frame.data) for frame in found] == [("ok", PSDU)]
+
+
+def test_look_ahead_helps_over_the_severe_channel():
+    channel = Channel.multipath(SEVERE_PROFILE, ALTERNATE_PHASES, snr_db=6)
+    plain = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config())
+    ahead = count_errors(plcp.RATE_11M, "long", channel, 5, 9, Config(look_ahead=True))
+    assert plain.lost == ahead.lost == 0
+    assert 4 * ahead.bit_errors < plain.bit_errors

@@ -166,3 +166,14 @@ def test_long_sync_seen_on_long_preambles_only(seed):
                 assert frame.long_sync_symbol == backend.LONG_FIRST_BIT - 1
             else:
                 assert frame.long_sync_symbol is None
+
+
+def test_least_squares_taps_are_exact_without_noise():
+    frame = tx.build_frame(b"\x00", plcp.RATE_1M, "long")
+    samples = exact_samples(frame.chips, 100)
+    training = trainer.train(samples, 0, 100 + lanes.PEAK_LAG + 11 * 30)
+    h_re, h_im = trainer.least_squares_taps(samples, training.first_symbol, training.decisions)
+    want_re, want_im = exact_taps()
+    sign = 1 if h_re[0, MAIN_TAP] * want_re[0, MAIN_TAP] > 0 else -1
+    assert np.array_equal(h_re, sign * want_re)
+    assert np.array_equal(h_im, sign * want_im)
