@@ -203,6 +203,34 @@ late-offset:
 	done; \
 	echo "late-offset: $$(( $(words $(LATE_SEEDS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
+# The same run with a probe bound into the design, which records the samples,
+# the taps that the pattern builder reads and every CCK codeword's chips,
+# pattern entry and decision. The reference model then decides each codeword
+# again, and once more with each fix that was tried. A seed that loses a
+# frame still counts here, but one that ends without the bench's verdict or
+# without a probe file stops the target. Outside CI.
+LATE_PROBE_SEEDS ?= $(shell seq 1 64)
+LATE_PROBE_OUT := $(B)/late_offset_probe
+
+.PHONY: late-offset-probe
+late-offset-probe:
+	@mkdir -p $(LATE_PROBE_OUT)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	  $(DESIGN_JSON) $(wildcard tb/models/*.sv) > $(LATE_PROBE_OUT)/bench.f
+	@echo tb/cckrx_late_probe.sv >> $(LATE_PROBE_OUT)/bench.f
+	@for seed in $(LATE_PROBE_SEEDS); do \
+	  log=$(LATE_PROBE_OUT)/seed_$$seed.log; \
+	  rm -f $(LATE_PROBE_OUT)/seed_$$seed.txt; \
+	  $(call bench_run,$(LATE_PROBE_OUT)/bench.f,cckrx_tb,$$seed,+test=isi_late_random +seed=$$seed +show_frames +probe_file=$(LATE_PROBE_OUT)/seed_$$seed.txt,$$log); \
+	  if ! grep -qxE 'BENCH (PASS|FAIL)' $$log || ! test -s $(LATE_PROBE_OUT)/seed_$$seed.txt; then \
+	    echo "seed $$seed: no verdict or no probe file, see $$log"; exit 1; \
+	  fi; \
+	done
+	@echo "late-offset-probe: $(words $(LATE_PROBE_SEEDS)) bench runs in $(LATE_PROBE_OUT)"
+	@python3 model/late_offset.py replay $(LATE_PROBE_SEEDS:%=$(LATE_PROBE_OUT)/seed_%.txt) \
+	  | tee $(LATE_PROBE_OUT)/replay.txt; test $${PIPESTATUS[0]} -eq 0
+	@python3 model/late_offset.py errors | tee $(LATE_PROBE_OUT)/errors.txt; test $${PIPESTATUS[0]} -eq 0
+
 # landing checks: model, documents, unit benches, the sign-off bench, and the
 # flow through placement with its floorplan, early and equivalence checks
 ci:
