@@ -143,7 +143,9 @@ inputs of the project's own scripts are registered as planted faults in
 `signoff/cckrx.toml`, so every whole run confirms that each one still fails.
 
 Outside the bench: `make late-offset` (random payloads over the severe-ISI
-channel, review row R19), `make random-start` (bench runs from random flop
+channel, review row R19), `make late-offset-probe` (the same runs with a
+probe of the engine, replayed in the reference model with the two fixes
+that were tried), `make random-start` (bench runs from random flop
 start values, which every RTL assertion must survive) and `make xcheck`
 (the four-state reset check).
 
