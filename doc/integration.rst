@@ -21,6 +21,47 @@ the delivered database. The open items are listed in the README.
 Figures that rest on the SRAMs' typical-only timing and power views are marked as estimates.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes one function. A header whose SIGNAL gives 5.5 or 11
+Mb/s and whose SERVICE bit 3 is set (PBCC) is a header failure: no word of
+the frame reaches the stream, ``HDR_FAIL`` of the channel counts it,
+``IRQ_STATUS`` bit 1 is set, and the channel searches again. Release 1.0
+decoded such a frame as CCK and sent its wrong bytes to the MAC. The
+interface description's event table and the specification's Header
+section give the rule in the release 1.1 sources.
+
+The change is an ECO on the routed release 1.0 database (one gate, four
+nets routed again), so nothing at the block's edge moves. The sign-off
+frozen check held the ports, pins, pin order, outline, placement and clock
+tree of release 1.0 on the ECO's layout. For the integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.1 against release 1.0
+   * - ``cckrx.lef``
+     - the same file, byte for byte
+   * - pins (``make views-check``, ``pins.txt``)
+     - the same 1,360 pins with the same shapes
+   * - ``cckrx_slow.lib``, ``cckrx_typical.lib``, ``cckrx_fast.lib``
+     - the same arcs and pins; the cell area is 0.102 um2 larger (the new gate), and some table entries differ by at most 0.02 ps in the last digit
+   * - port arcs (``make views-check``, ``port_arcs.txt``)
+     - the same table, line for line
+   * - ``cckrx.gds``, ``cckrx.def``, ``cckrx.v``, ``cckrx.spef``
+     - one more cell and four changed nets in the header check
+
+The views of both releases were built in this workspace on the databases
+that commit f256abe's flow rebuilds: ``make views`` for release 1.1, and
+``make views VIEWS_IN=build/final VIEWS_OUT=build/views_1_0`` for release
+1.0, each read back by ``make views-check`` (both passed). The figures in
+the sections below are release 1.0's, and the ECO leaves them as they
+are, since it touches no clock tree, port path or supply.
+
+
 Pins
 ====
 
@@ -510,12 +551,13 @@ Run r08, which had no ECO stage yet, had +1.9 ps at FF.
 Views
 =====
 
-``make views`` writes the hand-off views from the final database into
-``build/views/``, and ``make views-check`` reads them back. The views are
-built from a checkout and are not kept in the repository. ``make views``
-rebuilds every view, and first every stage before it whose inputs have
-changed. ``VIEWS_IN`` names the folder of the final layout when it is not
-``build/final/``.
+``make views`` writes the hand-off views from release 1.1's final database
+(``build/v1.1/final/``) into ``build/views/``, and ``make views-check``
+reads them back. The views are built from a checkout and are not kept in
+the repository. ``make views`` rebuilds every view, and first every stage
+before it whose inputs have changed, release 1.0's and the ECO included.
+``VIEWS_IN`` names another final folder, such as release 1.0's
+``build/final/``, and ``VIEWS_OUT`` another output folder.
 
 .. list-table::
    :header-rows: 1
@@ -557,5 +599,5 @@ channelizer must remove both offsets. Only the post-cursor ISI on the first
 three chips of a CCK codeword is removed, and the trained filter spans two
 chips before the strongest path to five after it. The tap trainer serves
 one channel at a time, so of the preambles that start together only some
-are trained. PBCC frames are decoded as CCK, and only the MAC's frame check
-sequence catches them.
+are trained. PBCC is not decoded: from release 1.1 a PBCC frame at 5.5 or
+11 Mb/s ends as a header failure, and release 1.0 decoded it as CCK.
