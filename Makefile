@@ -321,6 +321,28 @@ clock-report: $(B)/final/cckrx.gds
 hold-area: $(B)/final/cckrx.gds
 	python3 scripts/hold_area.py --def $(B)/final/cckrx.def
 
+# Hold buffers of the hold ECO's database by the pin they protect, with the
+# hold slack of those pins with them and without each group of them. It is
+# informational and no part of the sign-off. It reads the database as it
+# stands and never rebuilds it. The first run splits the buffers, then one
+# run for each group and one for all of them takes those buffers out.
+HOLD_IN ?= $(B)/eco
+HOLD_PREFIX ?= hold
+HOLD_OUT ?= $(B)/hold_buffers
+
+.PHONY: hold-buffers
+hold-buffers:
+	@rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_OUT)
+	@HOLD_PREFIX=$(HOLD_PREFIX) $(call pnr_run,scripts/hold_buffers.tcl,$(HOLD_IN),$(HOLD_OUT),); status=$$?; \
+	  grep -h "^hold_buffers:" $(HOLD_OUT)/hold_buffers.log; test $$status -eq 0
+	@failed=0; \
+	for group in $$(cat $(HOLD_OUT)/groups.txt) all; do \
+	  mkdir -p $(HOLD_OUT)/without_$$group; \
+	  HOLD_PREFIX=$(HOLD_PREFIX) HOLD_REMOVE=$$group $(call pnr_run,scripts/hold_buffers.tcl,$(HOLD_IN),$(HOLD_OUT)/without_$$group,) || failed=$$((failed + 1)); \
+	  grep -h "^hold_buffers: \(removing\|without\|all\|ERROR\)" $(HOLD_OUT)/without_$$group/hold_buffers.log; \
+	done; \
+	test $$failed -eq 0
+
 vt-share: $(B)/final/cckrx.gds
 	python3 scripts/vt_share.py --def $(B)/final/cckrx.def
 

@@ -165,7 +165,10 @@ floorplan, placement, clock trees, routing, the hold ECO and the GDS) and
 runs the clock report, the whole sign-off command (`SIGNOFF_FLAGS` passes
 `--record` or `--release`), then the project's own scripts (`make scripts`:
 clock targets and skew schedule, hold-buffer area, threshold-voltage share,
-floorplan and chains, scan shift on the final netlist). `make views` writes
+floorplan and chains, scan shift on the final netlist). `make hold-buffers`
+splits the hold buffers of the hold ECO's database by the pin that they
+protect and times those pins with and without them; it is no part of the
+sign-off. `make views` writes
 the hand-off views and `make views-check` reads them back; the integration
 notes are `doc/integration.rst`.
 
@@ -184,7 +187,7 @@ clean checkout creates it.
 | `model/` | the bit-accurate reference model |
 | `constraints/` | SDC for `func` and `scan_shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, hold ECO, GDS and view scripts, and the skew schedule |
-| `scripts/` | the project's own checks of the targets that the sign-off command does not measure, the view read-back and the floorplan picture |
+| `scripts/` | the project's own checks of the targets that the sign-off command does not measure, the view read-back, the hold-buffer breakdown and the floorplan picture |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
