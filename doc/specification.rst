@@ -864,8 +864,8 @@ trained.
      - short on channels 0, 4, 8, 10 and 12, each held until the one before has sent 200 chips
      - all five
    * - ``backpressure``
-     - short on channels 0, 5, 2 and 3 after 20, 30, 39 and 47 idle chips, then channels 4 and 1
-     - 0, 1, 3, 4 and 5
+     - short on channels 0, 5, 2 and 3 after 20, 30, 39 and 47 idle chips, then channels 4 and 1, then channels 0, 3, 2 and 5 again
+     - 0 to 5, channel 2 on its second preamble
 
 In the workload run channels 4 and 5 are taken first, and channel 0, which
 is detected one block later, follows within its 16 symbols. The short
@@ -876,9 +876,13 @@ that follow the bad headers start five short preambles together once more,
 and again only channels 4 and 5 are trained. In the multipath run
 channels 1 and 2 are detected one block after channels 4 and 5, so channel
 1 is taken third and channel 2 runs out of its 16 symbols. In the
-backpressure run channel 2 reaches its start search one chip after channel
-3's training ends, so it goes back to the queue and channel 5 is taken at
-once.
+backpressure run the bench holds channel 2's samples at the last chip of its
+16 symbols until channel 3's training has ended. Channel 2 is then taken at
+its deadline whatever the phase of the chip clock, fails the start search
+on its next beat and goes back to the queue, and channel 5 is taken at
+once. Channels 2 and 5 then lag the others by about 100 chips, so their
+second preambles are trained after channel 3's with several symbols to
+spare.
 
 Short and long preambles compete only within the first 16 symbols, while
 the long ones are not yet known, so a long channel can take a turn that a

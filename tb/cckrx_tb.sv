@@ -1834,6 +1834,7 @@ module cckrx_tb;
     int stall_chans [4];
     int late_chans [2];
     int trained;
+    int early;
 
     power_on();
     tready_percent = 100;
@@ -1874,10 +1875,27 @@ module cckrx_tb;
       hold_after(c, 0, stalled[0].frame.psdu_start);
     end
 
+    // Channel 2 stops at the last chip of its 16 symbols and channel 5 one
+    // chip short of its own, until channel 3 has sent 100 chips past its
+    // switch at chip 316. The trainer then takes channel 2 exactly at its
+    // deadline, however the beats fall against the core clock. Channel 5
+    // waits 16 more beats of channel 2, so that it is taken before its next
+    // beat. Channels 2 and 5 then lag the others by about 100 chips, and
+    // their second preambles queue behind channel 3's with four symbols or
+    // more to spare.
+    beat_limit[2] = 132 + 11 * 15 + 1;
+    beat_limit[5] = 134 + 11 * 15;
+    wait (beats_offered[3] >= 316 + 100);
+    beat_limit[2] = -1;
+    wait (beats_offered[2] >= 132 + 11 * 15 + 16);
+    beat_limit[5] = -1;
+
     // hold tready low from the first PSDU chip until every word is due
     wait_chips(stalled[0].item, stalled[0].frame.psdu_start);
     note("tready held low while four 11 Mb/s frames run");
     tready_hold_low = 1;
+    check_trained_taps('{5}, early, 1);
+    if (early != 1) fail("channel 5 was not trained on its first preamble");
     foreach (stalled[i]) wait_chips(stalled[i].item, stalled[i].frame.psdu_start + 10 * 32 + 200);
     tready_hold_low = 0;
     note("tready released");
@@ -1885,11 +1903,11 @@ module cckrx_tb;
     foreach (stalled[i]) require_dropped(stalled[i]);
     check_frames();
 
-    // Channel 5 keeps the taps of its stalled frame. Channel 2 is left out,
-    // because whether its second preamble is trained rests on a few beats.
-    check_trained_taps('{0, 1, 3, 4, 5}, trained, 1);
+    // Channel 5 was checked on the taps of its first preamble. Channel 2's
+    // come from its second.
+    check_trained_taps('{0, 1, 2, 3, 4}, trained, 1);
     if (trained != 5)
-      fail($sformatf("channels %b of 5 to 0 trained, expected 111x11", trained_mask[5:0]));
+      fail($sformatf("channels %b of 5 to 0 trained, expected 111111", trained_mask[5:0]));
 
     run_overrun();
     check_frames();

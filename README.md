@@ -120,9 +120,7 @@ Open:
   40.0 s in CI of commit f1c95f0 beside CI's own flow steps, against the
   40 s they keep to.
 - Six mutants survive, within both bars (run record r13, each with its
-  reason). In the backpressure run the two simulators disagree on whether
-  channel 2's second preamble is trained, so the run leaves channel 2
-  unchecked; the cause was not looked into.
+  reason).
 - Carrier and chip-timing tracking is not in the design (a known limit of
   the receiver, in the specification's Known limits).
 
@@ -135,8 +133,11 @@ the bench check on a quiet machine (commit 9cb5254), and 41.6 s at commit
 92b8902 in CI beside the release run's checks (40.0 s at commit f1c95f0,
 beside CI's own flow steps). The workload and multipath
 runs check the exact set of trained channels, and the workload and
-backpressure runs set trainer deadlines one chip apart. The isi run fails when the ISI canceller is
-disabled, isi_late fails on the engine fault of review row R18, and
+backpressure runs set trainer deadlines one chip apart. The backpressure
+run holds channel 2's samples at its trainer deadline, so its trained
+channels do not depend on the phase of the chip clock, and seeds 1 to 32
+gave the same trainer decisions in both simulators. The isi run fails when
+the ISI canceller is disabled, isi_late fails on the engine fault of review row R18, and
 lowlevel drives exact low-level signals so that single bits of window
 slots, lanes and pattern banks decide its checks. These faults and the bad
 inputs of the project's own scripts are registered as planted faults in
