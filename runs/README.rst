@@ -23,6 +23,7 @@ r10     1d678ad                  whole sign-off  +22.0    0.0      +18.8 FF  non
 r11     9cb5254                  stopped         --       --       --        --          --     --          --
 r12     e979b13 (ECO of r10)     sign-off, part  +22.0    0.0      +18.8 FF  none        0 rt   137,908     21,776 (standard cells)
 r13     5de034b (release 1.0)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,908     21,776 (standard cells)
+r14     ad4809e (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,909     21,776 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -32,8 +33,9 @@ on the DRC column is the deck's count of rules beyond stock. From r05 on,
 WNS and hold are the sign-off command's; "fl" is the flow's own extraction.
 r09 and r11 were whole runs that were stopped (their record says why), and
 r12 ran the sign-off command's checks but routing and clocks. r13 is the
-release run, made with ``--release``, and its database equals r12's. The
-records:
+release run, made with ``--release``, and its database equals r12's. r14
+is release 1.1's configuration alone, on the ECO of r13's database, made
+with ``--record``. The records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
@@ -45,3 +47,4 @@ records:
 - ``r08_r18_whole_signoff.rst``: the engine fix of review row R18, the whole run on its database, and the mutants' survivors.
 - ``r10_hold_eco_whole_signoff.rst``: runs r09 to r12, the hold ECO, the mutant check running again, and the whole run r10.
 - ``r13_release_signoff.rst``: the release run of release 1.0, the mutants after it, and the three attempts on the late-offset losses.
+- ``r14_release_1_1_eco.rst``: release 1.1 as an ECO on the release 1.0 database, its record run, the hold buffers by the pin they protect, the worst paths, the backpressure run's two simulators and the late-offset probe remade.

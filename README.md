@@ -11,34 +11,45 @@ flat timing across a hierarchy does not apply.
 
 ![floorplan](doc/layout_floorplan.png)
 
-The picture is the final database of the release run r13 (commit
-5de034b), drawn by `make floorplan-picture` without wires or supply
-straps: the north band with the tap store and the four chip buffers, the
-pass-through corridor with its two register stages at the west and east
-edges, the five pattern memories, and the decision engine and back end in
-the south band. The routed layout with its straps is
-`doc/layout_routed.png`, which `make final` draws with the GDS (run r13).
+The picture is release 1.1's final database from run r14 (commit
+ad4809e), drawn by `make floorplan-picture FINAL=build/v1.1/final` without
+wires or supply straps: the north band with the tap store and the four
+chip buffers, the pass-through corridor with its two register stages at
+the west and east edges, the five pattern memories, and the decision
+engine and back end in the south band. Release 1.0's looks the same but
+for one gate. The routed layout with its straps is `doc/layout_routed.png`,
+which `make v1.1-final` draws with the GDS (run r14).
 
 ## Status
 
-The release run r13 (release commit 5de034b, `make signoff` from a clean
-clone with an empty `build/`, with `--release`) gave **SIGNOFF PASS**, and
-the project's own scripts passed after it (`scripts: 0 failed`). By the
-sign-off command, the block is signed off at that commit. One of the
-project's own checks is still open: `make late-offset` loses a codeword in
-2 of 256 late frames (the row `late_offset_losses` in `signoff/pending`,
-review row R19). Release 1.0 is therefore not signed off as a release
-until that row is closed.
+Release 1.0 (commit 5de034b) was signed off by the sign-off command in
+its release run r13: SIGNOFF PASS at the release bars, with the project's
+own scripts passing. One of the project's own checks is still open: `make
+late-offset` loses a codeword in 2 of 256 late frames (the row
+`late_offset_losses` in `signoff/pending`, review row R19), so release 1.0
+is not signed off as a release.
 
-The RTL was frozen at commit 62b225d. Two changes followed for failing
+Release 1.1 rejects PBCC headers (a header at 5.5 or 11 Mb/s with SERVICE
+bit 3 set fails like a bad header). It is built as a functional ECO on the
+release 1.0 database: release 1.0's RTL, scripts and configuration stay as
+they are and `make` still rebuilds its database, the 1.1 changes to the
+RTL, model, testbench and specification are the patch
+`eco/cckrx_1_1.patch`, which make applies to a copy under `build/v1.1/`,
+and `flow/eco_pbcc.tcl` adds one gate to the routed 1.0 database and
+routes four nets again. Its own sign-off configuration is
+`signoff/cckrx_1_1.toml`. Run r14 (commit ad4809e) wrote release 1.1's
+record: **SIGNOFF PASS** of `cckrx-1.1` (30 checks passed), and the project's
+scripts passed on both final databases. Release 1.1's release run (`make signoff` with
+`--release`, both configurations side by side from a clean clone) has not
+been made yet, so release 1.1 is not released.
+
+The RTL was frozen at commit 62b225d, with two later changes for failing
 tests (commit 6b52fdb, review row R18, and the function-keeping rewrite of
 two writes for the mutant check, proved equal to the frozen units by `make
-equiv-units`), and the RTL assertions now wait for the reset. The outline
-is fixed (die 282.80 x 218.70 um, core 278.48 x 214.38 um). The two
-commits after the release, b766894 and 92b8902, change only the testbench
-and the specification's table of trained channels (four more mutants
-caught), the documents and the run records; no RTL, constraint or flow
-script changed after it.
+equiv-units`). The outline is fixed (die 282.80 x 218.70 um, core 278.48 x
+214.38 um). The commits after release 1.0 change the testbench, the
+documents, the run records and the make targets, and add release 1.1 as
+above; no RTL, constraint or flow script of release 1.0 changed.
 
 ## Release
 
@@ -64,37 +75,47 @@ now listed under Requirements, and `make signoff` checks for them before
 it builds anything (`make check-needs`, which fails with the list of what
 is missing).
 
+Release 1.1 has its configuration and record (run r14) but no release run
+yet. Its release is the commit that follows, with `make signoff
+SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release` from a clean clone with an empty
+`build/`: release 1.0 rebuilt, the ECO applied, both configurations run
+side by side against `runs/signoff.csv`, and the scripts on both final
+databases.
+
 ## Targets
 
-Figures come from the release run r13 (commit 5de034b), as the run column
-says. Its database equals that of r12 (the hold ECO of commit e979b13 on
-r10's database), and its placed and routed layouts equal r10's, byte for
-byte. The sign-off figures that `runs/signoff.csv` records are r10's; r13
-read them within the command's 2%.
+The release 1.0 column gives the release run r13 (commit 5de034b), whose
+database equals that of r12 (the hold ECO of commit e979b13 on r10's
+database) and whose placed and routed layouts equal r10's, byte for byte;
+`runs/signoff.csv` holds r10's figures for it, which r13 read within the
+command's 2%. The release 1.1 column gives run r14 (commit ad4809e), the
+ECO on that database with its own configuration and record; release 1.1
+has not had its release run yet.
 
-| target (the specification's) | limit | measured | run |
-|---|---|---|---|
-| core clock with OCV, extracted | 888.9 ps | setup +22.0 ps at SS, hold +18.8 ps at FF | r13, sign-off slack check |
-| hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 18.8 ps (r08: 1.9 ps) | r13, sign-off goals |
-| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | r13, sign-off slack check |
-| slew, capacitance, fanout | Liberty limits | every item passed, worst slew 299.9 ps against 320 ps (r10: 9 pins of one scan_en net over the limit) | r13, sign-off electrical check |
-| codeword loop, decision to decision | at most 12 cycles | 11 cycles (RTL assertion on every CCK codeword) | engine unit tests, bench |
-| lanes' capacity | at least 4.6 complex MACs/ns | 5.63 at saturation (4.58 carried at the full band) | r13, bench workload |
-| lanes | 5 to 8 | 5 | r01, r02 |
-| size | about 51,000 cells planned; at most 153,000 synthesized | 105,418 synthesized, 137,908 placed with the tree, repair and hold buffers | r13, sign-off size check and `make vt-share` |
-| outline | 1.3:1, long side east-west, 52% | die 282.80 x 218.70 um (61,848 um2), core 278.48 x 214.38 um, 1.30:1, 52.13% | r13, sign-off goals and floorplan log |
-| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the final DEF | r13, `make check-final` |
-| SLVT share | at most 28% of cells | 7.8% | r13, `make vt-share` |
-| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | r13, sign-off slack check |
-| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 303.6 ps, 37.8 ps, all six within 24 ps of plan at SS and 13 ps at FF (`flow/skew_schedule.csv`) | r10, and r13 line for line, `make clock-report` |
-| hold buffers | under 10% of standard-cell area | 7.85% | r13, `make hold-area` |
-| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 94.0 mW (estimates: typical-only SRAM views) | r13, sign-off power and ir checks |
-| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | r13, sign-off routing check |
-| DRC | no marker beyond the rules that stock blocks break | none on 128 of 638 windows | r13, sign-off drc check |
-| LVS | clean | every item passed | r13, sign-off lvs check |
-| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | r13, `make scan-shift` on the final netlist |
-| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches (98.04% with the bench of commit 92b8902) | r13, sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 in r13; 27 of 30, 17 of 20 with the bench of commit 92b8902 | r13, and CI of a clean clone of 92b8902 |
+| target (the specification's) | limit | release 1.0, r13 | release 1.1, r14 | check |
+|---|---|---|---|---|
+| core clock with OCV, extracted | 888.9 ps | setup +22.0 ps at SS, hold +18.8 ps at FF | the same | sign-off slack check |
+| hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 18.8 ps (r08: 1.9 ps) | 18.8 ps | sign-off goals |
+| cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | the same | sign-off slack check |
+| slew, capacitance, fanout | Liberty limits | every item passed, worst slew 299.9 ps against 320 ps (r10: 9 pins of one scan_en net over the limit) | every item passed | sign-off electrical check |
+| codeword loop, decision to decision | at most 12 cycles | 11 cycles (RTL assertion on every CCK codeword) | the same RTL | engine unit tests, bench |
+| lanes' capacity | at least 4.6 complex MACs/ns | 5.63 at saturation (4.58 carried at the full band) | the same | bench workload |
+| lanes | 5 to 8 | 5 (r01, r02) | 5 | synthesis |
+| size | about 51,000 cells planned; at most 153,000 synthesized | 105,418 synthesized, 137,908 placed with the tree, repair and hold buffers | 105,281 in the 1.1 RTL's synthesis (the equivalence reference), 137,909 placed | sign-off size check, `make vt-share` |
+| ECO of release 1.1 | goals in the specification, Changes after release: at most 6 cells added, 8 removed, 12 nets routed again | -- | 1 cell added, none removed, resized or moved, 4 nets routed again; ports, pins, pin order, outline, placement, clock tree and layers V5 to M9 unchanged | sign-off frozen check and goals |
+| outline | 1.3:1, long side east-west, 52% | die 282.80 x 218.70 um (61,848 um2), core 278.48 x 214.38 um, 1.30:1, 52.13% | the same (frozen) | sign-off goals, floorplan log |
+| pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the final DEF | the same | `make check-final` |
+| SLVT share | at most 28% of cells | 7.8% | 7.8% | `make vt-share` |
+| port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | the same | sign-off slack check |
+| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 303.6 ps, 37.8 ps, all six within 24 ps of plan at SS and 13 ps at FF (`flow/skew_schedule.csv`; r10, and r13 line for line) | the same | `make clock-report` |
+| hold buffers | under 10% of standard-cell area | 7.85% (21,197 buffers, split by the pins they protect in run record r14) | 7.85% | `make hold-area` |
+| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 94.0 mW (estimates: typical-only SRAM views) | worst rail 1.98% at 93.99 mW | sign-off power and ir checks |
+| signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation, every routing item passed | the same | sign-off routing check |
+| DRC | no marker beyond the rules that stock blocks break | none on 128 of 638 windows | the same | sign-off drc check |
+| LVS | clean | every item passed | every item passed | sign-off lvs check |
+| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | 16 chains, 30,200 flops, every chain shifts | `make scan-shift` on the final netlist |
+| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | 98.86%, 98.04% | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20; 27 of 30, 17 of 20 with later benches (CI of 92b8902) | 26 of 30, 17 of 20; 27 of 30, 17 of 20 with the bench of commit 45ade20 | sign-off mutants check |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -109,28 +130,48 @@ margin; scan chains with a shift simulation through each; clock trees with
 the skew schedule measured on the final database; the supply grid with DRC
 clean beyond the stock classes; the four-state reset check and the
 random-start runs; the planted faults as sign-off faults; the hand-off
-views with their read-back (`make views`, `make views-check`, both run on
-r13's database) and the integration notes (`doc/integration.rst`); SIGNOFF
-PASS from one whole run from a clean build (r13, at the release bars), with
-the project's scripts passing. The flow repeats exactly: r13's placed and
-routed layouts equal r10's byte for byte, so the pins that
-`doc/integration.rst` gives are those of the release.
+views with their read-back and the integration notes
+(`doc/integration.rst`); SIGNOFF PASS of release 1.0 from one whole run
+from a clean build (r13, at the release bars), with the project's scripts
+passing. Release 1.1's ECO, its configuration and its record: SIGNOFF PASS
+of `signoff/cckrx_1_1.toml` in run r14 with `--record`, the project's
+scripts passing on both final databases, and the views of both releases
+compared (`doc/integration.rst`, Release 1.1). The hold buffers are split
+by the pin they protect and the worst paths are named (run record r14).
+The backpressure run's two simulators now agree, and the late-offset probe
+and the two fixes tried in the model are remade by `make
+late-offset-probe`.
 
 Open:
 
+- Release 1.1's release run: `make signoff SIGNOFF_JOBS=3
+  SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/`, both
+  configurations side by side. Until it passes, release 1.1 is not
+  released.
 - Late-offset losses (`signoff/pending`): `make late-offset` loses a
   codeword in 2 of 256 late frames (0 of 256 fitting) over 32 seeds, and
   fails at seeds 12 and 23 as a listed miss. The cause is the ISI from the
   next codeword, which the canceller does not remove (review row R19).
-  Three attempts are in run record r13; the one that keeps both codewords,
-  a look-ahead decision, needs a change of the architecture. Release 1.0 is
-  not signed off as a release while this row is open.
+  Three attempts are in run records r13 and r14; the one that keeps both
+  codewords, a look-ahead decision, needs a change of the architecture.
+  Neither release is signed off as a release while this row is open.
 - The bench's eleven runs took 33.6 s on a quiet machine (commit 9cb5254),
-  but 41.6 s in CI of commit 92b8902 beside the release run's checks and
-  40.0 s in CI of commit f1c95f0 beside CI's own flow steps, against the
-  40 s they keep to.
-- Six mutants survive, within both bars (run record r13, each with its
-  reason).
+  but 40 s and more beside other checks (41.6 s in CI of commit 92b8902,
+  40 s in the 1.1 bench check of commit 45ade20), against the 40 s they
+  keep to.
+- Mutants within both bars, with survivors 8, 10 and 23 (all) and 96, 106
+  and 108 (control) in both releases' benches. Mutant 10 has no test: an
+  attempt found no input that lets its one-sixteenth error of the
+  trainer's switch angle reach an output, and the others' reasons are
+  arguments, not proofs (run record r13).
+- The wait branch of the pattern builder's write (a rebuild that meets a
+  read of the same bank) is covered only when the chip clock's phase
+  against the core clock allows it: release 1.0's bench covers it in the
+  team's simulator and not in the sign-off command's, so branch coverage
+  reads 97.94% there and 98.04% with release 1.1's bench. A deliberate
+  case was tried and did not make it independent of the phase.
+- The hold stage's 21,197 buffers hold 83% scan-input buffers that mostly
+  pay for margin (run record r14); an area and power recovery is not made.
 - Carrier and chip-timing tracking is not in the design (a known limit of
   the receiver, in the specification's Known limits).
 
@@ -153,6 +194,13 @@ slots, lanes and pattern banks decide its checks. These faults and the bad
 inputs of the project's own scripts are registered as planted faults in
 `signoff/cckrx.toml`, so every whole run confirms that each one still fails.
 
+Release 1.1's bench (in `eco/cckrx_1_1.patch`) adds to the hdrfail run an
+11 Mb/s PBCC header on channel 4 while channels 0 and 8 decode: no word of
+it may reach the stream, `HDR_FAIL` of channel 4 and `IRQ_STATUS` bit 1 are
+checked, then the same header with SERVICE bit 3 clear must decode, and
+channel 8's 2 Mb/s frame carries bit 3 and must decode too. It fails on
+release 1.0's RTL and on the planted fault `pbcc_check_removed`.
+
 Outside the bench: `make late-offset` (random payloads over the severe-ISI
 channel, review row R19), `make late-offset-probe` (the same runs with a
 probe of the engine, replayed in the reference model with the two fixes
@@ -168,22 +216,31 @@ random-start runs, the sign-off command's lock, design, bench, coverage and
 mutants checks, then the flow through placement with the floorplan check,
 the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
-against the RTL. Clean clones of the release commit 5de034b and of
-commits 92b8902 and f1c95f0 passed it with an empty HOME (11 of 11 steps
-each); the commits after f1c95f0 change only the README and run record
-r13.
+against the RTL. It also applies release 1.1's patch, runs 1.1's model
+tests and documents, and the sign-off command's lock, design and bench
+checks on release 1.1's configuration. A clean clone of commit f2338e1
+passed it with an empty HOME (14 of 14 steps in 17 minutes).
 
-`make signoff` rebuilds the design from the RTL to GDS (synthesis,
-floorplan, placement, clock trees, routing, the hold ECO and the GDS) and
-runs the clock report, the whole sign-off command (`SIGNOFF_FLAGS` passes
-`--record` or `--release`), then the project's own scripts (`make scripts`:
-clock targets and skew schedule, hold-buffer area, threshold-voltage share,
-floorplan and chains, scan shift on the final netlist). `make hold-buffers`
+`make signoff` first checks the commands and packages (`make
+check-needs`), then rebuilds release 1.0 from the RTL to GDS (synthesis,
+floorplan, placement, clock trees, routing, the hold ECO and the GDS),
+makes release 1.1's sources (`make v1.1-sources`), their synthesis as the
+equivalence reference (`make v1.1-synth`) and the ECO on the 1.0 database
+with its GDS (`make v1.1-final`). It writes both clock reports, runs the
+sign-off command on `signoff/cckrx.toml` and `signoff/cckrx_1_1.toml` side
+by side (`SIGNOFF_CONFIGS` picks them, `SIGNOFF_JOBS` is each run's share,
+`SIGNOFF_FLAGS` passes `--record` or `--release`), then the project's own
+scripts on both final databases (`make scripts`, with `FINAL` naming the
+final folder: clock targets and skew schedule, hold-buffer area,
+threshold-voltage share, floorplan and chains, scan shift on the final
+netlist). `make v1.1-equiv` proves release 1.1's final netlist equal to
+its RTL. `make hold-buffers`
 splits the hold buffers of the hold ECO's database by the pin that they
 protect and times those pins with and without them; it is no part of the
-sign-off. `make views` writes
-the hand-off views and `make views-check` reads them back; the integration
-notes are `doc/integration.rst`.
+sign-off. `make views` writes release 1.1's hand-off views (`VIEWS_IN`
+and `VIEWS_OUT` name another final folder and output) and `make
+views-check` reads them back; the integration notes are
+`doc/integration.rst`.
 
 ## Requirements
 
