@@ -422,15 +422,17 @@ $(V11)/design.json: $(V11)/sources.sha256
 	  $(V11)/src/design.json $(V11)/src $@
 
 # release 1.1's RTL synthesized as release 1.0's, the reference of the
-# equivalence check
-V11_SYNTH_INPUTS = $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES)
+# equivalence check. Its stamp hashes the copy's RTL files, so a change of
+# the patch outside the RTL does not synthesize again.
 v1.1-synth: $(V11)/synth/cckrx.v
 
-$(V11)/synth/inputs.sha256: $(V11_SYNTH_INPUTS) FORCE
-	$(call stamp,$@,$(V11_SYNTH_INPUTS),$(SYNTH_VERSION))
+$(V11)/synth/inputs.sha256: $(V11)/design.json tools/synth.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(V11)/design.json > $(@D)/rtl_files.txt
+	@{ echo '$(SYNTH_VERSION)'; sha256sum $$(cat $(@D)/rtl_files.txt) tools/synth.tcl flow/settings.tcl $(SDC_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(V11)/synth/cckrx.v: $(V11)/synth/inputs.sha256 $(V11)/design.json
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(V11)/design.json > $(V11)/synth/rtl_files.txt
+$(V11)/synth/cckrx.v: $(V11)/synth/inputs.sha256
 	$(call synth_run,$(V11)/synth/rtl_files.txt,$(V11)/synth)
 	@grep -h "FLOW-040" $(V11)/synth/synth.log
 
