@@ -155,10 +155,11 @@ Open:
   Three attempts are in run records r13 and r14; the one that keeps both
   codewords, a look-ahead decision, needs a change of the architecture.
   Neither release is signed off as a release while this row is open.
-- The bench's eleven runs took 33.6 s on a quiet machine (commit 9cb5254),
-  but 40 s and more beside other checks (41.6 s in CI of commit 92b8902,
-  40 s in the 1.1 bench check of commit 45ade20), against the 40 s they
-  keep to.
+- The bench's eleven runs took 33.6 s on a quiet machine (commit 9cb5254)
+  and 35.6 s (release 1.0's bench) and 34.7 s (release 1.1's) in CI of
+  commit b75ad1e, but 40 s and more beside heavier checks (41.6 s in CI of
+  commit 92b8902, 40 s in a 1.1 bench check beside run r14), against the
+  40 s they keep to.
 - Mutants within both bars, with survivors 8, 10 and 23 (all) and 96, 106
   and 108 (control) in both releases' benches. Mutant 10 has no test: an
   attempt found no input that lets its one-sixteenth error of the
@@ -218,8 +219,11 @@ the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
 against the RTL. It also applies release 1.1's patch, runs 1.1's model
 tests and documents, and the sign-off command's lock, design and bench
-checks on release 1.1's configuration. A clean clone of commit f2338e1
-passed it with an empty HOME (14 of 14 steps in 17 minutes).
+checks on release 1.1's configuration. A clean clone of commit b75ad1e
+passed it with an empty HOME (14 of 14 steps in 18 minutes, mutants 27 of
+30 and 17 of 20, coverage 98.86% of lines and 97.94% of branches); the
+commits after it change `tools/README.rst`, the README and the stamp of
+release 1.1's reference synthesis, which CI does not run.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then rebuilds release 1.0 from the RTL to GDS (synthesis,
