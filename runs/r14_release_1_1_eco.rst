@@ -45,10 +45,10 @@ margin (none did)::
   eco: hold slack at the new gate's register before repair 50.9 ps
   eco: fillers removed: FILLER_63_1435 FILLER_63_1437 FILLER_63_1439 FILLER_63_1441
   eco: 1 cells added, 0 changed, 4 fillers removed, 4 nets to route again
-  [INFO DRT-0199]   Number of violations = 0.
   eco: hold slack at the new gate's register, extracted 49.6 ps, setup 340.4 ps
 
-The script took 70 s, of which detailed routing took 6 s. One filler
+The router reported no violation. The script took 70 s, of which detailed
+routing took 6 s (the router's lines are in ``tools/logs/r14_excerpts.txt``). One filler
 (``FILLER_63_1442``) fills the site that the gate leaves. The flow's own
 timing did not move:
 
@@ -75,7 +75,7 @@ timing did not move:
 The equivalence checker proved the ECO's final netlist equal to the 1.1 RTL
 (``make v1.1-equiv`` in the workspace on the same database: EQUIVALENT,
 exit 0). The rebuilt release 1.0 gave the same synthesis, hold-stage and
-timing lines as run r13 (``FLOW-040 105428 cells``, ``eco: 2360 cells
+timing lines as run r13 (105,428 cells in synthesis, ``eco: 2360 cells
 added, 6660 nets to route again``). Its final DEF has SHA-256
 3449406688a2a082... and netlist 69039498ce3bc571..., and release 1.1's final
 DEF e9ee76e8ebd884ec..., the same in this run and in an earlier build of
@@ -221,12 +221,9 @@ rebuilds (the same database as run r13):
 Scan inputs take 83% of the buffers. Without them 251 SI pins would miss
 hold at FF, but 5,264 would fall below the 11 ps margin, so most of them
 pay for margin rather than for correctness. The bulk comes from the
-routing stage's repair on global routes, which aims at 22 ps::
-
-  [INFO RSZ-0046] Found 14657 endpoints with hold violations.
-          0 |       0 |       0 |            0 |    +0.0% |  -0.090 |  -0.116 | u_tap_trainer.apply_data_q\[39\]$_DFF_P_/SI
-      final |    2582 |   12536 |            0 |    +3.1% |  22.000 |   0.000 | u_tap_trainer.delay_q\[1\]\[35\]$_DFF_P_/SI
-  [INFO RSZ-0032] Inserted 12536 hold buffers.
+routing stage's repair on global routes, which aims at 22 ps: it found
+14,657 endpoints under that margin, the worst at -0.09 ps, and inserted
+12,536 hold buffers (``tools/logs/r14_excerpts.txt``).
 
 With the buffers in place the router's extraction reads 19.6 ps at FF
 where sign-off reads 18.8 ps, so the hold stage's 6 ps beyond the 11 ps
