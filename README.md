@@ -221,9 +221,10 @@ against the RTL. It also applies release 1.1's patch, runs 1.1's model
 tests and documents, and the sign-off command's lock, design and bench
 checks on release 1.1's configuration. A clean clone of commit b75ad1e
 passed it with an empty HOME (14 of 14 steps in 18 minutes, mutants 27 of
-30 and 17 of 20, coverage 98.86% of lines and 97.94% of branches); the
-commits after it change `tools/README.rst`, the README and the stamp of
-release 1.1's reference synthesis, which CI does not run.
+30 and 17 of 20, coverage 98.86% of lines and 97.94% of branches), and so
+did one of ee1cd97 (14 of 14 in 20 minutes, beside a trial of `make
+signoff`); the commits after ee1cd97 change only run record r14, the
+README and `tools/` documents and log excerpts.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then rebuilds release 1.0 from the RTL to GDS (synthesis,
