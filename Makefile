@@ -309,10 +309,10 @@ $(VIEWS_OUT)/%/view.done: $(VIEWS_IN)/cckrx.gds flow/views.tcl flow/settings.tcl
 	VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(VIEWS_IN),$(@D),)
 	@touch $@
 
-# The views read back as the chip's flow reads them, and the slow timing view's
-# port arcs against the netlist's own timing at SS. VIEWS_CASE names a folder
-# of bad views that replace the built ones in a linked copy, and that run must
-# fail.
+# The views read back as the chip's flow reads them, and each corner's timing
+# view against the netlist's own timing at that corner. VIEWS_CASE names a
+# folder of bad views, or recipes for them, that replace the built ones in a
+# linked copy, and that run must fail.
 VIEWS_DIR ?= $(VIEWS_OUT)
 VIEWS_CASE ?=
 VIEWS_CHECK_OUT ?= $(B)/views_check/$(if $(VIEWS_CASE),$(notdir $(VIEWS_CASE)),built)

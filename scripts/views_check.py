@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off views of cckrx back and compare the slow timing view with the netlist."""
+"""Read the hand-off views of cckrx back and compare each corner's timing view with the netlist."""
 
 import argparse
 import json
@@ -11,6 +11,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "cckrx"
 CORNERS = ["slow", "typical", "fast"]
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 VIEWS = [f"{TOP}.lef", f"{TOP}.gds", f"{TOP}.def", f"{TOP}.v", f"{TOP}.spef",
          f"{TOP}_func.sdc", f"{TOP}_scan_shift.sdc"] + [f"{TOP}_{corner}.lib" for corner in CORNERS]
 
@@ -33,6 +34,12 @@ GROUPS = [
 ENVIRONMENT_COMMANDS = ("create_clock", "set_clock_uncertainty", "set_propagated_clock",
                         "set_driving_cell", "set_load", "set_case_analysis", "set_timing_derate")
 
+# A view may be optimistic against the netlist by at most 6 ps on any port
+# figure. A top that times the block through its view spends the share of
+# the 11 ps hold margin that is kept for its own timing of the block, and
+# the rest of the margin covers the memories' corners.
+OPTIMISM_BOUND_PS = 6.0
+
 failures = []
 
 
@@ -52,6 +59,32 @@ def run(command, log, env=None):
                               env={**os.environ, **(env or {})}).returncode
 
 
+def apply_recipe(recipe, views, target):
+    """Write a view from a recipe: "copy VIEW" names a built view, and each "replace OLD => NEW" changes it."""
+    source = None
+    replacements = []
+    for number, line in enumerate(open(recipe).read().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        command, _, rest = line.partition(" ")
+        if command == "copy" and rest.strip() in VIEWS:
+            source = rest.strip()
+        elif command == "replace" and " => " in rest:
+            replacements.append(tuple(rest.split(" => ", 1)))
+        else:
+            raise ValueError(f"line {number} not understood")
+    if source is None:
+        raise ValueError("no view to copy")
+    text = open(os.path.join(views, source)).read()
+    for old, new in replacements:
+        if old not in text:
+            raise ValueError(f"'{old}' not found in {source}")
+        text = text.replace(old, new)
+    with open(target, "w") as out:
+        out.write(text)
+    return source, len(replacements)
+
+
 def views_folder(views, case, out):
     """The views to read: the built ones, or a linked copy with the case's files in their place."""
     if not case:
@@ -61,12 +94,23 @@ def views_folder(views, case, out):
     for name in VIEWS:
         if os.path.exists(os.path.join(views, name)):
             os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(folder, name))
-    for name in os.listdir(case):
-        target = os.path.join(folder, name)
+    for name in sorted(os.listdir(case)):
+        view = name[:-len(".recipe")] if name.endswith(".recipe") else name
+        target = os.path.join(folder, view)
         if os.path.lexists(target):
             os.remove(target)
-        os.symlink(os.path.abspath(os.path.join(case, name)), target)
-        print(f"case: {name} from {case}")
+        # A recipe stands for a bad view that is too large to keep as a case.
+        if view == name:
+            os.symlink(os.path.abspath(os.path.join(case, name)), target)
+            print(f"case: {name} from {case}")
+            continue
+        try:
+            source, count = apply_recipe(os.path.join(case, name), views, target)
+            print(f"case: {view} from {source} with {count} replacements, by {os.path.join(case, name)}")
+        except (OSError, ValueError) as error:
+            fail(f"case: {name} not applied ({error})")
+            if os.path.lexists(target):
+                os.remove(target)
     return folder
 
 
@@ -183,8 +227,8 @@ def check_gds(folder, out, die, pins):
 
 
 def check_liberty(folder, out, pins):
-    """Each corner's timing view read alone; True where the slow one can be compared."""
-    slow_read = False
+    """Each corner's timing view read alone; the corners whose view can be compared."""
+    readable = []
     signal_pins = {name for name, pin in pins.items() if pin["use"] == "SIGNAL"}
     for corner in CORNERS:
         report = os.path.join(out, f"liberty_{corner}.txt")
@@ -203,8 +247,8 @@ def check_liberty(folder, out, pins):
             fail(f"Liberty {corner}: library {library}, {len(signal_pins - bits)} pins missing, {len(bits - signal_pins)} extra")
             continue
         passed(f"Liberty {corner}: library {library}, cell {TOP} with all {len(signal_pins)} signal pins")
-        slow_read = slow_read or corner == "slow"
-    return slow_read
+        readable.append(corner)
+    return readable
 
 
 def port_groups(pins):
@@ -260,14 +304,15 @@ def clock_figures(folder):
     return clocks
 
 
-def measure(folder, work, source, threads, groups, clocks):
+def measure(folder, work, source, corner, threads, groups, clocks):
     """Setup and hold times of inputs, late and early arrivals of outputs, against the clock port."""
+    name = f"{source}_{corner}"
     status = run(["sta", "-no_splash", "-threads", str(threads), "-exit", "scripts/views_timing.tcl"],
-                 os.path.join(work, f"{source}.log"), {"VIEWS_DIR": os.path.abspath(folder), "VIEWS_WORK": work,
-                                                       "VIEWS_SOURCE": source})
-    table = os.path.join(work, f"{source}_ports.tsv")
+                 os.path.join(work, f"{name}.log"), {"VIEWS_DIR": os.path.abspath(folder), "VIEWS_WORK": work,
+                                                     "VIEWS_SOURCE": source, "VIEWS_CORNER": corner})
+    table = os.path.join(work, f"{name}_ports.tsv")
     if status or not os.path.exists(table):
-        fail(f"port timing of the {source}: not measured (exit {status}, see {source}.log)")
+        fail(f"port timing of the {source} at {CORNER_NAMES[corner]}: not measured (exit {status}, see {name}.log)")
         return None
     rows = {}
     for line in open(table).read().splitlines()[1:]:
@@ -284,24 +329,24 @@ def measure(folder, work, source, threads, groups, clocks):
                           None if early is None else early + figures["hold"])
     missing = set(groups) - set(rows)
     if missing:
-        fail(f"port timing of the {source}: {len(missing)} ports not reported")
+        fail(f"port timing of the {source} at {CORNER_NAMES[corner]}: {len(missing)} ports not reported")
         return None
     return rows
 
 
-def compare(groups, model, netlist, out):
-    """Per group and arc: the view's and the netlist's worst figure, and the largest difference."""
+def compare(corner, groups, model, netlist, out):
+    """Per group and arc: the view's and the netlist's worst figure, the largest difference, and the optimism."""
     arcs = {"input": [("setup", 0, max), ("hold", 1, max)],
             "output": [("clock to output, late", 0, max), ("clock to output, early", 1, min)]}
     lines = []
-    with open(os.path.join(out, "port_arcs.tsv"), "w") as tsv:
+    with open(os.path.join(out, f"port_arcs_{corner}.tsv"), "w") as tsv:
         tsv.write("port\tgroup\tclock\tarc\tview_ps\tnetlist_ps\tdifference_ps\n")
         summary = {}
         for name, (group, clock, direction) in groups.items():
             for arc, index, worst in arcs[direction]:
                 view, block = model[name][index], netlist[name][index]
                 if (view is None) != (block is None):
-                    fail(f"port arcs: {name} {arc} has {'no view arc' if view is None else 'no netlist path'}")
+                    fail(f"port arcs {corner}: {name} {arc} has {'no view arc' if view is None else 'no netlist path'}")
                     continue
                 if view is None:
                     continue
@@ -312,20 +357,40 @@ def compare(groups, model, netlist, out):
                 row["netlist"].append(block)
                 if row["worst"] is None or abs(view - block) > abs(row["worst"][0]):
                     row["worst"] = (view - block, name)
+                # The view is optimistic where an early figure is above the netlist's, or another below it.
+                optimism = view - block if arc.endswith("early") else block - view
+                if "optimism" not in row or optimism > row["optimism"][0]:
+                    row["optimism"] = (optimism, name)
                 row["pick"] = worst
     header = f"{'group':13} {'dir':6} {'clock':9} {'arc':23} {'ports':>5} {'view ps':>9} {'netlist ps':>10} {'diff ps':>8}  worst at"
     lines.append(header)
     lines.append("-" * len(header))
     order = [(group, direction) for group, _, direction, _ in GROUPS]
     arc_order = [arc for direction in arcs.values() for arc, _, _ in direction]
-    for (group, direction, clock, arc), row in sorted(summary.items(), key=lambda item: (
-            order.index(item[0][:2]), arc_order.index(item[0][3]))):
+    rows = sorted(summary.items(), key=lambda item: (order.index(item[0][:2]), arc_order.index(item[0][3])))
+    for (group, direction, clock, arc), row in rows:
         pick = row["pick"]
         lines.append(f"{group:13} {direction[:3]:6} {clock:9} {arc:23} {row['ports']:5d} {pick(row['view']):9.1f} "
                      f"{pick(row['netlist']):10.1f} {row['worst'][0]:+8.1f}  {row['worst'][1]}")
-    with open(os.path.join(out, "port_arcs.txt"), "w") as text:
+    with open(os.path.join(out, f"port_arcs_{corner}.txt"), "w") as text:
         text.write("\n".join(lines) + "\n")
+    print(f"port arcs at {CORNER_NAMES[corner]} (port_arcs_{corner}.txt):")
     print("\n".join(lines))
+
+    if not summary:
+        fail(f"port arcs {corner}: no arc compared")
+        return
+    optimistic = 0
+    for (group, direction, clock, arc), row in rows:
+        amount, name = row["optimism"]
+        if amount > OPTIMISM_BOUND_PS:
+            optimistic += 1
+            fail(f"port arcs {corner}: {group} {direction[:3]} {arc} of the view is optimistic by {amount:.1f} ps "
+                 f"at {name}, more than {OPTIMISM_BOUND_PS:.1f} ps")
+    if not optimistic:
+        (amount, name), arc = max((row["optimism"], key[3]) for key, row in summary.items())
+        passed(f"port arcs {corner}: the view is optimistic by at most {amount:.1f} ps ({arc} at {name}), "
+               f"within {OPTIMISM_BOUND_PS:.1f} ps")
 
 
 def main():
@@ -355,10 +420,12 @@ def main():
             check_lef(folder, out, die, pins)
         if f"{TOP}.gds" not in missing:
             check_gds(folder, out, die, pins)
-        slow_read = check_liberty(folder, out, pins)
+        readable = check_liberty(folder, out, pins)
 
         needed = [f"{TOP}.v", f"{TOP}.spef", f"{TOP}_func.sdc"]
-        if slow_read and not set(needed) & set(missing):
+        if set(needed) & set(missing):
+            fail("port arcs: not compared, since the netlist, its SPEF or the func constraints are missing")
+        else:
             groups = port_groups(pins)
             with open(os.path.join(out, "ports.tsv"), "w") as text:
                 for name, (group, clock, direction) in groups.items():
@@ -366,17 +433,21 @@ def main():
             write_wrapper(folder, out)
             write_environment(folder, out)
             clocks = clock_figures(folder)
-            netlist = measure(folder, out, "netlist", args.threads, groups, clocks)
-            model = measure(folder, out, "model", 1, groups, clocks)
-            if netlist and model:
-                annotation = open(os.path.join(out, "netlist_annotation.txt")).read()
-                match = re.search(r"Found (\d+) unannotated drivers", annotation)
-                passed(f"netlist: read with its SPEF and the func constraints at SS, "
-                       f"{match.group(1) if match else 'an unknown number of'} drivers without parasitics, "
-                       f"{len(groups)} ports timed")
-                compare(groups, model, netlist, out)
-        else:
-            fail("port arcs: not compared, since a view they need is missing or unreadable")
+
+            # One corner a timer session, the netlist with that corner's cells.
+            for corner in CORNERS:
+                if corner not in readable:
+                    fail(f"port arcs {corner}: not compared, since the {corner} timing view is unreadable")
+                    continue
+                netlist = measure(folder, out, "netlist", corner, args.threads, groups, clocks)
+                model = measure(folder, out, "model", corner, 1, groups, clocks) if netlist else None
+                if netlist and model:
+                    annotation = open(os.path.join(out, f"netlist_{corner}_annotation.txt")).read()
+                    match = re.search(r"Found (\d+) unannotated drivers", annotation)
+                    passed(f"netlist {corner}: read with its SPEF and the func constraints at {CORNER_NAMES[corner]}, "
+                           f"{match.group(1) if match else 'an unknown number of'} drivers without parasitics, "
+                           f"{len(groups)} ports timed")
+                    compare(corner, groups, model, netlist, out)
 
     if failures:
         print(f"views-check: FAIL, {len(failures)} problems")
