@@ -49,7 +49,7 @@ tree of release 1.0 on the ECO's layout. For the integrator:
      - the same 1,360 pins with the same shapes
    * - ``cckrx_slow.lib``, ``cckrx_typical.lib``, ``cckrx_fast.lib``
      - the same arcs and pins; the cell area is 0.102 um2 larger (the new gate), and some table entries differ by at most 0.02 ps in the last digit
-   * - port arcs (``make views-check``, ``port_arcs.txt``)
+   * - port arcs (``make views-check``, ``port_arcs_slow.txt``)
      - the same table, line for line
    * - ``cckrx.gds``, ``cckrx.def``, ``cckrx.v``, ``cckrx.spef``
      - one more cell and four changed nets in the header check
@@ -250,14 +250,15 @@ in ``func``.
 
 The delivered SDC gives each budget against one register clock pin inside
 the block, the one whose arrival at SS is nearest the mean. The timing views
-give the same ports as arcs from the clock pin. They were checked against
-the block's own timing at SS (``make views-check``). We gave every compared
-port a delay of 0 against its clock pin and timed it both through the slow
-view, in a wrapper with the same port environment and the 5% derate for
-on-chip variation, and through the routed netlist with its SPEF and the
-``func`` constraints. The table gives the worst figure of each group and the
-largest difference between the two, from the views of the r10 database;
-those of r13 gave every figure again. A positive
+give the same ports as arcs from the clock pin. They are checked against
+the block's own timing at each corner (``make views-check``). We give every
+compared port a delay of 0 against its clock pin and time it both through
+the corner's view, in a wrapper with the same port environment and the 5%
+derate for on-chip variation, and through the routed netlist with its SPEF,
+the ``func`` constraints and the same corner's cells. The table gives the
+worst figure of each group at SS and the largest difference between the
+two, from the views of the r10 database. Those of r13 gave every figure
+again, and so did those of release 1.1 (run r14). A positive
 difference on a setup, hold or late figure, or a negative one on an early
 figure, means that the view is the more pessimistic.
 
@@ -371,9 +372,102 @@ figure, means that the view is the more pessimistic.
 Setup and hold times are those that the port sees against its clock pin,
 and clock to output is the arrival after the edge at the clock pin. The
 view is within 0.8 ps of the netlist on every output and up to 13.2 ps
-pessimistic on the inputs' checks (the hold of ``s_axil_rready``). The one
-optimistic figure of note is the hold of ``pt_in``, by up to 2.6 ps, which
-the top should keep as margin on that bus.
+pessimistic on the inputs' checks (the hold of ``s_axil_rready``).
+
+The typical and fast views keep to the netlist as closely. The next table
+gives the largest difference of each group at TT and FF, from the views of
+release 1.1's database (run r14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - ports
+     - arc
+     - TT (ps)
+     - FF (ps)
+   * - samples, inputs
+     - setup
+     - -0.3
+     - -0.4
+   * -
+     - hold
+     - +0.5
+     - +0.5
+   * - ``smp_ready``
+     - clock to output, late
+     - +0.8
+     - +0.6
+   * -
+     - clock to output, early
+     - +0.3
+     - +0.2
+   * - AXI4-Lite, inputs
+     - setup
+     - +3.4
+     - +2.4
+   * -
+     - hold
+     - +9.6
+     - +7.3
+   * - AXI4-Lite outputs and ``irq``
+     - clock to output, late
+     - +0.4
+     - +0.4
+   * -
+     - clock to output, early
+     - -0.2
+     - -0.3
+   * - ``m_axis_tready``
+     - setup
+     - +0.8
+     - +0.7
+   * -
+     - hold
+     - +9.9
+     - +7.3
+   * - MAC stream, outputs
+     - clock to output, late
+     - +0.5
+     - +0.4
+   * -
+     - clock to output, early
+     - -0.2
+     - -0.2
+   * - ``pt_in``
+     - setup
+     - +2.8
+     - +2.6
+   * -
+     - hold
+     - -2.8
+     - -2.5
+   * - ``pt_out``
+     - clock to output, late
+     - +0.6
+     - +0.5
+   * -
+     - clock to output, early
+     - +0.2
+     - +0.2
+
+The one optimistic figure of note is the hold of ``pt_in``, by up to
+2.6 ps at SS, 2.8 ps at TT and 2.5 ps at FF, which the top should keep as
+margin on that bus. No other figure is optimistic by more than 0.4 ps at
+any corner.
+
+``make views-check`` fails when a view is optimistic against the netlist
+by more than 6 ps on any port at its own corner, that is, when a setup,
+hold or late figure is more than 6 ps below the netlist's or an early
+clock to output more than 6 ps above it. Pessimism does not fail it.
+The 6 ps are the share of the block's 11 ps hold margin that is kept for a
+top's own timing of the block (see Hold margin below). A top that times
+the block through its views spends that share on the views' error instead,
+and the other 5 ps are already spent on the SRAMs' missing corners, so a
+view may take no more. The views of run r14 use less than half of it, and
+a fast view with the slow corner's delays is optimistic by 26.8 ps or more
+in six groups (see Views below). The fast view matters most here, because
+a top uses it for hold.
 
 Note that the views hold the block's own on-chip variation in their setup
 and hold checks only. Their delays from a clock pin to an output are
@@ -584,10 +678,30 @@ before it whose inputs have changed, release 1.0's and the ECO included.
 reads the LEF with the kit's technology LEF in OpenROAD and compares its
 size and pins with the DEF. It reads the GDS in KLayout and checks the top
 cell, its extent against the die and a label on every pin. It reads each
-timing view alone in OpenSTA, then the netlist with its SPEF, and writes the
-port comparison above to ``port_arcs.txt``. With
-``VIEWS_CASE=tests/cases/views_truncated_lib`` it takes a truncated slow
-view instead and must fail.
+timing view alone in OpenSTA. Then, for each corner in a session of its
+own, it times the netlist with its SPEF and the corner's cells, and the
+corner's view in its wrapper. It writes the port comparison of Port timing
+to ``port_arcs_slow.txt``, ``port_arcs_typical.txt`` and
+``port_arcs_fast.txt``, with every port in the ``.tsv`` file of the same
+name. It fails on a view that is optimistic by more than 6 ps. The three
+netlist timings take most of its run time, about ten minutes with four
+threads.
+
+``VIEWS_CASE`` names a folder of bad views, and each such run must fail.
+A file of the folder takes the place of the view of the same name. A file
+named after a view with ``.recipe`` added is a recipe for it instead. Its
+``copy`` line names the built view that it starts from, and each
+``replace OLD => NEW`` line changes text in it. The cases are these:
+
+* ``tests/cases/views_truncated_lib`` holds a truncated slow view, which
+  cannot be read, so the slow port arcs fail as not compared as well.
+* ``tests/cases/views_fast_with_slow_delays`` writes a fast view from the
+  slow one, with the fast view's library name and corner, as a session
+  with several corners loaded can write it. On the views of run r14 it
+  fails at FF on the early clock to output of every output group, by
+  118.6 to 223.9 ps, and on the hold of the sample and pass-through
+  inputs, by 26.8 and 30.3 ps. Its setup and late figures come out
+  pessimistic.
 
 
 Known limits
