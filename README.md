@@ -38,10 +38,20 @@ RTL, model, testbench and specification are the patch
 and `flow/eco_pbcc.tcl` adds one gate to the routed 1.0 database and
 routes four nets again. Its own sign-off configuration is
 `signoff/cckrx_1_1.toml`. Run r14 (commit ad4809e) wrote release 1.1's
-record: **SIGNOFF PASS** of `cckrx-1.1` (30 checks passed), and the project's
-scripts passed on both final databases. Release 1.1's release run (`make signoff` with
-`--release`, both configurations side by side from a clean clone) has not
-been made yet, so release 1.1 is not released.
+record: **SIGNOFF PASS** of `cckrx-1.1` (30 checks passed). Release 1.1 is
+commit 6665b48, and its release run is r15 (`make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, both configurations side by
+side). In r15, release 1.0's configuration gave **SIGNOFF PASS** again (30 checks passed), and
+release 1.1's gave **SIGNOFF FAIL** on one check: its rtl check reported
+registers as different from the RTL, on a netlist and RTL that are byte
+for byte those that passed the same check in r14 and again in a run of
+that check alone in r15's clone. Every other check of release 1.1 passed,
+and the project's scripts passed on both final databases. The rtl check's
+verdict stands in `signoff/pending` as a `tool:` row (`cckrx-1.1:rtl`),
+and the equivalence checker's proof of the final netlist against the 1.1
+RTL (`make v1.1-equiv`, proved equal in r15's clone) stands in for it.
+Release 1.1 is therefore released without the sign-off command's SIGNOFF
+PASS from its release run.
 
 The RTL was frozen at commit 62b225d, with two later changes for failing
 tests (commit 6b52fdb, review row R18, and the function-keeping rewrite of
@@ -75,12 +85,19 @@ now listed under Requirements, and `make signoff` checks for them before
 it builds anything (`make check-needs`, which fails with the list of what
 is missing).
 
-Release 1.1 has its configuration and record (run r14) but no release run
-yet. Its release is the commit that follows, with `make signoff
-SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--release` from a clean clone with an empty
-`build/`: release 1.0 rebuilt, the ECO applied, both configurations run
-side by side against `runs/signoff.csv`, and the scripts on both final
-databases.
+Release 1.1 is commit 6665b48. Its release run is r15
+(`runs/r15_release_1_1.rst`): `make signoff THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/`
+rebuilt release 1.0 to GDS byte for byte as in runs r13 and r14, applied
+the ECO, wrote both clock reports, ran both configurations side by side
+against `runs/signoff.csv` and ran the project's scripts on both final
+databases (none failed). Release 1.0's configuration gave
+SIGNOFF PASS (30 checks passed, record 23 of 23). Release 1.1's gave SIGNOFF FAIL on its rtl check alone,
+which the sign-off command passed on the same inputs in r14 and in a
+rerun of the check in r15's clone; see Status above and the pending row
+`cckrx-1.1:rtl`. A clean clone of 6665b48 passed CI with an empty HOME (14
+of 14 steps in 19 minutes). Release 1.1 is not signed off as a release,
+for the same reason as release 1.0 and because of that row.
 
 ## Targets
 
@@ -88,11 +105,12 @@ The release 1.0 column gives the release run r13 (commit 5de034b), whose
 database equals that of r12 (the hold ECO of commit e979b13 on r10's
 database) and whose placed and routed layouts equal r10's, byte for byte;
 `runs/signoff.csv` holds r10's figures for it, which r13 read within the
-command's 2%. The release 1.1 column gives run r14 (commit ad4809e), the
-ECO on that database with its own configuration and record; release 1.1
-has not had its release run yet.
+command's 2%, and so did r15. The release 1.1 column gives its release run
+r15 (commit 6665b48), on the ECO's database of run r14 rebuilt byte for
+byte, which read r14's record within 2%. In r15 release 1.0 gave SIGNOFF
+PASS again, with mutants 27 of 30 and 17 of 20 on the bench of that commit.
 
-| target (the specification's) | limit | release 1.0, r13 | release 1.1, r14 | check |
+| target (the specification's) | limit | release 1.0, r13 | release 1.1, r15 | check |
 |---|---|---|---|---|
 | core clock with OCV, extracted | 888.9 ps | setup +22.0 ps at SS, hold +18.8 ps at FF | the same | sign-off slack check |
 | hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 18.8 ps (r08: 1.9 ps) | 18.8 ps | sign-off goals |
@@ -114,8 +132,8 @@ has not had its release run yet.
 | DRC | no marker beyond the rules that stock blocks break | none on 128 of 638 windows | the same | sign-off drc check |
 | LVS | clean | every item passed | every item passed | sign-off lvs check |
 | scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | 16 chains, 30,200 flops, every chain shifts | `make scan-shift` on the final netlist |
-| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | 98.86%, 98.04% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20; 27 of 30, 17 of 20 with later benches (CI of 92b8902) | 26 of 30, 17 of 20; 27 of 30, 17 of 20 with the bench of commit 45ade20 | sign-off mutants check |
+| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | 98.86%, 97.94% (r14: 98.04% of branches, with the bench before commit 45ade20) | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20; 27 of 30, 17 of 20 with later benches (CI of 92b8902, r15) | 27 of 30, 17 of 20 | sign-off mutants check |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -136,7 +154,11 @@ from a clean build (r13, at the release bars), with the project's scripts
 passing. Release 1.1's ECO, its configuration and its record: SIGNOFF PASS
 of `signoff/cckrx_1_1.toml` in run r14 with `--record`, the project's
 scripts passing on both final databases, and the views of both releases
-compared (`doc/integration.rst`, Release 1.1). The hold buffers are split
+compared (`doc/integration.rst`, Release 1.1). Release 1.1's release run
+r15, with every check passed but the rtl check above. The hand-off views'
+read-back compares every corner's timing view with the netlist at that
+corner and fails on a view that is optimistic by more than 6 ps (a fast
+view with the slow corner's delays fails it). The hold buffers are split
 by the pin they protect and the worst paths are named (run record r14).
 The backpressure run's two simulators now agree, and the late-offset probe
 and the two fixes tried in the model are remade by `make
@@ -144,10 +166,13 @@ late-offset-probe`.
 
 Open:
 
-- Release 1.1's release run: `make signoff SIGNOFF_JOBS=3
-  SIGNOFF_FLAGS=--release` from a clean clone with an empty `build/`, both
-  configurations side by side. Until it passes, release 1.1 is not
-  released.
+- The rtl check of release 1.1 (`signoff/pending`, `cckrx-1.1:rtl`, a
+  `tool:` row): in the release run r15 the sign-off command reported 240
+  registers and 32 SRAM inputs as different from the 1.1 RTL, on the
+  netlist and RTL that passed the same check in r14 and in a rerun of the
+  check alone. `make v1.1-equiv` (proved equal) stands in. The check should
+  be tried again in the next whole run of release 1.1's configuration,
+  better with the two configurations one after the other.
 - Late-offset losses (`signoff/pending`): `make late-offset` loses a
   codeword in 2 of 256 late frames (0 of 256 fitting) over 32 seeds, and
   fails at seeds 12 and 23 as a listed miss. The cause is the ISI from the
@@ -158,8 +183,8 @@ Open:
 - The bench's eleven runs took 33.6 s on a quiet machine (commit 9cb5254)
   and 35.6 s (release 1.0's bench) and 34.7 s (release 1.1's) in CI of
   commit b75ad1e, but 40 s and more beside heavier checks (41.6 s in CI of
-  commit 92b8902, 40 s in a 1.1 bench check beside run r14), against the
-  40 s they keep to.
+  commit 92b8902, 43 s in both configurations of the release run r15, 44 s
+  in CI of commit 9a3a160 beside r15), against the 40 s they keep to.
 - Mutants within both bars, with survivors 8, 10 and 23 (all) and 96, 106
   and 108 (control) in both releases' benches. Mutant 10 has no test: an
   attempt found no input that lets its one-sixteenth error of the
@@ -219,12 +244,11 @@ the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
 against the RTL. It also applies release 1.1's patch, runs 1.1's model
 tests and documents, and the sign-off command's lock, design and bench
-checks on release 1.1's configuration. A clean clone of commit b75ad1e
-passed it with an empty HOME (14 of 14 steps in 18 minutes, mutants 27 of
-30 and 17 of 20, coverage 98.86% of lines and 97.94% of branches), and so
-did one of ee1cd97 (14 of 14 in 20 minutes, beside a trial of `make
-signoff`); the commits after ee1cd97 change only run record r14, the
-README and `tools/` documents and log excerpts.
+checks on release 1.1's configuration. A clean clone of commit 9a3a160
+passed it with an empty HOME (14 of 14 steps in 20 minutes beside the
+release run r15, mutants 27 of 30 and 17 of 20, coverage 98.86% of lines
+and 97.94% of branches); the commits after it change only run record
+r15, the run table and this README.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then rebuilds release 1.0 from the RTL to GDS (synthesis,
@@ -244,7 +268,8 @@ splits the hold buffers of the hold ECO's database by the pin that they
 protect and times those pins with and without them; it is no part of the
 sign-off. `make views` writes release 1.1's hand-off views (`VIEWS_IN`
 and `VIEWS_OUT` name another final folder and output) and `make
-views-check` reads them back; the integration notes are
+views-check` reads them back and compares each corner's timing view with
+the netlist at that corner; the integration notes are
 `doc/integration.rst`.
 
 ## Requirements
