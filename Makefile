@@ -293,8 +293,8 @@ $(B)/final/cckrx.gds: $(B)/final/inputs.sha256
 # hand-off views: abstract LEF, a timing view for each corner, the netlist,
 # parasitics, GDS and the constraints of both modes as the timer writes them
 # back. VIEWS_IN is the folder of the final layout, which holds its DEF,
-# netlist, SPEF and GDS: release 1.1's by default. VIEWS_OUT is where they go.
-VIEWS_IN ?= $(B)/v1.1/final
+# netlist, SPEF and GDS. VIEWS_OUT is where they go.
+VIEWS_IN ?= $(B)/final
 VIEWS_OUT ?= $(B)/views
 VIEW_CORNERS := slow typical fast
 .PHONY: views views-check
@@ -395,76 +395,6 @@ scripts: $(FINAL)/cckrx.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=$(patsubst $(B)/%,%,$(FINAL)) || failed=$$((failed + 1)); \
 	echo "scripts on $(FINAL): $$failed failed"; test $$failed -eq 0
 
-# Release 1.1: the PBCC change as an ECO on the release 1.0 database. The
-# patch in eco/ turns a copy of the sources into release 1.1's, and
-# flow/eco_pbcc.tcl changes the routed 1.0 database after its hold stage in
-# place. The release 1.0 sources and stages above stay as they are.
-V11 := $(B)/v1.1
-ECO_PATCH := eco/cckrx_1_1.patch
-V11_COPIED := rtl tb model tests doc design.json
-V11_SOURCES := $(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt tb/models/*.sv \
-  model/*.py model/*.rst model/cckrx_model/*.py tests/model/*.py tests/unit/* tests/xcheck/* doc/*.rst))
-.PHONY: v1.1-sources v1.1-synth v1.1-eco v1.1-final v1.1-equiv
-v1.1-sources: $(V11)/design.json
-
-$(V11)/sources.sha256: $(V11_SOURCES) FORCE
-	$(call stamp,$@,$(V11_SOURCES),sources)
-
-# The copy's design description names its files from the project's root,
-# as the sign-off command reads them.
-$(V11)/design.json: $(V11)/sources.sha256
-	rm -rf $(V11)/src && mkdir -p $(V11)/src
-	cp -r $(V11_COPIED) $(V11)/src/
-	patch -p1 -s -d $(V11)/src < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	  d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(V11)/src/design.json $(V11)/src $@
-
-# release 1.1's RTL synthesized as release 1.0's, the reference of the
-# equivalence check. Its stamp hashes the copy's RTL files, so a change of
-# the patch outside the RTL does not synthesize again.
-v1.1-synth: $(V11)/synth/cckrx.v
-
-$(V11)/synth/inputs.sha256: $(V11)/design.json tools/synth.tcl flow/settings.tcl $(SDC_FILES) FORCE
-	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(V11)/design.json > $(@D)/rtl_files.txt
-	@{ echo '$(SYNTH_VERSION)'; sha256sum $$(cat $(@D)/rtl_files.txt) tools/synth.tcl flow/settings.tcl $(SDC_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(V11)/synth/cckrx.v: $(V11)/synth/inputs.sha256
-	$(call synth_run,$(V11)/synth/rtl_files.txt,$(V11)/synth)
-	@grep -h "FLOW-040" $(V11)/synth/synth.log
-
-# the ECO on the database after the hold stage
-V11_ECO_INPUTS = $(B)/eco/cckrx.odb flow/eco_pbcc.tcl flow/settings.tcl $(SDC_FILES)
-v1.1-eco: $(V11)/eco/cckrx.odb
-
-$(V11)/eco/inputs.sha256: $(V11_ECO_INPUTS) FORCE
-	$(call stamp,$@,$(V11_ECO_INPUTS),$(PNR_VERSION))
-
-$(V11)/eco/cckrx.odb: $(V11)/eco/inputs.sha256
-	$(call pnr_run,flow/eco_pbcc.tcl,$(B)/eco,$(V11)/eco,)
-	@grep -h "^eco: \|^extracted: " $(V11)/eco/eco_pbcc.log
-
-V11_FINAL_INPUTS = $(V11)/eco/cckrx.odb flow/gds.py flow/settings.tcl
-v1.1-final: $(V11)/final/cckrx.gds
-
-$(V11)/final/inputs.sha256: $(V11_FINAL_INPUTS) FORCE
-	$(call stamp,$@,$(V11_FINAL_INPUTS),$(shell klayout -v 2>/dev/null))
-
-$(V11)/final/cckrx.gds: $(V11)/final/inputs.sha256
-	cp $(V11)/eco/cckrx.def $(V11)/eco/cckrx.v $(V11)/eco/cckrx.spef $(V11)/final/
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd in_def=$(V11)/final/cckrx.def \
-	  -rd out_gds=$(V11)/final/cckrx.gds -rd out_png=$(V11)/final/cckrx.png > $(V11)/final/gds.log 2>&1
-	@tail -2 $(V11)/final/gds.log
-
-# the ECO's final netlist against release 1.1's RTL
-v1.1-equiv: $(V11)/final/cckrx.gds $(V11)/synth/cckrx.v
-	rm -rf $(V11)/equiv && mkdir -p $(V11)/equiv/in
-	$(call equiv_run,$(V11)/synth/rtl_files.txt,$(V11)/final/cckrx.v,$(realpath $(V11))/equiv,$(V11)/synth/stages)
-	@tail -3 $(V11)/equiv/equiv.log
-
 # Commands and Python packages that the build and the sign-off run need (the
 # README's Requirements). make signoff checks them before anything else.
 NEEDED_COMMANDS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator yosys tclsh patch sha256sum
@@ -483,27 +413,20 @@ check-needs:
 	fi; \
 	echo "check-needs: every command and package is there"
 
-# The whole sign-off run: both releases to GDS, the clock reports first
-# (the 1.0 run's planted faults damage its arrival tables), the sign-off
-# command on both configurations side by side, then the project's scripts
-# on both final databases. SIGNOFF_JOBS is each run's share.
-SIGNOFF_CONFIGS ?= cckrx cckrx_1_1
+# The whole sign-off run: the design to GDS, the clock report first (the
+# planted faults damage its arrival tables), the sign-off command, then the
+# project's scripts on the final database.
+SIGNOFF_CONFIGS ?= cckrx
 signoff: check-needs
-	$(MAKE) --no-print-directory $(B)/final/cckrx.gds $(V11)/final/cckrx.gds $(V11)/synth/cckrx.v
+	$(MAKE) --no-print-directory $(B)/final/cckrx.gds
 	-$(MAKE) --no-print-directory clock-report
-	-$(MAKE) --no-print-directory clock-report FINAL=$(V11)/final
-	@status=0; pids=""; \
+	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(B)/signoff_$$config.log"; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(B)/signoff_$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(B)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(B)/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory scripts || status=1; \
-	$(MAKE) --no-print-directory scripts FINAL=$(V11)/final || status=1; \
 	exit $$status
 
 FORCE:

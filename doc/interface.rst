@@ -476,7 +476,7 @@ set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and it follows them one
    * - frame ok
      - the last word of a complete frame enters the stream FIFO
    * - header fail
-     - a header fails its CRC, has an unknown SIGNAL or a length of 0 or over 4,095 bytes
+     - a header fails its CRC, has an unknown SIGNAL, selects PBCC (SERVICE bit 3 set with SIGNAL 0x37 or 0x6E) or has a length of 0 or over 4,095 bytes
    * - drop
      - a frame is cut short by a MAC stall or a ``chip_rst_n`` reset, whether or not it had sent words
    * - overrun

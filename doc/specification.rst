@@ -1031,9 +1031,15 @@ length-extension bit (bit 7).
      - floor(LENGTH x 11 / 8) - SERVICE[7]
      - bytes
 
-A CRC failure, an unknown SIGNAL, or a length of 0 bytes or more than 4,095
-bytes is a header failure. The back end aborts the channel and reports
-``HDR_FAIL``, and no bytes of that frame reach the MAC.
+SERVICE bit 3 selects the modulation at 5.5 and 11 Mb/s, 0 for CCK and 1
+for PBCC (clause 18.2.3.4). We decode only CCK. At 1 and 2 Mb/s the bit is
+reserved and ignored, so SIGNAL 0x14 with SERVICE 0x0C is a 2 Mb/s header
+like any other, while SIGNAL 0x6E with SERVICE 0x0C fails.
+
+A CRC failure, an unknown SIGNAL, SERVICE bit 3 set with SIGNAL 0x37 or
+0x6E, or a length of 0 bytes or more than 4,095 bytes is a header failure.
+The back end aborts the channel and reports ``HDR_FAIL``, and no bytes of
+that frame reach the MAC.
 
 Rate switch
 -----------
@@ -1690,16 +1696,81 @@ trainer, Capacity), and the rest are decoded on their one lock chain. The
 preamble type is known only about 23 symbols after detection, so a short
 channel can lose its turn to a long one that is not yet recognized.
 
-PBCC frames (SERVICE bit 3 set) are decoded as CCK, so their bytes are wrong
-and only the frame check sequence in the MAC catches them.
+PBCC is not decoded, and a PBCC frame ends as a header failure (see
+Header).
+
+
+Changes after release
+=====================
+
+Release 1.1 refuses PBCC headers (see Header). In release 1.0 a PBCC frame
+was decoded as CCK, and its wrong bytes reached the MAC, where only the
+frame check sequence caught them.
+
+The change is made as a functional ECO on the routed database of release
+1.0. The release 1.0 RTL and scripts stay as they are, so that they still
+rebuild that database, and the 1.1 changes to the RTL, testbench and
+documents come as one patch that the build applies to a copy.
+
+At the gate level the change is one more term in the header check's field
+check. The register that holds the header check's "fields ok" result
+(``c_fields_ok``) already takes the CRC check AND the SIGNAL check, and now
+also takes AND NOT (SERVICE bit 3 AND SIGNAL bit 5). The RTL states the
+rule with the decoded rate, but among the four valid SIGNAL values only
+0x37 and 0x6E have bit 5 set, and any other SIGNAL fails the SIGNAL check
+anyway. The register therefore takes the same value as the RTL gives it
+for every header. Apart from the cells of this term and the nets that
+connect them, the frozen design is unchanged.
+
+We derived the gate change by hand. The scan flops give only QN, so the
+new D input is (NOT ``b_word[11]`` OR NOT ``b_word[5]``) AND the old D
+input, which is one OA21 in front of ``c_fields_ok``. Synthesis of the 1.1
+RTL was tried as the source of the change and rebuilt the whole field
+check in another form (the old cone ends in an AO331 and an inverter, the
+new one in an OA331 over a different decode), so copying its cone would
+have replaced dozens of cells for the same function. The equivalence
+check proves the changed netlist equal to the 1.1 RTL.
+
+The ECO script (``flow/eco_pbcc.tcl``) places the gate in the nearest run
+of fillers beside the register, without moving any other cell, and routes
+its four nets again: the old D net, the two QN nets and the new D net. No
+register is added, so the scan chains and the clock tree stay as they
+are. Design rules are repaired, and hold only at ends that miss the hold
+margin, because the repair would otherwise pad thousands of ends that meet
+it narrowly. Before the run we estimated the ECO's size as the sign-off
+configuration's goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - figure
+     - at most
+     - reason
+   * - cells added
+     - 6
+     - the OA21, a filler for the gap it leaves, and up to two hold buffers with their fillers
+   * - cells removed
+     - 8
+     - the fillers that make room, two sites each, for the gate and any hold buffers
+   * - nets routed again
+     - 12
+     - the four nets of the gate, two more for each hold buffer, and a few neighbours that the router may move
+
+The sign-off configuration of release 1.1 keeps the ports, pins, pin
+order, outline, placement and clock tree of release 1.0, and the layers
+from V5 up. It leaves out the netlist and the logic, which the new gate
+changes, the base layers, because the gate takes the place of fillers, and
+the layers M1 to M5 with their vias, on which the four nets run.
 
 
 References
 ==========
 
 * IEEE Std 802.11b-1999, clause 18 (High Rate direct sequence spread
-  spectrum PHY): 18.2 for the PLCP format, 18.2.3.6 for the header CRC,
-  18.2.4 for the scrambler, 18.4.6 for DBPSK, DQPSK and CCK modulation.
+  spectrum PHY): 18.2 for the PLCP format, 18.2.3.4 for the SERVICE field,
+  18.2.3.6 for the header CRC, 18.2.4 for the scrambler, 18.4.6 for DBPSK,
+  DQPSK and CCK modulation.
 * Y. Matsumoto, *Architecting of TOPSTREAM WLAN Heterogeneous Multi-Core for
   Wireless LAN*: section 2.1 for matched-filter training on the preamble,
   section 3.4 for the fast Walsh correlation with the largest-metric pick.

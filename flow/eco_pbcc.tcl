@@ -1,5 +1,6 @@
 # Release 1.1 ECO on the routed release 1.0 database, after its hold stage:
-# a PBCC header at 5.5 or 11 Mb/s fails the header check
+# a PBCC header at 5.5 or 11 Mb/s fails the header check. It runs at commit
+# 6665b48 (make v1.1-eco) and is no part of the build since.
 
 source flow/settings.tcl
 set out $::env(FLOW_OUT)

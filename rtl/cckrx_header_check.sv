@@ -97,6 +97,7 @@ module cckrx_header_check
   logic        crc_ok;
   logic        signal_ok;
   logic [1:0]  signal_rate;
+  logic        pbcc;
   logic [15:0] length;
   logic [19:0] length_x11;
 
@@ -119,6 +120,10 @@ module cckrx_header_check
       end
     endcase
   end
+
+  // SERVICE bit 3 selects PBCC at 5.5 and 11 Mb/s, which we don't decode, so
+  // such a header fails like a bad one
+  assign pbcc = b_word[11] && signal_rate[1];
 
   assign length = b_word[31:16];
   assign length_x11 = {length, 3'b000} + {3'b000, length, 1'b0} + {4'b0000, length};
@@ -157,7 +162,7 @@ module cckrx_header_check
     c_wb_header <= sfd_found;
     c_chan <= b_chan;
     c_evt_type <= b_evt_type;
-    c_fields_ok <= crc_ok && signal_ok;
+    c_fields_ok <= crc_ok && signal_ok && !pbcc;
     c_length <= length;
     c_length_x11 <= length_x11;
     c_extension <= b_word[15];

@@ -24,24 +24,17 @@ step() {
 
 docs() {
   local file
-  for file in doc/*.rst runs/*.rst tools/README.rst model/README.rst build/v1.1/src/doc/*.rst; do
+  for file in doc/*.rst runs/*.rst tools/README.rst model/README.rst; do
     python3 -m docutils --halt=warning "$file" /dev/null || return 1
   done
 }
 
-# Release 1.1's sources: release 1.0's with the patch in eco/ applied
-step v1.1_sources make v1.1-sources
-
 # The sign-off bench, coverage and mutants build the whole design in the
-# simulator for several minutes, so they run beside the layout flow, and
-# release 1.1's design and bench checks beside them.
+# simulator for several minutes, so they run beside the layout flow.
 signoff run signoff/cckrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench > "$log/signoff_bench.log" 2>&1 &
 bench_pid=$!
-signoff run signoff/cckrx_1_1.toml --only lock,design,bench -j 2 --out build/signoff/ci_bench_1_1 > "$log/signoff_bench_1_1.log" 2>&1 &
-bench_1_1_pid=$!
 
 step model python3 -m pytest -q -p no:cacheprovider tests/model
-step model_1_1 python3 -m pytest -q -p no:cacheprovider build/v1.1/src/tests/model
 step documents docs
 step unit make unit
 step reset_xcheck make xcheck
@@ -62,16 +55,6 @@ else
   tail -15 "$log/signoff_bench.log" | sed 's/^/  /'
 fi
 grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$log/signoff_bench.log" | sed 's/^/  /'
-
-if wait "$bench_1_1_pid"; then
-  passed=$((passed + 1))
-  echo "PASS signoff_bench_1_1 (ran beside the flow)"
-else
-  failed=$((failed + 1))
-  echo "FAIL signoff_bench_1_1, last lines of $log/signoff_bench_1_1.log:"
-  tail -15 "$log/signoff_bench_1_1.log" | sed 's/^/  /'
-fi
-grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" "$log/signoff_bench_1_1.log" | sed 's/^/  /'
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

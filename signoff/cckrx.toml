@@ -185,6 +185,10 @@ patch = "tests/cases/isi_cancel_zero.patch"
 fails = "bench:run/test=isi,seed=1"
 
 [[fault]]
+patch = "tests/cases/pbcc_check_removed.patch"
+fails = "bench:run/test=hdrfail,seed=1"
+
+[[fault]]
 patch = "tests/cases/engine_no_cck_context_preset.patch"
 fails = "bench:run/test=isi_late,seed=1"
 

@@ -1,6 +1,8 @@
 # CCKRX release 1.1 sign-off configuration: the PBCC change as an ECO on the
 # release 1.0 database. Its sources are the copy that eco/cckrx_1_1.patch
-# makes under build/v1.1 (make v1.1-sources).
+# makes under build/v1.1 (make v1.1-sources). It runs at commit 6665b48,
+# whose Makefile has the v1.1 targets; the sources now hold release 1.1's
+# changes themselves, so it is no part of the build.
 include = "signoff/cckrx.limits.toml"
 name = "cckrx-1.1"
 design = "build/v1.1/design.json"

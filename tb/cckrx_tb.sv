@@ -1965,16 +1965,23 @@ module cckrx_tb;
   endtask
 
   // A header CRC failure after a long preamble and a missing SFD, each
-  // followed by a good frame. The workload run has the other header
+  // followed by a good frame, and a PBCC header at 11 Mb/s followed by the
+  // same header without PBCC. The workload run has the other header
   // failures.
+  localparam int PBCC_START = 2500;
+
   task automatic run_hdrfail();
     plcp_frame f;
+    rx_expect late;
+    rx_expect pbcc;
+    rx_expect clean;
     logic [31:0] status;
 
     power_on();
     tready_percent = 75;
     smp_rate = OFFER_ALL;
     set_channel(0, AMPLITUDE, SIGMA, 0.0, 0.0, 90.0, 270.0);
+    set_channel(4, AMPLITUDE, SIGMA, 0.0, 120.0, 240.0, 300.0);
     set_channel(8, AMPLITUDE, SIGMA, 0.0, 45.0, 90.0, 270.0);
 
     // A failed frame's Barker PSDU can be found again by the search, which
@@ -1988,8 +1995,21 @@ module cckrx_tb;
     note("bad header: CRC of a long preamble on channel 0, then a good frame at 1 Mb/s that switches in its SFD");
     f = make_frame(TX_1M, 1'b0, 3);
     f.sync_missed = 106;
-    void'(send_frame(0, f, idle_for_offset(0, f, 0, 40)));
+    late = send_frame(0, f, idle_for_offset(0, f, 0, 40));
     send_tail(0);
+
+    // Channel 4 starts only after channel 0 has switched, near its chip
+    // 2,480. Lane time taken by its samples before that shifts channel 0's
+    // training, and the switch then comes one symbol earlier, where a
+    // switch made too early loses no frame. The PBCC header ends while
+    // channel 8 receives its good preamble.
+    note("channel 4: a PBCC header at 11 Mb/s, then the same header without PBCC");
+    hold_after(4, 0, PBCC_START);
+    f = make_frame(TX_11M, 1'b1, 2);
+    f.pbcc = 1;
+    pbcc = send_frame(4, f, 20);
+    clean = send_frame(4, make_frame(TX_11M, 1'b1, 2), 40);
+    send_tail(4);
 
     // The SFD search gives up 256 symbols after lock, about 2,950 chips
     // into this frame, and neither a frame nor an event may come of it.
@@ -1998,11 +2018,31 @@ module cckrx_tb;
     void'(send_frame(8, f, 20));
     note("channel 8: a long preamble whose SFD never matches, then a good frame after the search gives up");
     f = make_frame(TX_2M, 1'b1, 3);
+    f.pbcc = 1;
     void'(send_frame(8, f, idle_for_offset(8, f, 63, 1000)));
-    note("channel 8: the good frame is at 2 Mb/s with its PSDU at offset 63 of its half");
+    note("channel 8: the good frame is at 2 Mb/s with SERVICE bit 3 set and its PSDU at offset 63 of its half");
     send_tail(8);
 
-    wait_traffic_done();
+    // Channel 0's header failure is cleared from IRQ_STATUS before the PBCC
+    // header, so that only channel 4 can set the bit again.
+    fork
+      wait_traffic_done();
+      begin
+        wait_chips(late.item, 200);
+        reg_expect(REG_IRQ_STATUS, 32'(1 << IRQ_HDR_FAIL), RESP_OKAY, 32'(1 << IRQ_HDR_FAIL));
+        reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_HDR_FAIL));
+        reg_expect(REG_IRQ_STATUS, 32'h0, RESP_OKAY, 32'(1 << IRQ_HDR_FAIL));
+        if (pbcc.item.sent >= pbcc.frame.psdu_start)
+          fail("channel 4: the PBCC header was sent before IRQ_STATUS was cleared");
+
+        // the half that ends the PBCC header has been decided
+        wait_chips(clean.item, TAIL_CHIPS);
+        repeat (200) @(posedge core_clk);
+        reg_expect(REG_IRQ_STATUS, 32'(1 << IRQ_HDR_FAIL), RESP_OKAY, 32'(1 << IRQ_HDR_FAIL));
+        reg_expect(REG_HDR_FAIL + 16'(16 * 4), 32'h1);
+        if (clean.started) fail("channel 4: a word of the PBCC frame reached the stream");
+      end
+    join
     check_frames();
     check_counters(1, 1);
 

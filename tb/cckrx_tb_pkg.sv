@@ -74,6 +74,9 @@ package cckrx_tb_pkg;
     int signal_override;
     int length_override;
 
+    // SERVICE bit 3, PBCC at 5.5 and 11 Mb/s. The PSDU is still sent as CCK.
+    bit pbcc;
+
     // SYNC symbols sent before the receiver starts to listen, as when a
     // channel is joined in mid-preamble
     int sync_missed;
@@ -93,6 +96,7 @@ package cckrx_tb_pkg;
       sfd_error = 0;
       signal_override = -1;
       length_override = -1;
+      pbcc = 0;
       sync_missed = 0;
       for (int i = 0; i < psdu_bytes; i++) begin
         if (i == 0)
@@ -106,7 +110,13 @@ package cckrx_tb_pkg;
 
     // the receiver must hand these bytes to the MAC
     function bit header_good();
-      return !crc_error && !sfd_error && signal_override < 0 && length_override < 0;
+      return !crc_error && !sfd_error && signal_override < 0 && length_override < 0 && !pbcc_header();
+    endfunction
+
+    // The receiver fails a PBCC header. At 1 and 2 Mb/s the bit is reserved
+    // and ignored.
+    function bit pbcc_header();
+      return pbcc && (rate == TX_5M5 || rate == TX_11M);
     endfunction
 
     function void make_header();
@@ -122,6 +132,7 @@ package cckrx_tb_pkg;
       signal_field = signal_code(rate);
       if (signal_override >= 0) signal_field = signal_override[7:0];
       service_field = 8'h04;
+      service_field[3] = pbcc;
       if (rate == TX_11M && (length * 11) / 8 - bytes == 1) service_field[7] = 1'b1;
       length_field = length[15:0];
       if (length_override >= 0) length_field = length_override[15:0];

@@ -114,6 +114,10 @@ def check_header(bits):
         header.failure = "signal"
         return header
     header.rate = plcp.RATE_BY_SIGNAL[signal]
+    # PBCC is not decoded. At 1 and 2 Mb/s the bit is reserved and ignored.
+    if header.rate in (plcp.RATE_5M5, plcp.RATE_11M) and service & plcp.SERVICE_PBCC:
+        header.failure = "pbcc"
+        return header
     header.psdu_bytes = plcp.psdu_bytes(header.rate, length, service)
     if not 1 <= header.psdu_bytes <= plcp.MAX_PSDU_BYTES:
         header.failure = "length"

@@ -125,11 +125,12 @@ def check_isi(frames=10, seed=9):
 
 
 def check_header(seed=3):
-    """A header with a bad CRC and one with an unknown SIGNAL give no bytes."""
+    """Headers with a bad CRC, an unknown SIGNAL or PBCC at 11 Mb/s give no bytes."""
     rng = np.random.default_rng(seed)
     channel = Channel.flat(ALTERNATE_PHASES, snr_db=20)
     lines = []
-    for name, options in (("bad CRC", dict(corrupt_crc=True)), ("SIGNAL 0x1E", dict(signal=0x1E))):
+    for name, options in (("bad CRC", dict(corrupt_crc=True)), ("SIGNAL 0x1E", dict(signal=0x1E)),
+                          ("PBCC", dict(service=plcp.SERVICE_PBCC))):
         for preamble in ("long", "short"):
             _, samples = send(b"header check", plcp.RATE_11M, preamble, channel, rng, **options)
             found = decode(samples)

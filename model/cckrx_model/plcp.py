@@ -23,6 +23,7 @@ HEADER_BITS = 48
 MAX_PSDU_BYTES = 4095
 
 SERVICE_LOCKED_CLOCKS = 0x04
+SERVICE_PBCC = 0x08
 SERVICE_LENGTH_EXTENSION = 0x80
 
 # DQPSK phase change in quarter turns for (d0, d1), and its inverse

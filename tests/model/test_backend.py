@@ -40,3 +40,14 @@ def test_header_failures():
     assert check_header(plcp.header_bits(0x0A, 0, 7)).failure == "length"
     assert check_header(plcp.header_bits(0x0A, 0, 8 * 4096)).failure == "length"
     assert check_header(plcp.header_bits(0x6E, 0x84, 6)).psdu_bytes == 7
+
+
+def test_pbcc_header_fails_at_5m5_and_11m_only():
+    pbcc = plcp.SERVICE_LOCKED_CLOCKS | plcp.SERVICE_PBCC
+    for signal, length in ((0x37, 146), (0x6E, 73)):
+        assert check_header(plcp.header_bits(signal, pbcc, length)).failure == "pbcc"
+        header = check_header(plcp.header_bits(signal, plcp.SERVICE_LOCKED_CLOCKS, length))
+        assert (header.failure, header.psdu_bytes) == (None, 100)
+    for signal, length in ((0x0A, 800), (0x14, 400)):
+        header = check_header(plcp.header_bits(signal, pbcc, length))
+        assert (header.failure, header.psdu_bytes) == (None, 100)

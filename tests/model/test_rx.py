@@ -63,7 +63,8 @@ def test_quarter_min_metric_decodes_trained_11m(preamble):
 
 
 @pytest.mark.parametrize("options, failure", [(dict(corrupt_crc=True), "crc"),
-                                              (dict(signal=0x1E), "signal")])
+                                              (dict(signal=0x1E), "signal"),
+                                              (dict(service=plcp.SERVICE_PBCC), "pbcc")])
 def test_bad_header_gives_no_bytes_and_the_next_frame_decodes(options, failure):
     rng = np.random.default_rng(4)
     channel = Channel.flat(ALTERNATE_PHASES, snr_db=20)
