@@ -324,9 +324,8 @@ Access
   handshake until the write response is taken, and likewise
   ``s_axil_wready``.
 * One read is outstanding at a time. ``s_axil_rvalid`` rises on the edge
-  after the read address is taken, or one edge later for a counter read
-  that meets an event of the same cycle. ``s_axil_arready`` stays low until
-  the read data is taken.
+  after the read address is taken. ``s_axil_arready`` stays low until the
+  read data is taken.
 * Reads and writes are independent, and a read can be served while a
   ``TAP_CMD`` write waits for its response.
 * An unmapped address or one whose bits 1:0 are not zero answers DECERR,
@@ -617,6 +616,8 @@ Requests that meet
      - All are counted and set their ``IRQ_STATUS`` bits. The order in which they reach the register file is free.
    * - an event and a write that clears its counter in one ``cfg_clk`` cycle
      - The clear comes first, so the counter reads 1 afterwards.
+   * - an event and a read of its counter in one ``cfg_clk`` cycle
+     - The read returns the count from before the event.
    * - an event and a W1C write of its ``IRQ_STATUS`` bit in one cycle
      - The bit stays set.
    * - a read and a write of one register taken on the same edge

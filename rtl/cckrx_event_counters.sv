@@ -1,4 +1,4 @@
-// Per-channel event counters behind one increment and read port
+// Per-channel event counters with one increment port and one read port
 module cckrx_event_counters
   import cckrx_pkg::*;
 (
@@ -15,18 +15,15 @@ module cckrx_event_counters
   localparam int N_COUNTERS = 4 * N_CHAN;
 
   logic [15:0] count_q [N_COUNTERS];
-  logic [5:0]  select;
   logic [15:0] selected;
   logic [15:0] base;
   logic [15:0] incremented;
 
-  // An event takes the port, and a read of a counter waits for a cycle without one.
-  assign select = evt_valid ? evt_index : read_index;
-
+  // counter of the event
   always_comb begin
     selected = '0;
     for (int i = 0; i < N_COUNTERS; i++) begin
-      if (select == 6'(i)) begin
+      if (evt_index == 6'(i)) begin
         selected = count_q[i];
       end
     end
@@ -48,6 +45,15 @@ module cckrx_event_counters
     end
   end
 
-  assign read_data = selected;
+  // The read has its own mux and never waits for an event, so it always sees
+  // the count from before a clear taken with it.
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < N_COUNTERS; i++) begin
+      if (read_index == 6'(i)) begin
+        read_data = count_q[i];
+      end
+    end
+  end
 
 endmodule

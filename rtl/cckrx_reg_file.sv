@@ -372,7 +372,6 @@ module cckrx_reg_file
   logic [1:0]  rresp_q;
   logic        rd_is_tap_data;
   logic        rd_is_counter;
-  logic        rd_go;
   logic [31:0] rd_value;
   logic [1:0]  rd_resp;
 
@@ -385,7 +384,6 @@ module cckrx_reg_file
 
   assign rd_is_tap_data = rd_word[13:3] == 11'h002;
   assign rd_is_counter = rd_word[13:6] == 8'h01 && rd_word[5:2] < 4'(N_CHAN);
-  assign rd_go = rd_pending && !(rd_aligned && rd_is_counter && evt_q);
 
   always_comb begin
     rd_value = '0;
@@ -427,7 +425,7 @@ module cckrx_reg_file
       if (s_axil_arvalid && arready_q) begin
         arready_q <= 1'b0;
         rd_pending <= 1'b1;
-      end else if (rd_go) begin
+      end else if (rd_pending) begin
         rd_pending <= 1'b0;
         rvalid_q <= 1'b1;
       end else if (rvalid_q && s_axil_rready) begin
@@ -440,7 +438,7 @@ module cckrx_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (rd_go) begin
+    if (rd_pending) begin
       rdata_q <= rd_value;
       rresp_q <= rd_resp;
     end
