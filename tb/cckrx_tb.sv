@@ -318,6 +318,7 @@ module cckrx_tb;
   // stream monitor
   // ---------------------------------------------------------------------------
   rx_book books [N_CHAN];
+  realtime last_word_at [N_CHAN];
   int tready_percent = 100;
   bit tready_hold_low = 0;
   longint words_seen = 0;
@@ -424,6 +425,7 @@ module cckrx_tb;
     f.words++;
     if (last) begin
       f.finished = 1;
+      last_word_at[id] = $realtime;
       book.current = null;
       if (user) begin
         f.dropped = 1;
@@ -491,10 +493,13 @@ module cckrx_tb;
   longint axil_transfers = 0;
   logic [1:0] b_hold_resp = '0;
   logic [33:0] r_hold_value = '0;
+  realtime ar_taken_at = 0.0;
+  realtime irq_rose_at = 0.0;
+  logic irq_before = 1'b0;
 
   // The write response and read data come two edges after the handshake
-  // that completes the request, a counter read one edge later at most.
-  // TAP_CMD waits for the core and is not timed here.
+  // that completes the request. TAP_CMD waits for the core and is not timed
+  // here.
   always @(posedge cfg_clk) begin : axil_monitor
     if (cfg_rst_n) begin
       cfg_high_edges++;
@@ -555,7 +560,7 @@ module cckrx_tb;
         read_wait++;
         if (s_axil_rvalid)
           read_wait = -1;
-        else if (read_wait > (ar_addr_open >= REG_FRAMES_OK ? 3 : 2))
+        else if (read_wait > 2)
           fail($sformatf("no read data two edges after the read of %h", ar_addr_open));
       end
 
@@ -590,7 +595,10 @@ module cckrx_tb;
         r_open = 1;
         ar_addr_open = s_axil_araddr;
         read_wait = 0;
+        ar_taken_at = $realtime;
       end
+      if (irq && !irq_before) irq_rose_at = $realtime;
+      irq_before = irq;
       b_hold = s_axil_bvalid && !s_axil_bready;
       b_hold_resp = s_axil_bresp;
       r_hold = s_axil_rvalid && !s_axil_rready;
@@ -2183,9 +2191,38 @@ module cckrx_tb;
     check_irq();
   endtask
 
+  // Read a counter and clear it on one edge, so that a frame's event reaches
+  // the register file in the cycle after. The event is sampled on the first
+  // cfg_clk edge two or more core edges after the frame's last word, and irq
+  // (frame ok alone enabled) rises three edges after an access that it met.
+  task automatic read_clear_at_event(input int chan, input logic [15:0] addr, output logic [31:0] read_value);
+    rx_expect e;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    real lag;
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    e = send_frame(chan, make_frame(TX_11M, 1'b1, 4), 20);
+    send_idle(chan, TAIL_CHIPS);
+    wait_words(e, 2);
+    while ($realtime < last_word_at[chan] + 0.5 * core_period_ns) @(posedge core_clk);
+    fork
+      axil_write(addr, $urandom, 4'hF, resp, 0);
+      axil_read(addr, read_value, read_resp);
+    join
+    if (resp !== RESP_OKAY || read_resp !== RESP_OKAY)
+      fail($sformatf("read and clear of %h answered %b and %b", addr, read_resp, resp));
+    for (int n = 0; n < 20 && irq_rose_at < ar_taken_at; n++) @(posedge cfg_clk);
+    lag = (irq_rose_at - ar_taken_at) / (2.0 * core_period_ns);
+    if (lag < 2.5 || lag > 3.5)
+      fail($sformatf("the event of channel %0d reached the register file %0d cfg_clk cycles after the access, not 1",
+                     chan, int'(lag - 2.0)));
+    wait_traffic_done();
+  endtask
+
   // Register map: reset values, access types and responses.
   task automatic run_registers();
     logic [31:0] read_value;
+    logic [31:0] count_before;
     logic [1:0] resp;
     logic [1:0] read_resp;
     logic [15:0] unmapped [8];
@@ -2337,6 +2374,25 @@ module cckrx_tb;
     send_idle(3, TAIL_CHIPS);
     wait_traffic_done();
     check_frames();
+
+    note("a counter read and cleared on one edge, with an event of another counter or its own in the next cycle");
+    tready_percent = 100;
+    reg_write(REG_TRAIN_EN, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_read(REG_DROPPED + 16'h30, count_before);
+    read_clear_at_event(3, REG_DROPPED + 16'h30, read_value);
+    if (read_value !== count_before)
+      fail($sformatf("DROPPED[3] read with its clear, beside an event of FRAMES_OK[3], gave %0d, not %0d",
+                     read_value, count_before));
+    reg_expect(REG_DROPPED + 16'h30, 32'h0);
+    reg_read(REG_FRAMES_OK + 16'h30, count_before);
+    read_clear_at_event(3, REG_FRAMES_OK + 16'h30, read_value);
+    if (read_value !== count_before)
+      fail($sformatf("FRAMES_OK[3] read with its clear, beside its own event, gave %0d, not %0d",
+                     read_value, count_before));
+    reg_expect(REG_FRAMES_OK + 16'h30, 32'h1);
+    check_frames();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
   // Search threshold: with every chain at (8, 0), a window on the symbol

@@ -454,6 +454,26 @@ module cckrx_reg_file_tb;
     finish_test("orderings");
   endtask
 
+  // A counter read, with or without a clear taken on the same edge, and an
+  // event in the cycle after that edge
+  task automatic read_at_event(input logic [15:0] addr, input logic [5:0] event_value, input bit clear,
+                               output logic [31:0] data);
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    @(posedge cfg_clk);
+    #1;
+    evt_now_value = event_value;
+    evt_now = 1'b1;
+    resp = OKAY;
+    fork
+      if (clear) begin
+        axi_write(addr, 32'h0, 4'hF, 0, 0, resp);
+      end
+      axi_read(addr, data, read_resp);
+    join
+    check(resp == OKAY && read_resp == OKAY, "counter read beside an event answered");
+  endtask
+
   task automatic test_events();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -502,6 +522,25 @@ module cckrx_reg_file_tb;
     axi_write(counter_addr(3, 2), 32'h0, 4'hF, 0, 0, resp);
     check(resp == OKAY, "counter clear answered");
     expect_read(counter_addr(3, 2), 1, OKAY);
+
+    // a read taken with the clear returns the count from before it, whether
+    // the event in the clear's cycle is the counter's own or another's
+    post_events(EVT_DROP, 3, 4);
+    wait_events();
+    read_at_event(counter_addr(3, 2), {EVT_DROP, 4'd3}, 1'b1, data);
+    check(data == 5, $sformatf("read with a clear and its own event returned %0d, not 5", data));
+    expect_read(counter_addr(3, 2), 1, OKAY);
+    post_events(EVT_HDR_FAIL, 6, 3);
+    wait_events();
+    read_at_event(counter_addr(6, 1), {EVT_FRAME_OK, 4'd6}, 1'b1, data);
+    check(data == 3, $sformatf("read with a clear and another counter's event returned %0d, not 3", data));
+    expect_read(counter_addr(6, 1), 0, OKAY);
+    expect_read(counter_addr(6, 0), 1, OKAY);
+
+    // a read in the cycle of its counter's event returns the count from before it
+    read_at_event(counter_addr(6, 0), {EVT_FRAME_OK, 4'd6}, 1'b0, data);
+    check(data == 1, $sformatf("read beside its own event returned %0d, not 1", data));
+    expect_read(counter_addr(6, 0), 2, OKAY);
 
     // reads during a burst of events see a count that only grows
     post_events(EVT_FRAME_OK, 9, 40);
