@@ -91,7 +91,7 @@ ran on the routed layouts of runs r05 to r08.
    * - R12
      - Switching to trained taps jumps the carrier phase. With thirteen preambles at once the trainer falls behind, and the last switch can land in the SFD or header and corrupt it.
      - high
-     - Training must start within 16 symbols of detection, or within 88 once the back end has seen a long SYNC (R17), which keeps the switch in the SYNC field of either preamble. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Of the preambles that start together, two short or ten long ones are trained and the rest stay untrained, a known limit.
+     - Training must start within 16 symbols of detection, or within 88 once the back end has seen a long SYNC (R17), which keeps the switch in the SYNC field of either preamble. The trainer sends a switch angle that the engine adds to its last angle at the switch symbol, so the differential decision sees no jump. Of the preambles that start together, only some are trained, a known limit (CCKRX specification, Known limits).
      - ``test=workload`` with thirteen preambles starting together, eight long and five short (passes, 10 of 13 trained, the untrained ones being the short channels 6, 8 and 9), ``make unit`` (passes), ``test=multipath`` (passes, see R17)
    * - R13
      - An asynchronously asserted reset drops ``smp_ready`` or ``m_axis_tvalid`` between the neighbour's clock edges, and the neighbour counts a transfer that was never taken.
@@ -106,7 +106,7 @@ ran on the routed layouts of runs r05 to r08.
    * - R15
      - Firmware tap writes can be mixed with trained taps of the same channel, or erased by the reset sweep.
      - medium
-     - Firmware writes a pending set of its own and commits it whole. A channel with its training bit clear keeps the committed taps, and tap commands wait for the sweep to finish.
+     - Firmware writes a pending set of its own and commits it whole. A channel with its training bit clear keeps the committed taps, and tap commands wait until the sweep has written the default taps.
      - ``test=fwtaps`` with a tap command during the sweep (passes), ``test=resets`` (passes)
    * - R16
      - With the composite peak at lag 7, the trained filter's eight taps start at the path that the search locked to, which is the strongest one. An earlier path is never collected. At 11 Mb/s over five paths with the strongest second and no noise, the reference model decoded 102 wrong bits of 2,400.

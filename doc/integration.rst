@@ -481,11 +481,12 @@ Resets
 
 The block has three reset pins, ``core_rst_n``, ``cfg_rst_n`` and
 ``chip_rst_n``. They are active low and asynchronous at the pins. Each is
-synchronized by three flops in every domain that it reaches, so its
-assertion and its release both take effect on the third rising edge of that
-domain's clock. A pulse must last at least 16 ns on ``core_rst_n`` and
-``chip_rst_n`` and 8 ns on ``cfg_rst_n``. The pass-through stages have no
-reset.
+synchronized by three flops in every domain that it reaches. The
+synchronizer's output changes on the third rising edge of that domain's
+clock, and the logic behind it, ready and valid outputs included, follows on
+the fourth, for assertion and release alike. A pulse must last at least
+16 ns on ``core_rst_n`` and ``chip_rst_n`` and 8 ns on ``cfg_rst_n``. The
+pass-through stages have no reset.
 
 .. list-table::
    :header-rows: 1

@@ -122,7 +122,7 @@ The register port is AXI4-Lite on ``cfg_clk`` at the south edge, with a
    * - ``s_axil_wstrb``
      - in
      - 4
-     - all zero means no write, anything else writes the whole register
+     - all zero writes nothing (no register, counter or tap command changes), and a read-only register still answers SLVERR. A ``TAP_CMD`` write then answers OKAY, even while the core is in reset. Anything else writes the whole register
    * - ``s_axil_bvalid``, ``s_axil_bready``
      - out, in
      - 1, 1
@@ -318,14 +318,17 @@ Access
   reset.
 * The write address and data can come in either order or together. The
   write takes effect on the edge after the later of the two is taken, the
-  same edge on which ``s_axil_bvalid`` rises. The only exception is
-  ``TAP_CMD``, whose response waits for the core.
+  same edge on which ``s_axil_bvalid`` rises. The only exception is a
+  ``TAP_CMD`` write that goes to the core, whose response waits for it
+  (Tap commands).
 * One write is outstanding at a time. ``s_axil_awready`` stays low from its
   handshake until the write response is taken, and likewise
   ``s_axil_wready``.
 * One read is outstanding at a time. ``s_axil_rvalid`` rises on the edge
   after the read address is taken. ``s_axil_arready`` stays low until the
   read data is taken.
+* A read returns the register as it stands after the edge on which its
+  address is taken.
 * Reads and writes are independent, and a read can be served while a
   ``TAP_CMD`` write waits for its response.
 * An unmapped address or one whose bits 1:0 are not zero answers DECERR,
@@ -435,7 +438,7 @@ addresses are unmapped.
    * - WO
      - write only, a read answers SLVERR
    * - RC
-     - read only, and any write clears the counter with OKAY
+     - read only, and a write clears the counter with OKAY
    * - core
      - answers SLVERR while the core is in reset
 
@@ -475,13 +478,13 @@ set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and it follows them one
    * - frame ok
      - the last word of a complete frame enters the stream FIFO
    * - header fail
-     - a header fails its CRC, has an unknown SIGNAL, selects PBCC (SERVICE bit 3 set with SIGNAL 0x37 or 0x6E) or has a length of 0 or over 4,095 bytes
+     - a header fails its CRC, has an unknown SIGNAL, selects PBCC (SERVICE bit 3 set with SIGNAL 0x37 or 0x6E) or has a byte count below 1 or over 4,095
    * - drop
      - a frame is cut short by a MAC stall or a ``chip_rst_n`` reset, whether or not it had sent words
    * - overrun
      - a half of the chip buffer fills before the previous block of its channel was started. A frame that this cuts counts here and not as a drop
    * - tap command done
-     - the core has finished a tap command, whether it carried it out or refused it. A command answered at once (core in reset, op 3 or channel over 12) does not set it
+     - the core has finished a tap command, whether it carried it out or refused it. A command that the register file refuses itself (core in reset, op 3 or channel over 12) does not set it
 
 An event reaches the counters and ``IRQ_STATUS`` within 40 ``core_clk``
 cycles of happening.
@@ -521,18 +524,22 @@ write refused because another channel has a pending set, commits its own
 channel. That commit is refused and discards the other pending set.
 
 While samples flow and the sweep is done, a tap command finishes within 64
-``cfg_clk`` cycles. A command written while the core is in reset answers
-SLVERR at once.
+``cfg_clk`` cycles. A command that is written while the core is in reset,
+or that has op 3 or a channel over 12, does not reach the core. It answers
+SLVERR on the edge after the later of address and data is taken, like any
+other register.
 
 
 Resets at the ports
 ===================
 
-Each reset is synchronized in its domain and takes effect, in both
-directions, on the third rising edge of that clock after the port changes.
-The register file sees the core's synchronized reset on its next
-``cfg_clk`` edge. Ready and valid outputs change only on their clock
-edges, so no port takes a transfer while the logic behind it is in reset.
+Each reset is synchronized in its domain. The synchronizer's output changes
+on the third rising edge of that clock after the port changes, and the logic
+behind it, ready and valid outputs included, follows on the fourth. This
+holds for assertion and release alike. The register file sees the core's
+synchronized reset on its next ``cfg_clk`` edge. Ready and valid outputs
+change only on their clock edges, so no port takes a transfer while the
+logic behind it is in reset.
 What each reset does inside the block is in the CCKRX specification, Resets.
 
 .. list-table::
@@ -564,13 +571,14 @@ What each reset does inside the block is in the CCKRX specification, Resets.
      - no effect
      - no effect
 
-After a reset ends, a port answers normally from its first ready cycle. The
-ready outputs of the register port rise on the ``cfg_clk`` edge after the
-synchronized release, and a transfer offered from then on is taken. After a
-``core_rst_n`` reset, ``STATUS`` reads with OKAY from the first ``cfg_clk``
-edge at which the register file sees the core out of reset, with bit 0 low
-until the sweep of about 320 core cycles has finished. A ``TAP_CMD`` write
-in that window is taken and waits for the sweep.
+After a reset ends, a port answers normally from its first ready cycle.
+After a ``cfg_rst_n`` reset the ready outputs of the register port rise on
+that fourth ``cfg_clk`` edge, and a transfer offered from then on is taken.
+After a ``core_rst_n`` reset, ``STATUS`` reads with OKAY from the first
+``cfg_clk`` edge at which the register file sees the core out of reset,
+with bit 0 low until the sweep of about 320 core cycles has finished. A
+``TAP_CMD`` write in that window is taken, and its outcome is given under
+Requests that meet.
 
 
 Requests that meet
@@ -591,7 +599,7 @@ Requests that meet
    * - a firmware write for channel B while channel A has a pending set
      - SLVERR, nothing written, and A's pending set stays.
    * - a tap command during the reset sweep
-     - The command is taken and waits until the sweep has finished, then runs. A write therefore lands after the default taps and is not erased.
+     - The command waits until the tap store holds the default taps (the first 64 core cycles of the sweep) and then runs, so it can finish while ``STATUS[0]`` is still low. A write therefore lands after the default taps and is not erased. A commit's pattern rebuild waits for the end of the sweep.
    * - ``core_rst_n`` asserts while a tap command waits
      - SLVERR. The tap store is swept to default taps in any case.
    * - ``cfg_rst_n`` asserts while a tap command waits

@@ -417,7 +417,9 @@ which takes 64 cycles. At the same time the pattern builder writes zeros
 into the 320 words of the five pattern banks, one word a cycle, so the
 core reports ready about 320 cycles after its reset ends. Only then does
 ``smp_ready`` rise. A tap command that arrives during the sweep waits until
-the sweep has finished.
+the tap store holds the default taps (the first 64 cycles of the sweep) and
+then runs, so it can finish before the core reports ready. A commit's
+pattern rebuild waits for the end of the sweep.
 
 
 Chip buffer
@@ -540,7 +542,8 @@ At the end of the block, ``o*`` is the offset with the largest sum (the
 lowest offset on a tie). The block is a candidate when
 ``11 M[o*] >= detect_ratio x sum M`` and ``M[o*] >= detect_min``. Detection
 needs two candidate blocks in a row with the same ``o*``. The sums are
-cleared at the start of each block.
+cleared at the start of each block. A release clears the candidate history,
+and the search starts again with the channel's next block.
 
 ``detect_ratio`` resets to 2 and ``detect_min`` to 64. The ratio comes from
 the reference model's detection check. Over 399 blocks of noise alone the
@@ -842,10 +845,10 @@ A training holds the trainer for about 8 symbols of the channel's samples
 (78 to 88 chips from one take to the next in the bench's workload run).
 When preambles start together, the trainer takes one at detection and a
 second about 8 symbols later, before the 16 symbols are over. If all the
-preambles are short, two channels are trained. With long preambles the
-others wait for their reports, and from about 23 symbols on the trainer
-takes one every 8 symbols until the 88th, eight more, so ten channels are
-trained.
+preambles are short, at least two channels are trained. With long preambles
+the others wait for their reports, and from about 23 symbols on the trainer
+takes one every 8 symbols until the 88th, eight more, so at least ten
+channels are trained.
 
 .. list-table::
    :header-rows: 1
@@ -1037,7 +1040,8 @@ reserved and ignored, so SIGNAL 0x14 with SERVICE 0x0C is a 2 Mb/s header
 like any other, while SIGNAL 0x6E with SERVICE 0x0C fails.
 
 A CRC failure, an unknown SIGNAL, SERVICE bit 3 set with SIGNAL 0x37 or
-0x6E, or a length of 0 bytes or more than 4,095 bytes is a header failure.
+0x6E, or a byte count below 1 or over 4,095 is a header failure. At 11 Mb/s,
+LENGTH 0 with the extension bit set gives -1 bytes and fails.
 The back end aborts the channel and reports ``HDR_FAIL``, and no bytes of
 that frame reach the MAC.
 
@@ -1180,8 +1184,9 @@ Resets
 
 The resets ``core_rst_n``, ``cfg_rst_n`` and ``chip_rst_n`` are active low
 and asynchronous at the ports. Each is synchronized in its domain by
-three flops with no asynchronous clear, so both assertion and release take
-effect on the third edge of the domain's clock. Functional flops have a
+three flops with no asynchronous clear. The synchronizer's output changes
+on the third edge of the domain's clock, and the logic behind it follows on
+the fourth, for assertion and release alike. Functional flops have a
 synchronous reset or none, and only data registers have none. The bus
 stages have no reset, because the bus carries its qualifiers with it. A raw
 reset must last at least four cycles of the slowest clock it reaches, which
@@ -1691,10 +1696,11 @@ The trained filter collects paths from two chips before the strongest one
 to five after it, and paths outside that span are lost.
 
 The trainer serves one channel at a time. Of the preambles that start
-together, two are trained if they are short and ten if they are long (Tap
-trainer, Capacity), and the rest are decoded on their one lock chain. The
-preamble type is known only about 23 symbols after detection, so a short
-channel can lose its turn to a long one that is not yet recognized.
+together, at least two are trained if they are short and at least ten if
+they are long (Tap trainer, Capacity), and the rest are decoded on their
+one lock chain. The preamble type is known only about 23 symbols after
+detection, so a short channel can lose its turn to a long one that is not
+yet recognized.
 
 PBCC is not decoded, and a PBCC frame ends as a header failure (see
 Header).
