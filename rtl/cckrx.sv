@@ -385,6 +385,9 @@ module cckrx
   logic [3:0]            det_chan;
   logic [1:0]            det_chain;
   logic [IDX_W-1:0]      det_sym_chip;
+  logic                  psdu_valid;
+  logic [3:0]            psdu_chan;
+  logic [IDX_W-1:0]      psdu_chip;
   logic [N_CHAN-1:0]     long_sync;
 
   cckrx_tap_trainer u_tap_trainer (
@@ -403,6 +406,9 @@ module cckrx
     .det_sym_chip  (det_sym_chip),
     .release_valid (release_valid),
     .release_chan  (release_chan),
+    .psdu_valid    (psdu_valid),
+    .psdu_chan     (psdu_chan),
+    .psdu_chip     (psdu_chip),
     .wr_valid      (trn_wr_valid),
     .wr_ready      (trn_wr_ready),
     .wr_first      (trn_wr_first),
@@ -537,6 +543,9 @@ module cckrx
     .det_chan         (det_chan),
     .det_chain        (det_chain),
     .det_sym_chip     (det_sym_chip),
+    .psdu_valid       (psdu_valid),
+    .psdu_chan        (psdu_chan),
+    .psdu_chip        (psdu_chip),
     .sw_valid         (sw_valid),
     .sw_chan          (sw_chan),
     .sw_chip          (sw_chip),

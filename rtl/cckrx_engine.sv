@@ -56,6 +56,9 @@ module cckrx_engine
   output logic [3:0]        det_chan,
   output logic [1:0]        det_chain,
   output logic [IDX_W-1:0]  det_sym_chip,
+  output logic              psdu_valid,
+  output logic [3:0]        psdu_chan,
+  output logic [IDX_W-1:0]  psdu_chip,
   input  logic              sw_valid,
   input  logic [3:0]        sw_chan,
   input  logic [IDX_W-1:0]  sw_chip,
@@ -948,6 +951,21 @@ module cckrx_engine
     det_chan <= cur_chan;
     det_chain <= base_index[7:6];
     det_sym_chip <= w_start;
+  end
+
+  // PSDU start of a frame whose SFD was just found, 48 header symbols after
+  // a long SFD and 24 after a short one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      psdu_valid <= 1'b0;
+    end else begin
+      psdu_valid <= ack_hit && ack_action == ACK_MODE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    psdu_chan <= cur_chan;
+    psdu_chip <= w_start + (ack_rate == RATE_2M ? IDX_W'(11 * 25) : IDX_W'(11 * 49));
   end
 
   // ---------------------------------------------------------------------------

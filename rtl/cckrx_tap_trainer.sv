@@ -1,7 +1,8 @@
 // Tap trainer. After a detection it correlates six SYNC symbols of the
 // channel with the Barker sequence at eight lags on every chain. Waiting
 // channels are served earliest deadline first, and a channel whose back end
-// has seen the ones of a long SYNC gets the longer deadline. A 14-beat
+// has seen the ones of a long SYNC gets the longer deadline. Once the SFD is
+// found, the deadline and the switch are also held before the PSDU. A 14-beat
 // delay line holds the samples until each symbol's sign, decided at lag 2 of
 // the locked chain against symbol 0, is known, so the 64 accumulators add every
 // sample once with its final sign. Each chain then goes through the sidelobe
@@ -27,6 +28,9 @@ module cckrx_tap_trainer
   input  logic [IDX_W-1:0]      det_sym_chip,
   input  logic                  release_valid,
   input  logic [3:0]            release_chan,
+  input  logic                  psdu_valid,
+  input  logic [3:0]            psdu_chan,
+  input  logic [IDX_W-1:0]      psdu_chip,
 
   output logic                  wr_valid,
   input  logic                  wr_ready,
@@ -61,6 +65,13 @@ module cckrx_tap_trainer
   localparam int SHORT_REACH = 11 * SHORT_DEADLINE - 11;
   localparam int LONG_REACH = 11 * LONG_DEADLINE - 11;
 
+  // A channel's deadline counts from its detection chip, or from 100 symbols
+  // before its PSDU once that is known and earlier. Every switch comes at
+  // most 99 symbols after that chip, so a late channel switches by the last
+  // header symbol.
+  localparam int PSDU_LEAD = 11 * 100;
+  localparam int SWITCH_REACH = 11 * (LONG_DEADLINE + 11);
+
   // A symbol's sign is known two beats after its last reference sample, which
   // is sample 11m + 10 + REF_LAG, and must be known when sample 11m leaves.
   localparam int DELAY = 12 + REF_LAG;
@@ -91,6 +102,7 @@ module cckrx_tap_trainer
   logic [6:0]               step_q;
   logic [1:0]               word_q;
   logic                     drop_q;
+  logic [IDX_W-1:0]         limit_q;
 
   // ---------------------------------------------------------------------------
   // incoming beats
@@ -194,10 +206,48 @@ module cckrx_tap_trainer
     end
   end
 
+  // PSDU start of a channel whose SFD was found. The compare with the
+  // channel's deadline chip is registered, and the move is written a cycle
+  // later unless a new detection of the channel came in between.
+  logic                     psdu_valid_q;
+  logic [3:0]               psdu_chan_q;
+  logic [IDX_W-1:0]         psdu_ref_q;
+  logic [IDX_W-1:0]         psdu_old_chip;
+  logic [IDX_W-1:0]         psdu_gap;
+  logic                     move_q;
+  logic [3:0]               move_chan_q;
+  logic [IDX_W-1:0]         move_chip_q;
+
+  always_comb begin
+    psdu_old_chip = '0;
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (psdu_chan_q == 4'(c)) begin
+        psdu_old_chip = queued_chip_q[c];
+      end
+    end
+  end
+
+  assign psdu_gap = psdu_ref_q - psdu_old_chip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      psdu_valid_q <= 1'b0;
+      move_q <= 1'b0;
+    end else begin
+      psdu_valid_q <= psdu_valid;
+      move_q <= psdu_valid_q && psdu_gap[IDX_W-1] && !(det_valid && det_chan == psdu_chan_q);
+    end
+    psdu_chan_q <= psdu_chan;
+    psdu_ref_q <= psdu_chip - IDX_W'(PSDU_LEAD);
+    move_chan_q <= psdu_chan_q;
+    move_chip_q <= psdu_ref_q;
+  end
+
   for (genvar c = 0; c < N_CHAN; c++) begin : g_queue
     logic             queue_clk;
     logic             slack_clk;
     logic             detected;
+    logic             moved;
     logic             returned;
     logic             beat_seen;
     logic [IDX_W-1:0] chip_q;
@@ -206,19 +256,24 @@ module cckrx_tap_trainer
     logic             channel_eligible_q;
 
     assign detected = det_valid && det_chan == 4'(c);
+    assign moved = move_q && move_chan_q == 4'(c);
     assign returned = requeue && active_q == 4'(c);
     assign beat_seen = in_valid_q && in_chan_q == 4'(c) && pending_q[c];
 
     cckrx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (detected),
+      .enable      (detected || moved),
       .test_enable (scan_mode),
       .gclk        (queue_clk)
     );
 
     always_ff @(posedge queue_clk) begin
-      chip_q <= det_sym_chip;
-      locked_q <= det_chain;
+      if (detected) begin
+        chip_q <= det_sym_chip;
+        locked_q <= det_chain;
+      end else begin
+        chip_q <= move_chip_q;
+      end
     end
 
     cckrx_clock_gate u_slack_gate (
@@ -303,10 +358,14 @@ module cckrx_tap_trainer
     end
   end
 
+  // A channel whose deadline chip may move is not taken in that cycle, so
+  // that the limit of its training follows the move.
   assign take = state_q == IDLE
                 && pick_valid_q
                 && pick_candidate
-                && !(det_valid && det_chan == pick_q);
+                && !(det_valid && det_chan == pick_q)
+                && !(psdu_valid_q && psdu_chan_q == pick_q)
+                && !(move_q && move_chan_q == pick_q);
 
   // ---------------------------------------------------------------------------
   // symbol search against the newest beat
@@ -318,6 +377,13 @@ module cckrx_tap_trainer
   // wrap compare: symbol_q >= last_index_q + 11
   assign symbol_margin = symbol_q - last_index_q - IDX_W'(11);
   assign symbol_ahead = !symbol_margin[IDX_W-1];
+
+  // the switch found is past the limit of the training
+  logic [IDX_W-1:0]         limit_margin;
+  logic                     switch_late;
+
+  assign limit_margin = limit_q - symbol_q;
+  assign switch_late = limit_margin[IDX_W-1];
 
   // The pick can be a beat stale, so a short channel may reach the start
   // search just after its deadline.
@@ -875,7 +941,7 @@ module cckrx_tap_trainer
         step_q <= step_q + 7'd1;
       end
       wr_valid <= state_d == WRITE;
-      sw_valid_q <= state_q == FIND_SWITCH && state_d == IDLE && !cancel;
+      sw_valid_q <= state_q == FIND_SWITCH && state_d == IDLE && !cancel && !switch_late;
       mult_go_q <= ref_done && ref_symbol_q != 3'd0;
     end
   end
@@ -911,6 +977,12 @@ module cckrx_tap_trainer
       drop_q <= 1'b0;
     end else if (state_q == WRITE && cancel) begin
       drop_q <= 1'b1;
+    end
+
+    if (take) begin
+      limit_q <= pick_chip + IDX_W'(SWITCH_REACH);
+    end else if (move_q && move_chan_q == active_q) begin
+      limit_q <= move_chip_q + IDX_W'(SWITCH_REACH);
     end
 
     // the switch search starts at the symbol after the six
