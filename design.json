@@ -96,7 +96,8 @@
       "+test=registers +seed=1",
       "+test=isi +seed=1",
       "+test=isi_late +seed=1",
-      "+test=lowlevel +seed=1"
+      "+test=lowlevel +seed=1",
+      "+test=latejoin +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,6 +25,9 @@ module tb_tap_trainer;
   logic [IDX_W-1:0]      det_sym_chip = '0;
   logic                  release_valid = 1'b0;
   logic [3:0]            release_chan = '0;
+  logic                  psdu_valid = 1'b0;
+  logic [3:0]            psdu_chan = '0;
+  logic [IDX_W-1:0]      psdu_chip = '0;
   logic                  wr_valid;
   logic                  wr_ready = 1'b0;
   logic                  wr_first;
@@ -51,6 +54,9 @@ module tb_tap_trainer;
     .det_sym_chip  (det_sym_chip),
     .release_valid (release_valid),
     .release_chan  (release_chan),
+    .psdu_valid    (psdu_valid),
+    .psdu_chan     (psdu_chan),
+    .psdu_chip     (psdu_chip),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
     .wr_first      (wr_first),
@@ -360,6 +366,15 @@ module tb_tap_trainer;
     release_chan = 4'(chan);
     @(negedge clk);
     release_valid = 1'b0;
+  endtask
+
+  task automatic report_psdu(input int chan, input int chip);
+    @(negedge clk);
+    psdu_valid = 1'b1;
+    psdu_chan = 4'(chan);
+    psdu_chip = 16'(chip);
+    @(negedge clk);
+    psdu_valid = 1'b0;
   endtask
 
   task automatic set_long(input int chan, input bit long);
@@ -787,6 +802,65 @@ module tb_tap_trainer;
       error($sformatf("%0d words and %0d posts, want 1 and 0", words_seen.size(), switch_chan.size()));
     end
     report("release during writes");
+    clear_records();
+
+    // A long channel whose PSDU starts 30 symbols after its detection, 20
+    // symbols back, is no longer taken, although its 88 symbols still run.
+    det_chip = 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 20;
+    detect(9, 1, det_chip);
+    report_psdu(9, det_chip + 11 * 30);
+    set_long(9, 1'b1);
+    repeat (3000) @(posedge clk);
+    if (words_seen.size() != 0 || switch_chan.size() != 0) begin
+      error($sformatf("%0d words and %0d posts, want none", words_seen.size(), switch_chan.size()));
+    end
+    release_channel(9);
+    set_long(9, 1'b0);
+    report("PSDU bound on the take");
+    clear_records();
+
+    // With its PSDU 40 symbols after the detection the same channel is
+    // trained, and it switches in its header.
+    det_chip = 11 * (next_index[9] / 11) + PEAK_LAG - 11 * 20;
+    detect(9, 1, det_chip);
+    report_psdu(9, det_chip + 11 * 40);
+    set_long(9, 1'b1);
+    wait_switches(1, 20000);
+    if (switch_chan.size() == 1 && words_seen.size() == 4) begin
+      find_training(9, 1, det_chip, 0, found);
+      if (found < 0) begin
+        error("channel 9 words match no training start");
+      end else begin
+        check_training(9, 0, 0, det_chip + 11 * found);
+      end
+      if (switch_chip[0] > det_chip + 11 * 39) begin
+        error($sformatf("switch chip %0d after the last header symbol %0d", switch_chip[0], det_chip + 11 * 39));
+      end
+    end else begin
+      error($sformatf("%0d words and %0d posts", words_seen.size(), switch_chan.size()));
+    end
+    release_channel(9);
+    set_long(9, 1'b0);
+    report("PSDU bound kept");
+    clear_records();
+
+    // A PSDU reported during the collection, 6 symbols after the detection,
+    // drops the switch after the words are written, and the trainer goes on
+    // with the next channel.
+    det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
+    detect(2, 0, det_chip);
+    wait_index(2, det_chip + 22);
+    report_psdu(2, det_chip + 11 * 6);
+    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
+    wait_switches(1, 40000);
+    if (words_seen.size() != 8 || switch_chan.size() != 1) begin
+      error($sformatf("%0d words and %0d posts, want 8 and 1", words_seen.size(), switch_chan.size()));
+    end else if (switch_chan[0] != 4) begin
+      error($sformatf("post for channel %0d, want 4", switch_chan[0]));
+    end
+    release_channel(2);
+    release_channel(4);
+    report("PSDU bound on the switch");
     clear_records();
 
     // training disabled: a detection is ignored, and clearing the bit cancels
