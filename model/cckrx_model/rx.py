@@ -16,10 +16,14 @@ from .engine import (HALF, Search, barker_correlation, cck_bits, cck_decision, d
 from .fixed import METRIC_SHIFT, angle16, quadrant
 from .lanes import (MODE_LOCKED, MODE_SEARCH, MODE_TAPS, PEAK_LAG, FilterSchedule,
                     default_taps)
-from .trainer import TRAINING_SYMBOLS, WINDOW_LEAD, least_squares_taps, patterns, train
+from .trainer import (SWITCH_REACH, TRAINING_SYMBOLS, WINDOW_LEAD, least_squares_taps, patterns,
+                      train)
 
 # the last Barker chips are codeword 2 (phi2 = pi) negated
 BARKER_TAIL_CODEWORD = 2
+
+# header symbols after a long and a short SFD
+HEADER_SYMBOLS = {plcp.RATE_1M: 48, plcp.RATE_2M: 24}
 
 
 @dataclass
@@ -30,6 +34,7 @@ class Config:
     taps: tuple = None
     lock_latency: int = 1
     train_latency: int = 2
+    take_chip: int = None
     release_latency: int = 1
     rebuild_latency: int = 32
     isi_cancel: bool = True
@@ -125,8 +130,11 @@ class ChannelReceiver:
         pattern_table = None
         pattern_chip = 0
         taps_in_use = False
+        switch_limit = start + SWITCH_REACH
         if config.train_enable:
             self.schedule.set_mode(latest_beat + 1, MODE_LOCKED, lock_chain)
+            if config.take_chip is not None:
+                latest_beat = max(latest_beat, config.take_chip)
             symbol = start + 11 * -(-max(0, latest_beat + 11 - start) // 11)
             if symbol + 11 * TRAINING_SYMBOLS + 10 < self.length:
                 training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
@@ -136,13 +144,14 @@ class ChannelReceiver:
                     taps = least_squares_taps(self.samples, symbol, training.decisions)
                 latest_beat = symbol + 11 * (TRAINING_SYMBOLS - 1) + 10 + config.train_latency
                 switch_chip = start + 11 * -(-(latest_beat + 11 - start) // 11)
-                self.schedule.set_mode(switch_chip, MODE_TAPS, taps)
-                switch = (switch_chip, training.switch_angle)
-                pattern_table = patterns(taps)
-                pattern_chip = switch_chip + config.rebuild_latency
                 frame.training_symbol = symbol
-                frame.switch_chip = switch_chip
-                frame.switch_angle = training.switch_angle
+                if switch_chip <= switch_limit:
+                    self.schedule.set_mode(switch_chip, MODE_TAPS, taps)
+                    switch = (switch_chip, training.switch_angle)
+                    pattern_table = patterns(taps)
+                    pattern_chip = switch_chip + config.rebuild_latency
+                    frame.switch_chip = switch_chip
+                    frame.switch_angle = training.switch_angle
         else:
             pattern_table = patterns(self.fixed_taps)
             taps_in_use = True
@@ -176,6 +185,14 @@ class ChannelReceiver:
                 return self._release(frame, position - 1)
             if ack.action == ACK_MODE:
                 rate = ack.rate
+
+                # a switch that would land in the PSDU is dropped
+                switch_limit = min(switch_limit, position + 11 * HEADER_SYMBOLS[rate] - 11)
+                if switch and switch[0] > switch_limit:
+                    self.schedule.set_mode(switch[0], MODE_LOCKED, lock_chain)
+                    switch = None
+                    frame.switch_chip = None
+                    frame.switch_angle = None
             if ack.action == ACK_PSDU:
                 rate = ack.rate
                 count = ack.count

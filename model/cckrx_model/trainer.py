@@ -11,6 +11,14 @@ from .lanes import N_CHAINS, N_TAPS, PEAK_LAG
 TRAINING_SYMBOLS = 6
 PATTERN_BITS = 14
 
+# A channel's deadline counts from its detection chip, or from PSDU_LEAD
+# chips before its PSDU once the SFD is found and that is earlier. A switch
+# later than SWITCH_REACH chips after that chip is dropped, so a channel
+# switches by the last header symbol or stays on its lock chain.
+LONG_DEADLINE = 88
+PSDU_LEAD = 11 * 100
+SWITCH_REACH = 11 * (LONG_DEADLINE + 11)
+
 # A training window starts WINDOW_LEAD samples before the symbol start, so
 # the strongest path sits at lag WINDOW_LEAD - PEAK_LAG and up to two
 # earlier paths still fall inside the eight taps.

@@ -177,3 +177,24 @@ def test_least_squares_taps_are_exact_without_noise():
     sign = 1 if h_re[0, MAIN_TAP] * want_re[0, MAIN_TAP] > 0 else -1
     assert np.array_equal(h_re, sign * want_re)
     assert np.array_equal(h_im, sign * want_im)
+
+
+@pytest.mark.parametrize("rate, preamble", [(plcp.RATE_11M, "long"), (plcp.RATE_2M, "short")])
+def test_a_switch_never_lands_in_the_psdu(rate, preamble):
+    psdu = bytes(range(40))
+    frame = tx.build_frame(psdu, rate, preamble)
+    joined = 93 * 11 if preamble == "long" else 21 * 11
+    channel = Channel.flat(ALTERNATE_PHASES, snr_db=20)
+    samples = receive(frame.chips[joined:], channel, np.random.default_rng(2), 100, 100)
+    psdu_chip = rx.receive(samples)[0].psdu_chip
+
+    # taken 12 symbols before the PSDU, the channel switches in its header
+    found = rx.receive(samples, rx.Config(take_chip=psdu_chip - 12 * 11))
+    assert found[0].data == psdu
+    assert found[0].switch_chip <= psdu_chip - 11
+
+    # taken 5 symbols before it, the channel stays on its lock chain
+    found = rx.receive(samples, rx.Config(take_chip=psdu_chip - 5 * 11))
+    assert found[0].data == psdu
+    assert found[0].switch_chip is None
+    assert found[0].training_symbol + 11 * trainer.TRAINING_SYMBOLS > psdu_chip - 11
