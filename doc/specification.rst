@@ -779,6 +779,9 @@ is at or after the latest beat index plus 11, and sends it to the scheduler
 and the engine with the switch angle ``(16 - angle16(z_{r,0}[2])) mod 16``.
 The angle turns the engine's last angle into the new frame, in which the
 main path is real and positive. A pattern rebuild for the channel follows.
+A switch chip more than 99 symbols after the chip from which the channel's
+deadline counts is not sent (see Deadlines), and the words written stay
+unused in the spare set.
 
 Deadlines
 ---------
@@ -816,6 +819,22 @@ detected late can still switch during the SFD or header, and the switch
 angle keeps that harmless. Its only error is the quantization to a
 sixteenth of a turn, 11.25 degrees at most, well inside the 45 degrees of
 DQPSK.
+
+A SYNC that is heard late can end long before 88 symbols have passed.
+When the back end finds a channel's SFD, the engine therefore gives the
+trainer the chip at which the PSDU starts, 48 header symbols after a long
+SFD and 24 after a short one. If the chip 100 symbols before the PSDU is
+earlier than the detection chip, the trainer counts the channel's deadline
+from it. Every switch comes at most 99 symbols (88 + 11, as in the table)
+after the chip from which the deadline counts, and for a late channel that
+is its last header symbol. A training whose switch would come
+later is dropped, and the channel stays on its lock chain. The training
+symbols end before the switch, so they lie in the preamble or the header.
+For example, a long SYNC of which only the last 35 symbols are heard is
+detected about 12 symbols in, and its PSDU starts about 86 symbols after
+the detection. Its deadline then falls 74 symbols after the detection
+instead of 88. A channel detected in time finds its SFD only after its
+deadline, so its training is not changed.
 
 The trainer cannot tell the preambles apart at detection, but the back end
 can. A long SYNC descrambles to ones and a short one to zeros, and the back
@@ -866,6 +885,9 @@ trained.
    * - ``backpressure``
      - short on channels 0, 5, 2 and 3 after 20, 30, 39 and 47 idle chips, then channels 4 and 1, then channels 0, 3, 2 and 5 again
      - 0 to 5, channel 2 on its second preamble
+   * - ``latejoin``
+     - long on channels 0 to 10 together and on channel 11 a half later, and channel 12 with them but heard only from SYNC symbol 93
+     - 0 to 9, 11 and 12
 
 In the workload run channels 4 and 5 are taken first, and channel 0, which
 is detected one block later, follows within its 16 symbols. The short
@@ -882,7 +904,9 @@ its deadline whatever the phase of the chip clock, fails the start search
 on its next beat and goes back to the queue, and channel 5 is taken at
 once. Channels 2 and 5 then lag the others by about 100 chips, so their
 second preambles are trained after channel 3's with several symbols to
-spare.
+spare. In the latejoin run channel 12's deadline moves to 74 symbols after
+its detection once its SFD is found, so it is taken ahead of channels 6 to
+10 and switches 30 symbols before its PSDU, in its header.
 
 Short and long preambles compete only within the first 16 symbols, while
 the long ones are not yet known, so a long channel can take a turn that a
