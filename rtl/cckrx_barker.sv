@@ -1,9 +1,9 @@
 // Barker correlator of the decision engine. Each window of 11 chips is
 // correlated with the Barker sequence in two cycles. A search window adds
-// its metric to the sum of its offset modulo 11, and at the end of a search
-// block the sums are scanned for the largest and tested against the
-// detection thresholds. A symbol window gets its angle and, against the
-// previous symbol's angle, a DBPSK or DQPSK decision.
+// its metric to the sum of its offset modulo 11, and at the end of a block
+// the sums are scanned for the largest and tested against the detection
+// thresholds. A symbol window gets its angle and, against the previous
+// symbol's angle, a DBPSK or DQPSK decision. A window can be both.
 module cckrx_barker
   import cckrx_pkg::*;
 (
@@ -14,6 +14,7 @@ module cckrx_barker
   input  logic [31:0]       window [11],
   input  logic              win_valid,
   input  logic              win_search,
+  input  logic              win_symbol,
   input  logic [3:0]        win_offset,
   input  logic              win_dqpsk,
   input  logic [3:0]        win_reference,
@@ -73,6 +74,7 @@ module cckrx_barker
   logic signed [PART_W-1:0] minus_im_q;
   logic                     valid_1;
   logic                     search_1;
+  logic                     symbol_1;
   logic [3:0]               offset_1;
   logic                     dqpsk_1;
   logic [3:0]               reference_1;
@@ -83,6 +85,7 @@ module cckrx_barker
     minus_re_q <= minus_re;
     minus_im_q <= minus_im;
     search_1 <= win_search;
+    symbol_1 <= win_symbol;
     offset_1 <= win_offset;
     dqpsk_1 <= win_dqpsk;
     reference_1 <= win_reference;
@@ -95,6 +98,7 @@ module cckrx_barker
   logic signed [CORR_W-1:0] corr_im;
   logic                     valid_2;
   logic                     search_2;
+  logic                     symbol_2;
   logic [3:0]               offset_2;
   logic                     dqpsk_2;
   logic [3:0]               reference_2;
@@ -103,6 +107,7 @@ module cckrx_barker
     corr_re <= CORR_W'(plus_re_q) - CORR_W'(minus_re_q);
     corr_im <= CORR_W'(plus_im_q) - CORR_W'(minus_im_q);
     search_2 <= search_1;
+    symbol_2 <= symbol_1;
     offset_2 <= offset_1;
     dqpsk_2 <= dqpsk_1;
     reference_2 <= reference_1;
@@ -115,6 +120,7 @@ module cckrx_barker
   logic [CORR_W-1:0] metric_q;
   logic              valid_3;
   logic              search_3;
+  logic              symbol_3;
   logic [3:0]        offset_3;
   logic              dqpsk_3;
   logic [3:0]        reference_3;
@@ -128,6 +134,7 @@ module cckrx_barker
   always_ff @(posedge clk) begin
     metric_q <= metric;
     search_3 <= search_2;
+    symbol_3 <= symbol_2;
     offset_3 <= offset_2;
     dqpsk_3 <= dqpsk_2;
     reference_3 <= reference_2;
@@ -212,7 +219,7 @@ module cckrx_barker
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      symbol_4 <= valid_3 & !search_3;
+      symbol_4 <= valid_3 & symbol_3;
       sym_valid <= symbol_4;
     end
   end

@@ -22,6 +22,7 @@ module cckrx_chan_context
   output logic [IDX_W-1:0]  rd_count,
   output logic              rd_odd,
   output logic              rd_taps_in_use,
+  output logic              rd_sfd_found,
 
   input  logic              wr_valid,
   input  logic              wr_locked,
@@ -36,6 +37,7 @@ module cckrx_chan_context
   input  logic [IDX_W-1:0]  wr_count,
   input  logic              wr_odd,
   input  logic              wr_taps_in_use,
+  input  logic              wr_sfd_found,
 
   // switch posted by the trainer, consumed by the sequencer
   input  logic              sw_valid,
@@ -70,6 +72,7 @@ module cckrx_chan_context
   logic [IDX_W-1:0]  count [N_CHAN];
   logic              odd [N_CHAN];
   logic              taps_in_use [N_CHAN];
+  logic              sfd_found [N_CHAN];
   logic              sw_pending [N_CHAN];
   logic [IDX_W-1:0]  sw_chip_q [N_CHAN];
   logic [3:0]        sw_angle_q [N_CHAN];
@@ -93,17 +96,20 @@ module cckrx_chan_context
         search_valid[c] <= 1'b0;
         started[c] <= 1'b0;
         taps_in_use[c] <= 1'b0;
+        sfd_found[c] <= 1'b0;
       end else if (clear[c]) begin
         locked[c] <= 1'b0;
         psdu[c] <= 1'b0;
         search_valid[c] <= 1'b0;
         taps_in_use[c] <= 1'b0;
+        sfd_found[c] <= 1'b0;
       end else if (write) begin
         locked[c] <= wr_locked;
         psdu[c] <= wr_psdu;
         search_valid[c] <= wr_search_valid;
         started[c] <= 1'b1;
         taps_in_use[c] <= wr_taps_in_use;
+        sfd_found[c] <= wr_sfd_found;
       end
     end
 
@@ -170,6 +176,7 @@ module cckrx_chan_context
   assign rd_count = count[index];
   assign rd_odd = odd[index];
   assign rd_taps_in_use = taps_in_use[index];
+  assign rd_sfd_found = sfd_found[index];
   assign rd_sw_pending = sw_pending[index];
   assign rd_sw_chip = sw_chip_q[index];
   assign rd_sw_angle = sw_angle_q[index];

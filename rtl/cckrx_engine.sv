@@ -2,10 +2,11 @@
 // and the engine runs one block at a time: the symbols whose last chip lies
 // in that half, read from the chip buffer one chip a cycle into an 11-chip
 // window. A searching channel correlates every window against the Barker
-// sequence, a locked one decides Barker symbols (waiting for the back end's
-// answer before the PSDU) or CCK codewords, which go through the ISI
-// canceller and the fast Walsh correlator in a loop of 11 cycles while the
-// next codeword's chips are already in the window.
+// sequence, and so does a locked one until its SFD, to check that the peak
+// stays on its grid. A locked one decides Barker symbols (waiting for the
+// back end's answer before the PSDU) or CCK codewords, which go through the
+// ISI canceller and the fast Walsh correlator in a loop of 11 cycles while
+// the next codeword's chips are already in the window.
 module cckrx_engine
   import cckrx_pkg::*;
 (
@@ -137,6 +138,7 @@ module cckrx_engine
   logic [IDX_W-1:0] ctx_count;
   logic             ctx_odd;
   logic             ctx_taps_in_use;
+  logic             ctx_sfd_found;
   logic             ctx_sw_pending;
   logic [IDX_W-1:0] ctx_sw_chip;
   logic [3:0]       ctx_sw_angle;
@@ -161,6 +163,7 @@ module cckrx_engine
   logic [IDX_W-1:0] w_count;
   logic             w_odd;
   logic             w_taps_in_use;
+  logic             w_sfd_found;
 
   cckrx_chan_context u_context (
     .clk              (clk),
@@ -179,6 +182,7 @@ module cckrx_engine
     .rd_count         (ctx_count),
     .rd_odd           (ctx_odd),
     .rd_taps_in_use   (ctx_taps_in_use),
+    .rd_sfd_found     (ctx_sfd_found),
     .wr_valid         (write_back),
     .wr_locked        (w_locked),
     .wr_rate          (w_rate),
@@ -192,6 +196,7 @@ module cckrx_engine
     .wr_count         (w_count),
     .wr_odd           (w_odd),
     .wr_taps_in_use   (w_taps_in_use),
+    .wr_sfd_found     (w_sfd_found),
     .sw_valid         (sw_valid),
     .sw_chan          (sw_chan),
     .sw_chip          (sw_chip),
@@ -275,6 +280,8 @@ module cckrx_engine
   logic [3:0]       base_phase;
   logic [IDX_W-1:0] base_index;
   logic             searching;
+  logic             checking;
+  logic             grid_lost;
   logic             cck;
   logic             stale;
   logic [IDX_W-1:0] first_chip;
@@ -410,7 +417,7 @@ module cckrx_engine
   logic       barker_busy;
   logic       work_valid;
 
-  assign search_window = state == S_RUN && searching && !block_abort && fresh && fill == 4'd11;
+  assign search_window = state == S_RUN && (searching || checking) && !block_abort && fresh && fill == 4'd11;
   assign capture = state == S_RUN && more && !wait_ack && newest_rel == limit_rel && (!cck || !work_valid);
   assign barker_capture = capture && !cck;
   assign cck_capture = capture && cck;
@@ -425,7 +432,8 @@ module cckrx_engine
     .rst_n            (rst_n),
     .window           (window),
     .win_valid        (search_window || barker_capture),
-    .win_search       (searching),
+    .win_search       (search_window),
+    .win_symbol       (barker_capture),
     .win_offset       (window_phase),
     .win_dqpsk        (w_rate == RATE_2M),
     .win_reference    (w_last_angle + sw_shift),
@@ -576,7 +584,7 @@ module cckrx_engine
 
   assign drained = !barker_busy && !walsh_busy && !work_valid && !loop_busy && !loop_capture
                 && !loop_compute && (!wait_ack || block_abort);
-  assign frame_done = frame_over || (w_locked && w_psdu && count_zero);
+  assign frame_done = frame_over || grid_lost || (w_locked && w_psdu && count_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -605,7 +613,7 @@ module cckrx_engine
         end
         S_DRAIN: begin
           if (drained) begin
-            if (searching && !block_abort) begin
+            if ((searching || checking) && !block_abort) begin
               state <= S_FINISH;
             end else begin
               state <= S_CLOSE;
@@ -674,6 +682,7 @@ module cckrx_engine
   always_ff @(posedge clk) begin
     if (state == S_PLAN) begin
       searching <= !w_locked;
+      checking <= w_locked && !w_sfd_found;
       stale <= w_locked && (start_offset < -16'sd10 || start_offset > 16'sd63);
       if (!w_locked) begin
         first_chip <= w_started ? base_index - IDX_W'(10) : base_index;
@@ -682,6 +691,7 @@ module cckrx_engine
       end else begin
         first_chip <= w_start;
         newest_rel <= 8'(start_offset) + REL_FIRST - 8'd1;
+        window_phase <= 4'd0;
       end
     end else begin
       if (chip_valid && chip_ready) begin
@@ -696,7 +706,7 @@ module cckrx_engine
   assign stream_start = state == S_GO && !stale && !block_abort;
   assign stream_flush = state == S_CLOSE;
   assign search_clear = state == S_GO;
-  assign search_finish = state == S_DRAIN && drained && searching && !block_abort;
+  assign search_finish = state == S_DRAIN && drained && (searching || checking) && !block_abort;
 
   // The Walsh correlator takes the previous symbol's state when a block
   // starts in CCK and when the header answer switches to CCK. The last
@@ -721,6 +731,23 @@ module cckrx_engine
   // ---------------------------------------------------------------------------
   logic [3:0] detect_step;
   logic [3:0] phase_after;
+  logic       grid_checked;
+  logic       grid_kept;
+
+  // A locked block before the SFD sums its windows like a search block,
+  // with offset 0 at its first symbol start. The grid is kept when that
+  // offset is a candidate. Two blocks in a row that miss it release the
+  // channel, which then searches again from its next block.
+  assign grid_checked = checking && !w_sfd_found && !frame_over;
+  assign grid_kept = search_candidate && search_offset == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == S_LOAD) begin
+      grid_lost <= 1'b0;
+    end else if (state == S_DETECT && grid_checked && !grid_kept && !w_search_valid) begin
+      grid_lost <= 1'b1;
+    end
+  end
 
   assign phase_after = add_mod11(base_phase, 4'd9);
   assign detect_step = search_offset >= phase_after ? search_offset - phase_after
@@ -760,6 +787,7 @@ module cckrx_engine
         w_count <= ctx_count;
         w_odd <= ctx_odd;
         w_taps_in_use <= ctx_taps_in_use;
+        w_sfd_found <= ctx_sfd_found;
       end
       S_PLAN: begin
         start_rel <= 8'(start_offset) + REL_FIRST;
@@ -768,9 +796,13 @@ module cckrx_engine
         count_zero <= w_count == '0;
       end
       S_DETECT: begin
-        w_search_offset <= search_offset;
-        w_search_valid <= search_candidate;
-        if (search_candidate && w_search_valid && w_search_offset == search_offset) begin
+        if (w_locked) begin
+          w_search_valid <= grid_checked ? grid_kept : w_search_valid;
+        end else begin
+          w_search_offset <= search_offset;
+          w_search_valid <= search_candidate;
+        end
+        if (!w_locked && search_candidate && w_search_valid && w_search_offset == search_offset) begin
           w_locked <= 1'b1;
           w_rate <= RATE_1M;
           w_psdu <= 1'b0;
@@ -789,6 +821,7 @@ module cckrx_engine
         if (ack_hit) begin
           if (ack_action == ACK_MODE) begin
             w_rate <= ack_rate == RATE_2M ? RATE_2M : RATE_1M;
+            w_sfd_found <= 1'b1;
           end
           if (ack_action == ACK_PSDU) begin
             w_rate <= ack_rate;
@@ -928,7 +961,7 @@ module cckrx_engine
     if (!rst_n || state == S_LOAD) begin
       lock_request <= 1'b0;
     end else if (state == S_DETECT) begin
-      lock_request <= search_candidate && w_search_valid && w_search_offset == search_offset;
+      lock_request <= !w_locked && search_candidate && w_search_valid && w_search_offset == search_offset;
     end
   end
 

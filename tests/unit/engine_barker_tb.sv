@@ -36,6 +36,7 @@ module engine_barker_tb;
     .window           (window),
     .win_valid        (win_valid),
     .win_search       (win_search),
+    .win_symbol       (!win_search),
     .win_offset       (win_offset),
     .win_dqpsk        (win_dqpsk),
     .win_reference    (win_reference),
