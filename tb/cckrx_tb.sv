@@ -1967,7 +1967,9 @@ module cckrx_tb;
   // A header CRC failure after a long preamble and a missing SFD, each
   // followed by a good frame, and a PBCC header at 11 Mb/s followed by the
   // same header without PBCC. The workload run has the other header
-  // failures.
+  // failures. Then frames that follow a preamble cut after detection, and
+  // two frames a SIFS apart, on channels that lock on a stale or wrong grid
+  // unless the engine checks the grid before the SFD.
   localparam int PBCC_START = 2500;
 
   task automatic run_hdrfail();
@@ -2012,14 +2014,17 @@ module cckrx_tb;
     send_tail(4);
 
     // The SFD search gives up 256 symbols after lock, about 2,950 chips
-    // into this frame, and neither a frame nor an event may come of it.
-    f = make_frame(TX_1M, 1'b0, 1);
+    // into this frame, which still sends Barker symbols on the locked grid
+    // then, and neither a frame nor an event may come of it. The search can
+    // lock again on the last PSDU symbols, and the grid check releases that
+    // lock two halves after they end, before the good frame.
+    f = make_frame(TX_1M, 1'b0, 12);
     f.sfd_error = 1;
     void'(send_frame(8, f, 20));
     note("channel 8: a long preamble whose SFD never matches, then a good frame after the search gives up");
     f = make_frame(TX_2M, 1'b1, 3);
     f.pbcc = 1;
-    void'(send_frame(8, f, idle_for_offset(8, f, 63, 1000)));
+    void'(send_frame(8, f, idle_for_offset(8, f, 63, 300)));
     note("channel 8: the good frame is at 2 Mb/s with SERVICE bit 3 set and its PSDU at offset 63 of its half");
     send_tail(8);
 
@@ -2050,6 +2055,78 @@ module cckrx_tb;
     if (status[IRQ_FRAME_OK] !== 1'b1 || status[IRQ_HDR_FAIL] !== 1'b1 || status[IRQ_DROP] !== 1'b0)
       fail($sformatf("IRQ_STATUS %h after good and bad headers", status));
     check_irq();
+
+    // Channels 1, 2, 3, 5 and 11 have sent nothing so far, so their chip
+    // indices still start at 0.
+    send_cut_preambles();
+    send_sifs_pair();
+    wait_traffic_done();
+    check_frames();
+    check_counters(1, 1);
+  endtask
+
+  // Idle chips before a long preamble so that its first combined chip opens
+  // a half. The search then detects it at the end of its second half.
+  function automatic int idle_to_half(int chan, int least);
+    longint first;
+    first = streams[chan].chips_planned + least + PEAK_LAG + streams[chan].channel.strongest_delay();
+    return least + int'((64 - first % 64) % 64);
+  endfunction
+
+  // A long preamble that stops a given number of chips after the block
+  // that detects it, zero samples, then a short 11 Mb/s frame whose symbols
+  // start a few chips off the preamble's. Where the cut comes late, the
+  // trainer has already started on symbols that run across it. One round
+  // on each of four channels, each channel held until the one before has
+  // sent 200 chips more so that the trainer can take it.
+  task automatic send_cut_preambles();
+    int chans [4];
+    int cuts [4];
+    int gaps [4];
+    int shifts [4];
+    plcp_frame f;
+    int preamble;
+    int idle;
+    int c;
+
+    chans = '{1, 2, 3, 5};
+    cuts = '{0, 40, 90, 120};
+    gaps = '{200, 300, 250, 200};
+    shifts = '{3, 1, 2, 6};
+    note("channels 1, 2, 3 and 5: long preambles cut 0 to 120 chips after detection, then 11 Mb/s frames 1 to 6 chips off their grid");
+    foreach (chans[k]) begin
+      c = chans[k];
+      set_channel(c, AMPLITUDE, 0.0, 0.0, 0.0, 0.0, 0.0);
+      f = make_frame(TX_1M, 1'b0, 1);
+      f.build();
+      preamble = 128 + cuts[k];
+      while (f.chips.size() > preamble) void'(f.chips.pop_back());
+      void'(streams[c].add(null, idle_to_half(c, 40), 1'b0));
+      void'(streams[c].add(f, 0, 1'b1));
+      idle = gaps[k] + ((shifts[k] - preamble - gaps[k]) % 11 + 11) % 11;
+      void'(send_frame(c, make_frame(TX_11M, 1'b1, 30), idle, 1'b0));
+      send_tail(c, 1'b0);
+      if (k > 0) hold_after(c, chans[k - 1], TRAIN_SPACING);
+    end
+  endtask
+
+  // The layout of two frames 121 chips apart, on a channel without
+  // training, in which the search locked the second frame on a wrong grid.
+  // The last half before it holds only the first frame's last chips, and
+  // the next one only the first 9 combined chips of the second frame,
+  // whose partial windows at even shifts all give the Barker sidelobe. Both
+  // halves pass the detection test on offset 0, while the frame's symbols
+  // start at 6 modulo 11.
+  task automatic send_sifs_pair();
+    plcp_frame first;
+    reg_write(REG_TRAIN_EN, 32'h1FFF & ~32'(1 << 11));
+    set_channel(11, AMPLITUDE, 0.0, 0.0, 0.0, 0.0, 0.0);
+    first = make_frame(TX_11M, 1'b1, 3);
+    first.psdu = '{8'h01, 8'h00, 8'h00};
+    note("channel 11: frames of 3 and 1 bytes at 11 Mb/s, 121 chips apart");
+    void'(send_frame(11, first, 65, 1'b0));
+    void'(send_frame(11, make_frame(TX_11M, 1'b1, 1), 121, 1'b0));
+    send_tail(11, 1'b0);
   endtask
 
   // Firmware taps: writes, commits, reads, refused commands, training off.
