@@ -27,6 +27,29 @@ def search_block(schedule, half, metric_shift=METRIC_SHIFT):
     return sums
 
 
+def grid_sums(schedule, first, symbols, metric_shift=METRIC_SHIFT):
+    """Magnitude sums of a locked block, offset 0 at its first symbol start.
+
+    The block holds the given number of Barker symbols from chip first, and
+    its windows start at every chip from first to the last symbol's start.
+    """
+    stop = first + 11 * symbols
+    y_re, y_im = schedule.chips(first, stop)
+    corr_re = sliding_window_view(y_re, 11) @ BARKER
+    corr_im = sliding_window_view(y_im, 11) @ BARKER
+    sums = np.zeros(11, dtype=np.int64)
+    np.add.at(sums, np.arange(len(corr_re)) % 11, metric(corr_re, corr_im, metric_shift))
+    return sums
+
+
+def candidate(sums, detect_ratio, detect_min):
+    """Offset o* of a block's sums and whether it passes the detection test."""
+    offset = int(np.argmax(sums))
+    passed = (11 * int(sums[offset]) >= detect_ratio * int(np.sum(sums))
+              and int(sums[offset]) >= detect_min)
+    return offset, passed
+
+
 class Search:
     """Search statistics of one channel between two releases."""
 
@@ -42,11 +65,9 @@ class Search:
         minimum tests. Detection needs two candidates in a row with the
         same offset.
         """
-        offset = int(np.argmax(sums))
-        candidate = (11 * int(sums[offset]) >= self.detect_ratio * int(np.sum(sums))
-                     and int(sums[offset]) >= self.detect_min)
-        found = candidate and self.previous == offset
-        self.previous = offset if candidate else None
+        offset, passed = candidate(sums, self.detect_ratio, self.detect_min)
+        found = passed and self.previous == offset
+        self.previous = offset if passed else None
         return offset if found else None
 
 

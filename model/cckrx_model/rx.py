@@ -11,8 +11,9 @@ from dataclasses import dataclass, field
 
 from . import plcp
 from .backend import ACK_ABORT, ACK_MODE, ACK_PSDU, BackEnd
-from .engine import (HALF, Search, barker_correlation, cck_bits, cck_decision, dbpsk_bits,
-                     dqpsk_bits, next_isi, search_block, subtract_isi, subtract_next_isi)
+from .engine import (HALF, Search, barker_correlation, candidate, cck_bits, cck_decision,
+                     dbpsk_bits, dqpsk_bits, grid_sums, next_isi, search_block, subtract_isi,
+                     subtract_next_isi)
 from .fixed import METRIC_SHIFT, angle16, quadrant
 from .lanes import (MODE_LOCKED, MODE_SEARCH, MODE_TAPS, PEAK_LAG, FilterSchedule,
                     default_taps)
@@ -153,11 +154,29 @@ class ChannelReceiver:
         last_quadrant = 0
         count = None
         position = start
+        sfd_found = False
+        block_first = start
+        grid_missed = False
 
         # preamble and header, one Barker symbol at a time
         while count is None:
             if position + 11 > self.length:
                 return frame
+
+            # Until the SFD, each block that ends checks that offset 0 of its
+            # own windows is still a candidate. A second miss in a row
+            # releases the channel at the end of that block.
+            if (position + 10) // HALF != (block_first + 10) // HALF:
+                if not sfd_found:
+                    sums = grid_sums(self.schedule, block_first, (position - block_first) // 11,
+                                     config.metric_shift)
+                    offset, passed = candidate(sums, config.detect_ratio, config.detect_min)
+                    kept = passed and offset == 0
+                    if not kept and grid_missed:
+                        frame.status = "grid_lost"
+                        return self._release(frame, (block_first + 10) // HALF * HALF + HALF - 1)
+                    grid_missed = not kept
+                block_first = position
             if switch and position >= switch[0]:
                 last_angle = (last_angle + switch[1]) & 15
                 taps_in_use = True
@@ -176,6 +195,7 @@ class ChannelReceiver:
                 return self._release(frame, position - 1)
             if ack.action == ACK_MODE:
                 rate = ack.rate
+                sfd_found = True
             if ack.action == ACK_PSDU:
                 rate = ack.rate
                 count = ack.count

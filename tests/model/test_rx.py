@@ -78,6 +78,35 @@ def test_bad_header_gives_no_bytes_and_the_next_frame_decodes(options, failure):
     assert found[0].header.failure == failure
 
 
+@pytest.mark.parametrize("cut, gap, shift", [(0, 200, 3), (60, 420, 1), (120, 600, 6)])
+def test_a_preamble_cut_after_detection_releases_and_the_next_frame_decodes(cut, gap, shift):
+    # the preamble's first combined chip opens half 1, so half 2 detects it
+    channel = Channel.flat(amplitude=40)
+    preamble = build_frame(b"\x01", plcp.RATE_1M, "long").chips[:128 + cut]
+    gap += (shift - len(preamble) - gap) % 11
+    chips = np.concatenate([preamble, np.zeros(gap, dtype=complex),
+                            build_frame(PSDU[:30], plcp.RATE_11M, "short").chips])
+    found = decode(receive(chips, channel, None, 64 - lanes.PEAK_LAG, 300))
+    assert [(frame.status, frame.data) for frame in found] == [("grid_lost", b""),
+                                                               ("ok", PSDU[:30])]
+    assert found[0].detect_half == 2 and found[0].first_symbol == 196
+
+
+def test_a_lock_on_sidelobes_of_a_frame_start_is_searched_again():
+    # The half before the second frame holds only the first frame's last
+    # chips, the next one the first 9 chips of the second frame. Both pass
+    # on offset 0, while the second frame's symbols start at 6 modulo 11.
+    channel = Channel.flat(amplitude=40)
+    first = build_frame(b"\x01\x00\x00", plcp.RATE_11M, "short").chips
+    second = build_frame(b"\x02", plcp.RATE_11M, "short").chips
+    chips = np.concatenate([first, np.zeros(121, dtype=complex), second])
+    found = decode(receive(chips, channel, None, 65, 200), Config(train_enable=False))
+    assert [(frame.status, frame.data) for frame in found] == [("ok", b"\x01\x00\x00"),
+                                                               ("grid_lost", b""),
+                                                               ("ok", b"\x02")]
+    assert found[1].first_symbol == 1287 and found[2].first_symbol % 11 == 6
+
+
 @pytest.mark.parametrize("dead", [0, 1, 2, 3])
 def test_search_and_lock_survive_a_dead_chain(dead):
     gains = np.ones(4)
