@@ -514,7 +514,9 @@ that context.
    * - next symbol start
      - chip index of the next symbol to decode
    * - search state
-     - offset sums of the current block, previous candidate offset, position modulo 11
+     - offset sums of the current block, previous candidate offset, position modulo 11. While locked, the candidate flag tells whether the last block kept the grid
+   * - SFD found
+     - whether the back end has found the locked frame's SFD, which ends the grid check
    * - last angle
      - ``angle16`` of the previous symbol's correlation, in the current tap frame
    * - last quadrant and codeword
@@ -558,6 +560,47 @@ Note that chips of the next half that were dispatched before the lock took
 effect still come from the next chain in the rotation. The few symbols that
 mix chains fall in the SYNC field, where the back end only looks for the
 SFD.
+
+Grid check
+----------
+
+A lock rests on two blocks, and the grid it fixes can go stale or be wrong
+from the start. A preamble can stop soon after detection, as when a
+transmission is cut short, and the next frame then arrives on another grid.
+DBPSK and DQPSK symbols seen a few chips off their grid still give the right
+bits through Barker's sidelobes of -1, at an eleventh of the peak, so the
+SFD and header of that frame pass and only its CCK codewords are cut across.
+A wrong grid comes from a frame that starts in the last 10 chips of a half.
+That half holds only partial windows of its first symbol. Those at even
+shifts all have the sidelobe's magnitude and those at odd shifts none, and
+as they fall on at most five offsets, the block passes the ratio on the
+lowest of them. When the half before it holds the last chips of an earlier
+frame and passes on the same offset, as with two frames a SIFS apart, the
+channel locks there.
+
+For that reason every block of a locked channel is also summed as a search
+block until the back end finds the SFD. The sums take the windows from the
+one at the block's first symbol start to the one that ends its last symbol,
+with offset 0 at that start. The grid is kept when the block is a candidate
+with ``o* = 0``. After two blocks in a row that miss it, the engine releases
+the channel as at the SFD time-out. The back end drops the frame without an
+event, the trainer cancels the channel's training, and the scheduler puts
+the channel back in ``SEARCH``, so taps trained across a cut are not used.
+A block in which the SFD is found is not judged. The scan of the sums makes such a block about 15 cycles longer, 170
+at most in the bench's runs, within the 192 cycles of a block.
+
+One miss is not enough, because at low SNR a single block of a real
+preamble can fall below the ratio, and the block after a lock or a tap
+switch mixes two chains or two filters. In the bench's runs no block of a
+preamble missed, and the smallest statistic of a kept block was 2.71, over
+the severe ISI channel on default taps. A preamble cut after detection is
+released at the end of the second half after the one that holds the cut,
+at most 191 chips after its last chip. A frame that was locked on the
+sidelobes of its first chips misses in its second and third halves and is
+locked again at the end of its fifth, at most 265 chips into its SYNC.
+Counted as in Deadlines, with 24 chips more to reach the block, that is 27
+symbols, and a short preamble trained then switches by SYNC symbol
+27 + 16 + 11 = 54 of 56.
 
 Barker symbols
 --------------
