@@ -1776,65 +1776,27 @@ Header).
 Changes after release
 =====================
 
-Release 1.1 refuses PBCC headers (see Header). In release 1.0 a PBCC frame
-was decoded as CCK, and its wrong bytes reached the MAC, where only the
-frame check sequence caught them.
-
-The change is made as a functional ECO on the routed database of release
-1.0. The release 1.0 RTL and scripts stay as they are, so that they still
-rebuild that database, and the 1.1 changes to the RTL, testbench and
-documents come as one patch that the build applies to a copy.
-
-At the gate level the change is one more term in the header check's field
-check. The register that holds the header check's "fields ok" result
-(``c_fields_ok``) already takes the CRC check AND the SIGNAL check, and now
-also takes AND NOT (SERVICE bit 3 AND SIGNAL bit 5). The RTL states the
-rule with the decoded rate, but among the four valid SIGNAL values only
-0x37 and 0x6E have bit 5 set, and any other SIGNAL fails the SIGNAL check
-anyway. The register therefore takes the same value as the RTL gives it
-for every header. Apart from the cells of this term and the nets that
-connect them, the frozen design is unchanged.
-
-We derived the gate change by hand. The scan flops give only QN, so the
-new D input is (NOT ``b_word[11]`` OR NOT ``b_word[5]``) AND the old D
-input, which is one OA21 in front of ``c_fields_ok``. Synthesis of the 1.1
-RTL was tried as the source of the change and rebuilt the whole field
-check in another form (the old cone ends in an AO331 and an inverter, the
-new one in an OA331 over a different decode), so copying its cone would
-have replaced dozens of cells for the same function. The equivalence
-check proves the changed netlist equal to the 1.1 RTL.
-
-The ECO script (``flow/eco_pbcc.tcl``) places the gate in the nearest run
-of fillers beside the register, without moving any other cell, and routes
-its four nets again: the old D net, the two QN nets and the new D net. No
-register is added, so the scan chains and the clock tree stay as they
-are. Design rules are repaired, and hold only at ends that miss the hold
-margin, because the repair would otherwise pad thousands of ends that meet
-it narrowly. Before the run we estimated the ECO's size as the sign-off
-configuration's goals:
-
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 12 88
 
-   * - figure
-     - at most
-     - reason
-   * - cells added
-     - 6
-     - the OA21, a filler for the gap it leaves, and up to two hold buffers with their fillers
-   * - cells removed
-     - 8
-     - the fillers that make room, two sites each, for the gate and any hold buffers
-   * - nets routed again
-     - 12
-     - the four nets of the gate, two more for each hold buffer, and a few neighbours that the router may move
+   * - release
+     - change
+   * - 1.1
+     - A PBCC header at 5.5 or 11 Mb/s fails the header check (see Header). Release 1.0 decoded such a frame as CCK.
+   * - 1.2
+     - A locked channel keeps checking its Barker peak on its grid until the SFD and is released when the peak is missing in two blocks in a row (see Search). Release 1.1 kept a stale or wrong grid until the SFD time-out.
+   * - 1.2
+     - A channel's training and switch end by its last header symbol, and a channel that cannot be trained in time stays on its lock chain (see Tap trainer, Deadlines). Release 1.1 could train on PSDU symbols and switch inside a CCK codeword.
+   * - 1.2
+     - Every register read answers on the edge after its address is taken, with the value from before any write or event of that cycle (interface, Requests that meet). Release 1.1 held a counter read for an event and could return the counter after a clear taken on the read's own edge.
 
-The sign-off configuration of release 1.1 keeps the ports, pins, pin
-order, outline, placement and clock tree of release 1.0, and the layers
-from V5 up. It leaves out the netlist and the logic, which the new gate
-changes, the base layers, because the gate takes the place of fillers, and
-the layers M1 to M5 with their vias, on which the four nets run.
+Release 1.1 was made as a functional ECO of one gate on the routed database
+of release 1.0. Its patch, ECO script and sign-off configuration
+(``eco/cckrx_1_1.patch``, ``flow/eco_pbcc.tcl``,
+``signoff/cckrx_1_1.toml``) stay in the tree and run at commit 6665b48.
+Release 1.2 changes flops in the engine, the trainer and the register
+file, which is beyond an ECO, so it is built from its RTL in a whole run.
 
 
 References
