@@ -2548,6 +2548,13 @@ module cckrx_tb;
     send_idle(6, TAIL_CHIPS, 1'b0);
     wait_traffic_done();
     if (e.started) fail("channel 6 detected a preamble whose block sums stay below detect_min");
+
+    // A detection that the grid check releases again delivers no frame, but
+    // it leaves the trainer's taps in the channel's set.
+    for (int k = 0; k < N_CHAINS; k++) begin
+      tap_read_word(6, k, word);
+      if (word !== default_taps()) fail($sformatf("channel 6 chain %0d taps read back %h after no detection", k, word));
+    end
     reg_write(REG_DETECT, DETECT_DEFAULT);
 
     // Channels 1 and 10 at 11 Mb/s with training off and their own taps.
