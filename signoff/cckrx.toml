@@ -189,6 +189,19 @@ patch = "tests/cases/pbcc_check_removed.patch"
 fails = "bench:run/test=hdrfail,seed=1"
 
 [[fault]]
+patch = "tests/cases/grid_check_removed.patch"
+fails = "bench:run/test=hdrfail,seed=1"
+
+[[fault]]
+patch = "tests/cases/counter_read_waits.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/cases/switch_limit_removed.patch"
+command = "make unit UNIT_RUNS=tb_tap_trainer THREADS=2"
+says = "FAIL tb_tap_trainer"
+
+[[fault]]
 patch = "tests/cases/engine_no_cck_context_preset.patch"
 fails = "bench:run/test=isi_late,seed=1"
 
