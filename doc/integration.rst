@@ -3,70 +3,74 @@ CCKRX integration notes
 =========================
 
 CCKRX is delivered as one hard block, ``cckrx``, for the ASAP7 kit. It is a
-rectangle of 282.80 x 218.70 um that holds about 138,000 placed cells, ten
-SRAM macros and the two pipeline stages of the 6 GHz baseband's receive bus.
-Signals use M1 to M7 inside it, and its supply pins are M9 straps. These
-notes are for the team that instantiates, constrains, supplies and tests it
-in the chip. The ports and registers are specified in the CCKRX interface
-description, and the design behind them in the CCKRX specification.
+rectangle of 282.80 x 218.70 um that holds about 139,000 placed cells
+(r16), ten SRAM macros and the two pipeline stages of the 6 GHz baseband's
+receive bus. Signals use M1 to M7 inside it, and its supply pins are M9
+straps. These notes are for the team that instantiates, constrains,
+supplies and tests it in the chip. The ports and registers are specified in
+the CCKRX interface description, and the design behind them in the CCKRX
+specification.
 
-Every figure below names the run that gave it. Run r10 is the whole run on
-commit 1d678ad, built from a clean clone. Run r12 is the same database
-after the hold ECO of commit e979b13, which also repairs the slew of the
-``scan_en`` tree. Run r13 is the release run of release 1.0 (commit
-5de034b), built again from a clean clone: its placed and routed layouts
-equal r10's and its final layout equals r12's, byte for byte, so the r10
-figures that the ECO does not touch and the r12 figures are also those of
-the delivered database. The open items are listed in the README.
-Figures that rest on the SRAMs' typical-only timing and power views are marked as estimates.
+The delivered database is release 1.2's. Run r16 built it from a clean
+clone of commit 95187a3 with ``make signoff``, and every figure below names
+the run that gave it. Until r16's sign-off has ended, the figures that only
+the sign-off run gives (the sign-off slack check, power, IR drop and the
+scan shift simulation) are release 1.0's, from its runs r10 and r12. The
+open items are listed in the README. Figures that rest on the SRAMs'
+typical-only timing and power views are marked as estimates.
 
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 changes one function. A header whose SIGNAL gives 5.5 or 11
-Mb/s and whose SERVICE bit 3 is set (PBCC) is a header failure: no word of
-the frame reaches the stream, ``HDR_FAIL`` of the channel counts it,
-``IRQ_STATUS`` bit 1 is set, and the channel searches again. Release 1.0
-decoded such a frame as CCK and sent its wrong bytes to the MAC. The
-interface description's event table and the specification's Header
-section give the rule in the release 1.1 sources.
+Release 1.2 changes three functions, which the CCKRX specification lists
+under Changes after release:
 
-The change is an ECO on the routed release 1.0 database (one gate, four
-nets routed again), so nothing at the block's edge moves. The sign-off
-frozen check held the ports, pins, pin order, outline, placement and clock
-tree of release 1.0 on the ECO's layout. For the integrator:
+* A locked channel checks its Barker peak on its grid until the SFD, and is
+  released and searched again when the peak is missing in two blocks in a
+  row.
+* A channel's tap training and switch end by its last header symbol.
+* Every register read is answered on the edge after its address is taken,
+  with the value from before any write or event of that cycle. The read
+  latency is therefore always one ``cfg_clk`` edge, where release 1.1 held
+  a counter read until a pending event had been counted.
+
+These changes reach flops in the engine, the trainer and the register file,
+so release 1.2 is a new layout built from its RTL, not an ECO on release
+1.1's. The outline, the ports, the pin edges and layers, the pin order of
+the pass-through bus, the supply straps, the clock trees' structure and the
+skew schedule are those of release 1.1. The pin positions along each edge
+are not, because the pin placer places them against the new netlist, and
+every timing figure of the views is new. The top must take all the release
+1.2 views.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - release 1.1 against release 1.0
-   * - ``cckrx.lef``
-     - the same file, byte for byte
-   * - pins (``make views-check``, ``pins.txt``)
-     - the same 1,360 pins with the same shapes
+     - release 1.2 (r16) against release 1.1
+   * - ``cckrx.lef``, pins (``make views-check``, ``pins.txt``)
+     - the same 1,360 pins on the same edges and layers, at new positions (see Pins). The sample pins span x = 28.28 to 39.66 um instead of 42.96 to 93.20, the south pins x = 76.52 to 268.62 instead of 47.92 to 268.62, and the pass-through rows sit 0.20 um (west) and 0.29 um (east) lower, in the same order and pitch.
    * - ``cckrx_slow.lib``, ``cckrx_typical.lib``, ``cckrx_fast.lib``
-     - the same arcs and pins; the cell area is 0.102 um2 larger (the new gate), and some table entries differ by at most 0.02 ps in the last digit
+     - the same 1,358 signal pins, with new figures
    * - port arcs (``make views-check``, ``port_arcs_slow.txt``)
-     - the same table, line for line
+     - the same groups and port counts, with new worst figures (see Port timing). The largest moves at SS are the samples' setup (366.8 to 450.3 ps), the late clock to output of ``smp_ready`` (349.4 to 400.9 ps) and that of the AXI4-Lite outputs (636.5 to 542.6 ps).
    * - ``cckrx.gds``, ``cckrx.def``, ``cckrx.v``, ``cckrx.spef``
-     - one more cell and four changed nets in the header check
+     - a new layout
 
-The views of both releases were built in this workspace on the databases
-that commit f256abe's flow rebuilds: ``make views`` for release 1.1, and
-``make views VIEWS_IN=build/final VIEWS_OUT=build/views_1_0`` for release
-1.0, each read back by ``make views-check`` (both passed). The figures in
-the sections below are release 1.0's, and the ECO leaves them as they
-are, since it touches no clock tree, port path or supply.
+Release 1.1's pins and port arcs in this table are those of its runs r10
+and r14 (its ECO kept release 1.0's pins and port arcs), since its views
+were not built again. The release 1.2 views were written from a database
+that equals r16's final one byte for byte, and ``make views-check`` passed
+on them.
 
 
 Pins
 ====
 
 Pins sit on all four edges, placed as the data flows through the block. The
-table gives the routed DEF of run r10, with positions in um from the die's
+table gives the routed DEF of run r16, with positions in um from the die's
 lower left corner.
 
 .. list-table::
@@ -80,24 +84,24 @@ lower left corner.
      - ports
    * - north
      - 71
-     - x = 42.96 to 93.20
+     - x = 28.28 to 39.66
      - M5, M7
-     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 92.18)
+     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 33.23)
    * - west
      - 545
-     - y = 129.28 to 155.34
+     - y = 129.08 to 155.15
      - M4, M6
-     - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.48
+     - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.16
    * - east
      - 544
-     - y = 129.23 to 155.29
+     - y = 128.94 to 155.00
      - M4
      - ``pt_out`` on M4, bit 0 at the top, 48 nm apart
    * - south
      - 198
-     - x = 47.92 to 268.62
+     - x = 76.52 to 268.62
      - M5, M7
-     - MAC stream at x = 47.9 to 88.5, AXI4-Lite at 96.2 to 160.5 with its write address among the MAC stream at 52.6 to 96.5, ``cfg_clk`` at 76.9, resets at 91.7 to 93.7, ``irq`` at 108.3, ``core_clk`` at 165.0, scan ports spread over 100.5 to 268.6
+     - resets at x = 76.5 to 76.9, AXI4-Lite at 89.4 to 151.2 with the MAC stream among it at 100.6 to 122.3, ``cfg_clk`` at 102.6, ``irq`` at 123.9, ``core_clk`` at 181.2, ``scan_in`` at 267.9 to 268.6, and the other scan ports spread over 86.5 to 159.0
 
 The abstract LEF blocks every layer from M1 to M9 over the whole die, so the
 top routes nothing across the block. The pass-through bus is the block's
@@ -126,48 +130,49 @@ and to each other.
      - pin
    * - ``core_clk``
      - 1.125 GHz
-     - 284.3 (latest 303.6)
-     - 37.8
-     - 185.9 (latest 196.6)
-     - 21.1
+     - 291.6 (latest 314.2)
+     - 38.6
+     - 191.5 (latest 207.2)
+     - 29.1
      - south
    * - ``cfg_clk``
      - 562.5 MHz
-     - 296.5
-     - 11.1
-     - 190.6
-     - 9.4
+     - 290.9
+     - 7.1
+     - 191.0
+     - 6.8
      - south
    * - ``chip_clk``
      - 308 MHz
-     - 154.4
-     - 12.8
-     - 93.4
-     - 17.0
+     - 151.8
+     - 5.6
+     - 91.7
+     - 12.3
      - north
    * - ``bus_clk``
      - 1.0 GHz
-     - 182.6
-     - 6.7
-     - 125.0
-     - 7.0
+     - 170.2
+     - 5.6
+     - 120.0
+     - 5.4
      - west
 
-The figures are the clock report of run r10 (``make clock-report``), which
-run r13 repeated line for line. They
+The figures are the clock report of run r16 (``make clock-report``). They
 are late arrivals at the flops, with the 5% derate and the assumed
 ``BUFx4_ASAP7_75t_R`` at the clock pin, and the ``core_clk`` figures count
-the 26,717 flops that the skew schedule does not move. Inside the block,
-six SRAMs are clocked early on purpose (planned 100 ps at SS, 76 to 110 ps
-as routed), which the top sees only through the timing views.
+the 26,815 flops that the skew schedule does not move. Inside the block,
+six SRAMs are clocked early on purpose (planned 100 ps at SS, 85.8 to
+107.7 ps as routed in r16), which the top sees only through the timing
+views.
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block, with
 both clocks taken as aligned at the pins. We balanced the two trees to each
-other (12.2 ps apart at SS, 4.7 ps at FF), so the top must balance the two
-pins in the same way, and any skew that it leaves between them goes straight
-into those paths. On the r10 database, with its SPEF and the delivered
-``func`` constraints, the worst paths between the two clocks leave the
-following window for ``cfg_clk`` against ``core_clk`` at the pins.
+other (0.7 ps apart at SS, 0.5 ps at FF, r16), so the top must balance the
+two pins in the same way, and any skew that it leaves between them goes
+straight into those paths. On the r16 database, with its SPEF and the
+delivered ``func`` constraints, the worst paths between the two clocks
+leave the following window for ``cfg_clk`` against ``core_clk`` at the
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +182,17 @@ following window for ``cfg_clk`` against ``core_clk`` at the pins.
      - ``cfg_clk`` later than ``core_clk``, at most
      - ``cfg_clk`` earlier than ``core_clk``, at most
    * - SS
-     - 92.6 ps (hold, ``core_clk`` to ``cfg_clk``)
-     - 116.5 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 14.4 ps (setup, ``cfg_clk`` to ``core_clk``)
+     - 93.5 ps (hold, ``cfg_clk`` to ``core_clk``)
    * - FF
-     - 33.6 ps (hold, ``core_clk`` to ``cfg_clk``)
-     - 43.7 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 30.8 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 43.1 ps (hold, ``cfg_clk`` to ``core_clk``)
 
 Note that this window is the paths' whole slack, so a top that uses it
-takes the block's hold margin too (see Hold margin below).
+takes the block's hold margin too (see Hold margin below). The SS limit on
+a late ``cfg_clk`` is the block's worst setup path in this timing, from
+the ``detect_ratio`` field of ``DETECT`` to the Barker detector, so the
+top has very little skew to spend in that direction at SS.
 
 
 Port timing
@@ -211,22 +219,22 @@ change at the mean arrival and the block holds its outputs until then.
      - ``chip_clk``
      - 1.30 ns
      - 1.30 ns
-     - 147.3 ps (r12)
+     - 144.6 ps (r16)
    * - AXI4-Lite and ``irq``
      - ``cfg_clk``
      - 0.98 ns
      - 0.98 ns
-     - 282.5 ps (r12)
+     - 277.2 ps (r16)
    * - MAC stream (``m_axis_*``)
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 269.5 ps (r12)
+     - 277.0 ps (r16)
    * - pass-through (``pt_in``, ``pt_out``)
      - ``bus_clk``
      - 500 ps
      - 500 ps
-     - 174.4 ps (r12)
+     - 162.2 ps (r16)
    * - scan ports, scan shift only
      - the chain's clock
      - 3.0 ns
@@ -234,13 +242,13 @@ change at the mean arrival and the block holds its outputs until then.
      - as above
 
 The mean arrival is taken midway between the early and the late arrival
-at each register, as the sign-off slack check counts it. The r12 figures
-are the late arrival at SS at the register that the check takes as its
-reference, times (1 + 0.95 / 1.05) / 2, since the 5% derates scale every
-clock delay alike. For example, at
-SS ``m_axis_tready`` may reach its pin as late as 269.5 + 400 = 669.5 ps
-(r12) after the ``core_clk`` edge at the block's clock
-pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+at each register, as the sign-off slack check counts it. The figures are
+the late arrival at SS in r16's clock report at the register that the
+check takes as its reference (the reference pin of the delivered SDC),
+times (1 + 0.95 / 1.05) / 2, since the 5% derates scale every clock delay
+alike. For example, at SS ``m_axis_tready`` may reach its pin as late as
+277.0 + 400 = 677.0 ps (r16) after the ``core_clk`` edge at the block's
+clock pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
 to drive 10 fF. Every budget was met in the sign-off slack check (r10 and
 r12).
 Resets are asynchronous at the pins and have no budget. Inside the block
@@ -257,8 +265,7 @@ the corner's view, in a wrapper with the same port environment and the 5%
 derate for on-chip variation, and through the routed netlist with its SPEF,
 the ``func`` constraints and the same corner's cells. The table gives the
 worst figure of each group at SS and the largest difference between the
-two, from the views of the r10 database. Those of r13 gave every figure
-again, and so did those of release 1.1 (run r14). A positive
+two, from the views of the r16 database. A positive
 difference on a setup, hold or late figure, or a negative one on an early
 figure, means that the view is the more pessimistic.
 
@@ -275,108 +282,108 @@ figure, means that the view is the more pessimistic.
    * - samples, inputs
      - setup
      - 69
-     - 366.8
-     - 367.1
-     - -0.3
+     - 450.3
+     - 450.5
+     - +0.3
    * -
      - hold
      - 69
-     - 58.3
-     - 57.8
-     - +0.5
+     - 52.7
+     - 52.9
+     - +0.3
    * - ``smp_ready``
      - clock to output, late
      - 1
-     - 349.4
-     - 348.6
-     - +0.8
+     - 400.9
+     - 400.2
+     - +0.7
    * -
      - clock to output, early
      - 1
-     - 291.1
-     - 290.7
-     - +0.4
+     - 336.4
+     - 336.5
+     - -0.1
    * - AXI4-Lite, inputs
      - setup
      - 73
-     - 64.0
-     - 63.6
-     - +5.2
+     - 62.7
+     - 62.1
+     - +5.3
    * -
      - hold
      - 73
-     - 177.9
-     - 177.3
-     - +13.2
+     - 178.1
+     - 173.4
+     - +6.7
    * - AXI4-Lite outputs and ``irq``
      - clock to output, late
      - 42
-     - 636.5
-     - 636.2
+     - 542.6
+     - 542.4
      - +0.6
    * -
      - clock to output, early
      - 42
-     - 404.2
-     - 404.5
-     - -0.6
+     - 392.7
+     - 392.9
+     - -0.4
    * - ``m_axis_tready``
      - setup
      - 1
-     - 106.1
-     - 103.7
-     - +2.4
+     - 75.7
+     - 69.8
+     - +5.9
    * -
      - hold
      - 1
-     - 149.0
-     - 143.3
-     - +5.7
+     - 166.9
+     - 166.2
+     - +0.7
    * - MAC stream, outputs
      - clock to output, late
      - 43
-     - 520.2
-     - 519.8
-     - +0.4
+     - 521.8
+     - 521.2
+     - +0.7
    * -
      - clock to output, early
      - 43
-     - 368.0
-     - 368.3
-     - -0.5
+     - 380.7
+     - 380.9
+     - -0.3
    * - ``pt_in``
      - setup
      - 544
-     - 43.5
-     - 43.2
-     - +3.0
+     - 68.7
+     - 68.5
+     - +2.7
    * -
      - hold
      - 544
-     - 76.0
-     - 76.1
-     - -2.6
+     - 63.5
+     - 64.2
+     - -2.0
    * - ``pt_out``
      - clock to output, late
      - 544
-     - 454.2
-     - 453.6
-     - +0.8
+     - 451.9
+     - 451.4
+     - +0.7
    * -
      - clock to output, early
      - 544
-     - 308.4
-     - 308.3
+     - 301.4
+     - 301.3
      - -0.2
 
 Setup and hold times are those that the port sees against its clock pin,
 and clock to output is the arrival after the edge at the clock pin. The
-view is within 0.8 ps of the netlist on every output and up to 13.2 ps
+view is within 0.7 ps of the netlist on every output and up to 6.7 ps
 pessimistic on the inputs' checks (the hold of ``s_axil_rready``).
 
 The typical and fast views keep to the netlist as closely. The next table
-gives the largest difference of each group at TT and FF, from the views of
-release 1.1's database (run r14).
+gives the largest difference of each group at TT and FF, from the same
+views (r16).
 
 .. list-table::
    :header-rows: 1
@@ -388,60 +395,60 @@ release 1.1's database (run r14).
      - FF (ps)
    * - samples, inputs
      - setup
-     - -0.3
-     - -0.4
+     - +0.3
+     - -0.2
    * -
      - hold
-     - +0.5
-     - +0.5
+     - +0.3
+     - +0.3
    * - ``smp_ready``
      - clock to output, late
-     - +0.8
      - +0.6
+     - +0.5
    * -
      - clock to output, early
      - +0.3
-     - +0.2
+     - +0.1
    * - AXI4-Lite, inputs
      - setup
-     - +3.4
-     - +2.4
+     - +3.5
+     - +2.5
    * -
      - hold
-     - +9.6
-     - +7.3
+     - +3.1
+     - +2.2
    * - AXI4-Lite outputs and ``irq``
      - clock to output, late
-     - +0.4
-     - +0.4
+     - +0.3
+     - +0.3
    * -
      - clock to output, early
      - -0.2
      - -0.3
    * - ``m_axis_tready``
      - setup
-     - +0.8
-     - +0.7
+     - +0.2
+     - +0.1
    * -
      - hold
-     - +9.9
-     - +7.3
+     - +0.4
+     - +0.2
    * - MAC stream, outputs
      - clock to output, late
      - +0.5
      - +0.4
    * -
      - clock to output, early
-     - -0.2
-     - -0.2
+     - -0.1
+     - -0.1
    * - ``pt_in``
      - setup
-     - +2.8
-     - +2.6
+     - +2.4
+     - +2.3
    * -
      - hold
-     - -2.8
-     - -2.5
+     - -2.4
+     - -2.1
    * - ``pt_out``
      - clock to output, late
      - +0.6
@@ -452,9 +459,9 @@ release 1.1's database (run r14).
      - +0.2
 
 The one optimistic figure of note is the hold of ``pt_in``, by up to
-2.6 ps at SS, 2.8 ps at TT and 2.5 ps at FF, which the top should keep as
-margin on that bus. No other figure is optimistic by more than 0.4 ps at
-any corner.
+2.0 ps at SS, 2.4 ps at TT and 2.1 ps at FF (r16), which the top should
+keep as margin on that bus. No other figure is optimistic by more than
+0.3 ps at any corner.
 
 ``make views-check`` fails when a view is optimistic against the netlist
 by more than 6 ps on any port at its own corner, that is, when a setup,
@@ -464,8 +471,8 @@ The 6 ps are the share of the block's 11 ps hold margin that is kept for a
 top's own timing of the block (see Hold margin below). A top that times
 the block through its views spends that share on the views' error instead,
 and the other 5 ps are already spent on the SRAMs' missing corners, so a
-view may take no more. The views of run r14 use less than half of it, and
-a fast view with the slow corner's delays is optimistic by 26.8 ps or more
+view may take no more. The views of run r16 use at most 2.4 ps of it, and
+a fast view with the slow corner's delays is optimistic by 28.0 ps or more
 in six groups (see Views below). The fast view matters most here, because
 a top uses it for hold.
 
@@ -524,7 +531,7 @@ into 16 chains that each stay in one clock domain. ``scan_mode`` high holds
 the synchronized resets inactive and opens the clock gates. ``scan_en`` high
 makes every flop take its scan input. Both must be low in functional use,
 and the ``func`` constraints hold them at 0. Shift runs at 100 MHz on all
-four clocks. The chains below are those of run r10 (the stitcher's chain
+four clocks. The chains below are those of run r16 (the stitcher's chain
 list).
 
 .. list-table::
@@ -537,8 +544,8 @@ list).
      - contents
    * - 0 to 11
      - ``core_clk``
-     - 2,225 to 2,231
-     - 26,717 flops of the core, stitched by location
+     - 2,233 to 2,239
+     - 26,815 flops of the core, stitched by location
    * - 12
      - ``cfg_clk``
      - 1,278
@@ -553,9 +560,9 @@ list).
      - the two pass-through stages
 
 Each flop takes its scan input and drives the next one from its inverted
-output, so a chain of odd length (0, 3, 5, 6, 9 and 13) delivers
-``scan_in`` inverted at ``scan_out``. The longest chain takes 2,231 shift
-cycles, 22.3 us at 100 MHz. The block has no lockup latch. No chain crosses
+output, so a chain of odd length (0, 3, 6 and 13) delivers
+``scan_in`` inverted at ``scan_out``. The longest chain takes 2,239 shift
+cycles, 22.4 us at 100 MHz. The block has no lockup latch. No chain crosses
 a clock domain, and the clock schedule moves only SRAMs, which are on no chain, so
 every chain shifts on one tree. A top that joins the block's chains to
 others of another clock must add its own lockup latches. The shift of every
@@ -573,8 +580,8 @@ wires between them in a 30 um corridor across the middle of the block. The
 latency is two ``bus_clk`` cycles, so ``pt_out`` shows ``pt_in`` two
 ``bus_clk`` edges later. The stages have no reset and react to none of the
 three resets, since the bus carries its qualifiers with it. Both rows sit on
-M4 at nearly the same height, y = 129.28 to 155.34 um on the west edge and
-129.23 to 155.29 um on the east edge, with bit 0 at the top, so the top's
+M4 at nearly the same height, y = 129.08 to 155.15 um on the west edge and
+128.94 to 155.00 um on the east edge (r16), with bit 0 at the top, so the top's
 pipeline stages on either side can line up with them.
 
 
@@ -583,7 +590,7 @@ Supply
 
 The block's supply pins, ``VDD`` and ``VSS``, are 13 M9 straps each, 1.6 um
 wide and 21.6 um apart, running north and south over the core (y = 2.15 to
-216.55 um). The ``VDD`` straps are centred at x = 10.76 um and every
+216.55 um in the DEF of r16). The ``VDD`` straps are centred at x = 10.76 um and every
 21.6 um up to 269.96 um, and each ``VSS`` strap lies 3.2 um west of its
 ``VDD`` strap, from x = 7.56 um. M8 straps run east and west under them at
 a pitch of 10.8 um, and the grid reaches M5 through M6 and M7 straps. The top must feed the
@@ -638,7 +645,7 @@ specification, Hold margin). Flat timing can read hold inside a block of
 this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
 come from a typical-only view. The margin is met by the hold ECO stage on
 the routed and extracted database. After it, the flow's own extraction of
-run r10 reads 19.6 ps at FF and 48.6 ps at SS, in both modes, and the
+run r16 reads 20.0 ps at FF and 46.4 ps at SS, in both modes. The
 sign-off slack check read 18.8 ps at FF and 46.5 ps at SS (r10 and r12).
 Run r08, which had no ECO stage yet, had +1.9 ps at FF.
 
@@ -646,13 +653,12 @@ Run r08, which had no ECO stage yet, had +1.9 ps at FF.
 Views
 =====
 
-``make views`` writes the hand-off views from release 1.1's final database
-(``build/v1.1/final/``) into ``build/views/``, and ``make views-check``
-reads them back. The views are built from a checkout and are not kept in
-the repository. ``make views`` rebuilds every view, and first every stage
-before it whose inputs have changed, release 1.0's and the ECO included.
-``VIEWS_IN`` names another final folder, such as release 1.0's
-``build/final/``, and ``VIEWS_OUT`` another output folder.
+``make views`` writes the hand-off views from the final database
+(``build/final/``) into ``build/views/``, and ``make views-check`` reads
+them back. The views are built from a checkout and are not kept in the
+repository. ``make views`` rebuilds every view, and first every stage
+before it whose inputs have changed. ``VIEWS_IN`` names another final
+folder, and ``VIEWS_OUT`` another output folder.
 
 .. list-table::
    :header-rows: 1
@@ -685,8 +691,8 @@ corner's view in its wrapper. It writes the port comparison of Port timing
 to ``port_arcs_slow.txt``, ``port_arcs_typical.txt`` and
 ``port_arcs_fast.txt``, with every port in the ``.tsv`` file of the same
 name. It fails on a view that is optimistic by more than 6 ps. The three
-netlist timings take most of its run time, about ten minutes with four
-threads.
+netlist timings take most of its run time, about four minutes with four
+threads on the r16 views.
 
 ``VIEWS_CASE`` names a folder of bad views, and each such run must fail.
 A file of the folder takes the place of the view of the same name. A file
@@ -698,10 +704,10 @@ named after a view with ``.recipe`` added is a recipe for it instead. Its
   cannot be read, so the slow port arcs fail as not compared as well.
 * ``tests/cases/views_fast_with_slow_delays`` writes a fast view from the
   slow one, with the fast view's library name and corner, as a session
-  with several corners loaded can write it. On the views of run r14 it
+  with several corners loaded can write it. On the views of run r16 it
   fails at FF on the early clock to output of every output group, by
-  118.6 to 223.9 ps, and on the hold of the sample and pass-through
-  inputs, by 26.8 and 30.3 ps. Its setup and late figures come out
+  145.8 to 202.3 ps, and on the hold of the sample and pass-through
+  inputs, by 28.0 and 41.3 ps. Its setup and late figures come out
   pessimistic.
 
 
@@ -714,5 +720,5 @@ channelizer must remove both offsets. Only the post-cursor ISI on the first
 three chips of a CCK codeword is removed, and the trained filter spans two
 chips before the strongest path to five after it. The tap trainer serves
 one channel at a time, so of the preambles that start together only some
-are trained. PBCC is not decoded: from release 1.1 a PBCC frame at 5.5 or
-11 Mb/s ends as a header failure, and release 1.0 decoded it as CCK.
+are trained. PBCC is not decoded, and a PBCC frame at 5.5 or 11 Mb/s ends
+as a header failure.
