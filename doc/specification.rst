@@ -932,7 +932,7 @@ channels are trained.
      - short on channels 0, 5, 2 and 3 after 20, 30, 39 and 47 idle chips, then channels 4 and 1, then channels 0, 3, 2 and 5 again
      - 0 to 5, channel 2 on its second preamble
    * - ``latejoin``
-     - long on channels 0 to 10 together and on channel 11 a half later, and channel 12 with them but heard only from SYNC symbol 93
+     - long on channels 0 to 4 and 6 to 10 together and on channel 11 a half later, and channels 5 and 12 with them but heard only from SYNC symbol 93
      - 0 to 9, 11 and 12
 
 In the workload run channels 4 and 5 are taken first, and channel 0, which
@@ -950,9 +950,10 @@ its deadline whatever the phase of the chip clock, fails the start search
 on its next beat and goes back to the queue, and channel 5 is taken at
 once. Channels 2 and 5 then lag the others by about 100 chips, so their
 second preambles are trained after channel 3's with several symbols to
-spare. In the latejoin run channel 12's deadline moves to 74 symbols after
-its detection once its SFD is found, so it is taken ahead of channels 6 to
-10 and switches 30 symbols before its PSDU, in its header.
+spare. In the latejoin run the deadlines of channels 5 and 12 move to 74
+symbols after their detection once their SFDs are found, so both are taken
+ahead of channels 7 to 10, channel 5 first on the tie. They switch 30 and 23
+symbols before their PSDUs, in their headers.
 
 Short and long preambles compete only within the first 16 symbols, while
 the long ones are not yet known, so a long channel can take a turn that a

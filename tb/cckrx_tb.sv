@@ -2296,46 +2296,54 @@ module cckrx_tb;
     wait_traffic_done();
   endtask
 
-  // Twelve long preambles keep the trainer busy, channels 0 to 10 together
-  // and channel 11 a half later. Channel 12 starts with channels 0 to 10,
-  // but only the last 35 of its SYNC symbols are heard. It is detected about
-  // 12 symbols into them, so its 200-byte PSDU at 11 Mb/s starts about 86
-  // symbols after the detection, within the 88 symbols of its long deadline.
-  // Its frame must come out whole, and its taps must read the same at the
-  // PSDU's first chip and after the frame, so no switch fell in the PSDU.
+  // Eleven long preambles keep the trainer busy, channels 0 to 4 and 6 to 10
+  // together and channel 11 a half later. Channels 5 and 12 start with them,
+  // but only the last 35 of their SYNC symbols are heard. Each is detected
+  // about 12 symbols into them, so its 200-byte PSDU at 11 Mb/s starts about
+  // 86 symbols after the detection, within the 88 symbols of its long
+  // deadline. Its SFD moves the deadline to 74 symbols. Both must be trained,
+  // their frames must come out whole, and their taps must read the same at
+  // the PSDU's first chip and after the frame, so no switch fell in the PSDU.
   task automatic run_latejoin();
-    rx_expect late;
+    rx_expect late [$];
     plcp_frame f;
-    bit [255:0] at_psdu;
+    bit [255:0] at_psdu [$];
     bit [255:0] at_end;
     int trained;
 
     power_on();
     tready_percent = 80;
     smp_rate = OFFER_ALL;
-    note("twelve long preambles and channel 12 joined at SYNC symbol 93 with a 200-byte PSDU at 11 Mb/s");
+    note("eleven long preambles and channels 5 and 12 joined at SYNC symbol 93 with 200-byte PSDUs at 11 Mb/s");
     for (int c = 0; c < N_CHAN; c++) begin
       set_channel(c, AMPLITUDE, SIGMA, $urandom_range(0, 359), $urandom_range(0, 359), $urandom_range(0, 359),
                   $urandom_range(0, 359));
-      if (c < N_CHAN - 1) begin
+      if (c != 5 && c < N_CHAN - 1) begin
         void'(send_frame(c, make_frame(TX_1M, 1'b0, 2), c == N_CHAN - 2 ? 48 + 64 : 48));
       end else begin
         f = make_frame(TX_11M, 1'b0, 200);
         f.sync_missed = 93;
-        late = send_frame(c, f, 60);
+        late.push_back(send_frame(c, f, 60));
       end
       send_tail(c);
     end
     equalize_streams();
 
-    wait_chips(late.item, late.frame.psdu_start);
-    tap_read_word(12, 0, at_psdu);
+    foreach (late[i]) begin
+      bit [255:0] word;
+      wait_chips(late[i].item, late[i].frame.psdu_start);
+      tap_read_word(late[i].chan, 0, word);
+      at_psdu.push_back(word);
+    end
     wait_traffic_done();
-    tap_read_word(12, 0, at_end);
-    if (at_end !== at_psdu) fail("channel 12: taps switched inside the PSDU");
+    foreach (late[i]) begin
+      tap_read_word(late[i].chan, 0, at_end);
+      if (at_end !== at_psdu[i]) fail($sformatf("channel %0d: taps switched inside the PSDU", late[i].chan));
+    end
     check_frames();
     check_counters();
-    check_trained_taps('{12}, trained, 1);
+    check_trained_taps('{5, 12}, trained, 1);
+    if (trained != 2) fail($sformatf("%0d of the late channels 5 and 12 trained, expected both", trained));
   endtask
 
   // Register map: reset values, access types and responses.
