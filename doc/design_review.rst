@@ -127,4 +127,4 @@ ran on the routed layouts of runs r05 to r08.
      - Random 11 Mb/s payloads over the severe ISI channel, each sent once with its PSDU at offset 0 or 57 to 63 of a half and once at a fitting offset. Over seeds 1 to 32 of ``test=isi_late_random``, 2 of 256 late frames lost a codeword and none of the 256 fitting ones. Seed 12 lost codeword 1 of channel 8's frame at offset 60, and seed 23 lost codeword 8 of channel 12's frame at offset 62, which is the split first codeword of the frame's third block.
      - low
      - None, because both losses are the known limit of the uncancelled ISI from the next codeword and not a late-offset fault. The figures here come from ``make late-offset-probe`` at seeds 1 to 64 (1,024 frames) unless stated otherwise. It runs the same test with a probe of the engine and decides every recorded codeword again in the reference model. All 16,384 decisions equal the engine's, and so do the chips, pattern entries, quadrants and tap sets they came from. In both frames the previous codeword and quadrant were right. The lost codewords were beaten by 0.06% (48 over 33) and 1.31% (43 over 40), and the same payloads at offsets 16 and 53 kept them by 1.95% and 3.26%, with other noise and other trained taps. In seed 12 the model's own decode loses the same two bytes. Two fixes were then tried as settings of the reference model, on the engine's own chips, taps and pattern entries (run record r13). With the true next codeword's ISI taken off chips 5 to 7, both codewords win by 11.43% and 9.34%, which confirms the cause. A least-squares tap estimate from the six SYNC symbols keeps both by only 2.14% and 2.30%, so it removes a bias of the trainer (main paths of 38 and 39 sample units against 40) but not the cause. A look-ahead decision, which removes a tentative next codeword's ISI before the final decision, keeps both by 11.43% and 9.34%, loses nothing on the 1,024 frames and raises the smallest margin of seeds 1 to 32 from -1.31% to +2.06%. It needs a second decision loop beside the 12-cycle one, one more codeword of latency and the next codeword carried in the channel context, a change of the architecture that the frozen design does not take. The bit errors at 6 dB quoted in run record r13 (severe channel 486 with the trainer, 501 with least squares and 34 with look-ahead, three-path channel 101 and 0) could not be remade, because the payloads and noise behind them were not kept. The same target counts them again in the model alone, 40 frames of 800 bits a point from seed 9, and gets 403, 349 and 28 on the severe channel and 46, 40 and 27 on the three-path channel.
-     - ``make late-offset``, which runs ``test=isi_late_random`` at seeds 1 to 32 and fails at seeds 12 and 23 on the two losses above (a listed miss); seeds 1 to 8 lose no frame, and fail at every seed with the R18 fault put back by ``tests/cases/engine_no_cck_context_preset.patch`` (33 of 64 late frames lost, no fitting one). ``make late-offset-probe``, outside CI, fails when a recorded decision, chip, pattern entry or tap set differs from the model's (passes, and its replay failed on a probe file with one decision changed).
+     - ``make late-offset``, which runs ``test=isi_late_random`` at seeds 1 to 32 and fails at seed 23 (a listed miss). Release 1.1's RTL failed at seeds 12 and 23 on the two losses above, and release 1.2's RTL keeps seed 12's codeword (run record r16); seeds 1 to 8 lose no frame, and fail at every seed with the R18 fault put back by ``tests/cases/engine_no_cck_context_preset.patch`` (33 of 64 late frames lost, no fitting one). ``make late-offset-probe``, outside CI, fails when a recorded decision, chip, pattern entry or tap set differs from the model's (passes, and its replay failed on a probe file with one decision changed).
