@@ -13,9 +13,7 @@ specification.
 
 The delivered database is release 1.2's. Run r16 built it from a clean
 clone of commit 95187a3 with ``make signoff``, and every figure below names
-the run that gave it. Until r16's sign-off has ended, the figures that only
-the sign-off run gives (the sign-off slack check, power, IR drop and the
-scan shift simulation) are release 1.0's, from its runs r10 and r12. The
+the run that gave it. The
 open items are listed in the README. Figures that rest on the SRAMs'
 typical-only timing and power views are marked as estimates.
 
@@ -249,8 +247,7 @@ times (1 + 0.95 / 1.05) / 2, since the 5% derates scale every clock delay
 alike. For example, at SS ``m_axis_tready`` may reach its pin as late as
 277.0 + 400 = 677.0 ps (r16) after the ``core_clk`` edge at the block's
 clock pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
-to drive 10 fF. Every budget was met in the sign-off slack check (r10 and
-r12).
+to drive 10 fF. Every budget was met in the sign-off slack check (r16).
 Resets are asynchronous at the pins and have no budget. Inside the block
 each reaches the first stage of its synchronizers within one period of the
 fastest clock that it serves. ``scan_in`` and ``scan_out`` are false paths
@@ -479,8 +476,7 @@ a top uses it for hold.
 Note that the views hold the block's own on-chip variation in their setup
 and hold checks only. Their delays from a clock pin to an output are
 nominal, so the top must derate them by 5% like any cell to match the
-block's sign-off. Without that derate the view's late clock to output came
-out 16 to 30 ps short of the netlist's in the same comparison.
+block's sign-off.
 
 
 Resets
@@ -566,7 +562,7 @@ cycles, 22.4 us at 100 MHz. The block has no lockup latch. No chain crosses
 a clock domain, and the clock schedule moves only SRAMs, which are on no chain, so
 every chain shifts on one tree. A top that joins the block's chains to
 others of another clock must add its own lockup latches. The shift of every
-chain was simulated on the final netlist with ``make scan-shift`` (r12,
+chain was simulated on the final netlist with ``make scan-shift`` (r16,
 17 of 17 items).
 
 
@@ -621,11 +617,11 @@ centred on its strap, or put its own straps on those points.
    * - figure at the workload
      - value
    * - power at the workload run's activity
-     - 94.0 mW (r10), an estimate from the SRAMs' typical-only view; in r08 the SRAMs took 51.7 of 93.7 mW
+     - 94.15 mW (r16), an estimate from the SRAMs' typical-only view, of which the SRAMs take 51.7 mW
    * - static IR drop, ``VDD``
-     - 1.37%, 9.6 mV (r10)
+     - 1.36%, 9.5 mV (r16)
    * - static IR drop, ``VSS``
-     - 1.98%, 13.9 mV (r10)
+     - 1.97%, 13.8 mV (r16)
    * - the block's share of the drop
      - 3% per rail (21 mV), measured from the M9 pins
 
@@ -646,8 +642,8 @@ this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
 come from a typical-only view. The margin is met by the hold ECO stage on
 the routed and extracted database. After it, the flow's own extraction of
 run r16 reads 20.0 ps at FF and 46.4 ps at SS, in both modes. The
-sign-off slack check read 18.8 ps at FF and 46.5 ps at SS (r10 and r12).
-Run r08, which had no ECO stage yet, had +1.9 ps at FF.
+sign-off slack check read 18.1 ps at FF and 45.8 ps at SS in ``func``, and
+15.5 ps at FF and 42.4 ps at SS in ``scan_shift`` (r16).
 
 
 Views
