@@ -1784,13 +1784,13 @@ Changes after release
    * - release
      - change
    * - 1.1
-     - A PBCC header at 5.5 or 11 Mb/s fails the header check (see Header). Release 1.0 decoded such a frame as CCK.
+     - A PBCC header at 5.5 or 11 Mb/s fails the header check (see Header).
    * - 1.2
-     - A locked channel keeps checking its Barker peak on its grid until the SFD and is released when the peak is missing in two blocks in a row (see Search). Release 1.1 kept a stale or wrong grid until the SFD time-out.
+     - A locked channel keeps checking its Barker peak on its grid until the SFD and is released when the peak is missing in two blocks in a row (see Grid check).
    * - 1.2
-     - A channel's training and switch end by its last header symbol, and a channel that cannot be trained in time stays on its lock chain (see Tap trainer, Deadlines). Release 1.1 could train on PSDU symbols and switch inside a CCK codeword.
+     - A channel's training and switch end by its last header symbol, and a channel that cannot be trained in time stays on its lock chain (see Tap trainer, Deadlines).
    * - 1.2
-     - Every register read answers on the edge after its address is taken, with the value from before any write or event of that cycle (interface, Requests that meet). Release 1.1 held a counter read for an event and could return the counter after a clear taken on the read's own edge.
+     - Every register read answers on the edge after its address is taken, with the value from before any write or event of that cycle (interface, Requests that meet).
 
 Release 1.1 was made as a functional ECO of one gate on the routed database
 of release 1.0. Its patch, ECO script and sign-off configuration

@@ -151,9 +151,10 @@ Open:
 - The wait branch of the pattern builder's write (a rebuild that meets a
   read of the same bank) is covered only when the chip clock's phase
   against the core clock allows it (97.98% of branches in r16).
-- The hold stage's 21,912 buffers are mostly scan-input buffers that pay
-  for margin (split by pin in run record r14 for release 1.0's database);
-  an area and power recovery is not made.
+- The hold stage adds 21,912 buffers (7.99% of the standard-cell area).
+  In release 1.0's database 83% of its buffers protected scan inputs (run
+  record r14); release 1.2's were not split, and no area and power
+  recovery is made.
 - Carrier and chip-timing tracking is not in the design (a known limit of
   the receiver, in the specification's Known limits).
 
