@@ -210,10 +210,11 @@ random-start runs, the sign-off command's lock, design, bench, coverage and
 mutants checks, then the flow through placement with the floorplan check,
 the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
-against the RTL. A clean clone of commit 6cb3634 passed it with an empty
-HOME (11 of 11 steps in 17 minutes beside run r16, mutants 27 of 30 and
-17 of 20, coverage 98.89% of lines and 97.98% of branches, bench runs
-29.6 s in all).
+against the RTL. A clean clone of commit 5c02085 passed it with an empty
+HOME (11 of 11 steps in 18 minutes beside the release run r17, mutants 27
+of 30 and 18 of 20, coverage 98.89% of lines and 97.98% of branches,
+bench runs 28.8 s in all); the commits after it change only documents and
+this README.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then builds the design from the RTL to GDS (synthesis,
