@@ -26,6 +26,7 @@ r13     5de034b (release 1.0)    whole sign-off  +22.0    0.0      +18.8 FF  non
 r14     ad4809e (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,909     21,776 (standard cells)
 r15     6665b48 (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,909     21,776 (standard cells)
 r16     95187a3 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
+r17     84ae032 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -40,7 +41,7 @@ is release 1.1's configuration alone, on the ECO of r13's database, made
 with ``--record``. r15 is the release run of release 1.1, both
 configurations side by side with ``--release``, on the databases of r13 and
 r14 rebuilt byte for byte. r16 is release 1.2, a whole run from its RTL on a
-clean clone with ``--record``. The records:
+clean clone with ``--record``, and r17 its release run with ``--release``. The records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
@@ -54,4 +55,4 @@ clean clone with ``--record``. The records:
 - ``r13_release_signoff.rst``: the release run of release 1.0, the mutants after it, and the three attempts on the late-offset losses.
 - ``r14_release_1_1_eco.rst``: release 1.1 as an ECO on the release 1.0 database, its record run, the hold buffers by the pin they protect, the worst paths, the backpressure run's two simulators and the late-offset probe remade.
 - ``r15_release_1_1.rst``: the release run of release 1.1, and its rtl check, which failed there on inputs that pass it elsewhere.
-- ``r16_release_1_2.rst``: release 1.2's four fixes, their tests, and its whole run from the RTL.
+- ``r16_release_1_2.rst``: release 1.2's four fixes, their tests, its whole run from the RTL and its release run r17.

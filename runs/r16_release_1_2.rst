@@ -226,8 +226,27 @@ alone again in a clean clone of commit 6665b48, whose final DEFs were
 rebuilt byte for byte (3449406688a2a082... and e9ee76e8ebd884ec...): 7 of
 7 items passed in 729 s.
 
-Not checked: no run with ``--release`` was made in r16 (the command
-refuses it with ``--record``). The grid check at about 0 dB per chain
+Release run r17
+---------------
+
+Run r17 is the release run of release 1.2: a clean clone of commit 84ae032
+(r16's design with the latejoin run's second late channel and r16's
+``runs/signoff.csv``) in a folder beside the locked limits, with an empty
+``build/``, by ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` (00:31 to 02:27 UTC, beside CI of 5c02085). The
+rebuild gave the same final DEF (5edb80641e5716e7...) and the same figures::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        18 of 18 items passed, 177 s
+  PASS  mutants      2 of 2 items passed, 2616 s
+  PASS  faults       17 of 17 items passed, 441 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS cckrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Mutants caught were 27 of 30 and 18 of 20 with that bench. The project's
+scripts passed on its final database (0 failed).
+
+Not checked: The grid check at about 0 dB per chain
 with multipath on a channel still on one chain was simulated in the
 reference model only. The sweeps of cut and SIFS cases were run in a
 scratch bench that is not kept.

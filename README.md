@@ -41,9 +41,12 @@ records; no RTL, constraint or flow script changed.
 One of the project's own checks is still open: `make late-offset` loses a
 codeword in 1 of 256 late frames (seed 23; row `late_offset_losses` in
 `signoff/pending`, review row R19), so release 1.2 is not signed off as a
-release. No run with `--release` was made of release 1.2; the sign-off
-command refuses `--record` and `--release` together, and a release run is
-another whole run.
+release. The release run r17 (a clean clone of commit 84ae032, which
+holds r16's record, `make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`) rebuilt the same final DEF byte for byte and
+gave **SIGNOFF PASS** at the release bars: 30 checks passed, lock 2 of 2,
+record 23 of 23 against r16, faults 17 of 17, mutants 27 of 30 and 18 of
+20. The project's scripts passed on its final database (0 failed).
 
 The pin positions and port timing moved with the new layout (same pins,
 edges and layers), so a top takes all of release 1.2's views; the
@@ -55,7 +58,7 @@ integration notes give the tables (`doc/integration.rst`, Release 1.2).
 |---|---|---|---|
 | 1.0 | 5de034b | r13, `--release`, clean clone | SIGNOFF PASS at the release bars |
 | 1.1 | 6665b48 | r15, `--release`, clean clone (an ECO of one gate on release 1.0's database) | SIGNOFF FAIL on the rtl check alone, a `tool:` row (`cckrx-1.1:rtl`) with the equivalence proof standing in |
-| 1.2 | 95187a3 | r16, `--record`, clean clone (a whole run from the RTL) | SIGNOFF PASS (28 passed; lock not applicable, see below) |
+| 1.2 | 95187a3 (design), 84ae032 (record) | r16, `--record`, and r17, `--release`, clean clones (a whole run from the RTL) | SIGNOFF PASS in both; r17 at the release bars with 30 checks passed |
 
 None of them is signed off as a release while `late_offset_losses` is
 open. Releases 1.0 and 1.1 are rebuilt by `make signoff` at their
@@ -94,7 +97,7 @@ The release 1.2 column gives run r16 (commit 95187a3, clean clone,
 | LVS | clean | every item passed | every item passed | sign-off lvs check |
 | scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | 16 chains, 30,298 flops, every chain shifts | `make scan-shift` on the final netlist |
 | coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | 98.89%, 97.98% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (r16); 27 of 30, 18 of 20 with the bench after it | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (r16); 27 of 30, 18 of 20 in r17 and CI | sign-off mutants check |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -115,7 +118,7 @@ the netlist at that corner and fails on a view optimistic by more than
 1.1 with their release runs r13 and r15. Release 1.2's four fixes, each
 with a bench test that failed before it and a planted fault that every
 whole run confirms, its whole run r16 from a clean clone with SIGNOFF PASS
-and its record, the project's scripts passing on its final database, and
+and its record, its release run r17 with SIGNOFF PASS at the release bars, the project's scripts passing on its final database, and
 its views written and read back (PASS at every corner; the largest
 optimism is the hold of `pt_in`, 2.0, 2.4 and 2.1 ps at SS, TT and FF).
 
@@ -130,10 +133,6 @@ Open:
   keeps the codewords, a look-ahead decision, needs a change of the
   architecture. No release is signed off as a release while this row is
   open.
-- Run r16's lock check was not applicable, because its clean clone lay
-  outside the folder that holds the locked limits. The lock check passed in
-  the working checkout (`signoff run signoff/cckrx.toml --only lock`, 2 of
-  2).
 - The rtl check of release 1.1 (`signoff/pending`, `cckrx-1.1:rtl`, a
   `tool:` row) failed in release 1.1's release run r15 on inputs that
   passed it before and after, most recently alone in a later clean clone
