@@ -388,6 +388,8 @@ module cckrx
   logic                  psdu_valid;
   logic [3:0]            psdu_chan;
   logic [IDX_W-1:0]      psdu_chip;
+  logic                  miss_valid;
+  logic [3:0]            miss_chan;
   logic [N_CHAN-1:0]     long_sync;
 
   cckrx_tap_trainer u_tap_trainer (
@@ -409,6 +411,8 @@ module cckrx
     .psdu_valid    (psdu_valid),
     .psdu_chan     (psdu_chan),
     .psdu_chip     (psdu_chip),
+    .miss_valid    (miss_valid),
+    .miss_chan     (miss_chan),
     .wr_valid      (trn_wr_valid),
     .wr_ready      (trn_wr_ready),
     .wr_first      (trn_wr_first),
@@ -550,6 +554,8 @@ module cckrx
     .sw_chan          (sw_chan),
     .sw_chip          (sw_chip),
     .sw_angle         (sw_angle),
+    .miss_valid       (miss_valid),
+    .miss_chan        (miss_chan),
     .sym_valid        (sym_valid),
     .sym_chan         (sym_chan),
     .sym_bits         (sym_bits),

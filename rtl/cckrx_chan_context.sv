@@ -49,6 +49,10 @@ module cckrx_chan_context
   output logic [IDX_W-1:0]  rd_sw_chip,
   output logic [3:0]        rd_sw_angle,
 
+  // trained taps that no block has kept the grid on yet
+  input  logic              prove,
+  output logic              rd_taps_unproven,
+
   // filled halves: base index and index modulo 11 of the next half
   input  logic              arrive_valid,
   input  logic [3:0]        arrive_chan,
@@ -76,6 +80,7 @@ module cckrx_chan_context
   logic              sw_pending [N_CHAN];
   logic [IDX_W-1:0]  sw_chip_q [N_CHAN];
   logic [3:0]        sw_angle_q [N_CHAN];
+  logic              taps_unproven [N_CHAN];
   logic [9:0]        next_half [N_CHAN];
   logic [3:0]        next_phase [N_CHAN];
 
@@ -139,6 +144,17 @@ module cckrx_chan_context
       end
     end
 
+    // A post in the cycle of a prove is a newer training and stays unproven.
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear[c]) begin
+        taps_unproven[c] <= 1'b0;
+      end else if (post) begin
+        taps_unproven[c] <= 1'b1;
+      end else if (prove && sel_chan == 4'(c)) begin
+        taps_unproven[c] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (post) begin
         sw_chip_q[c] <= sw_chip;
@@ -180,6 +196,7 @@ module cckrx_chan_context
   assign rd_sw_pending = sw_pending[index];
   assign rd_sw_chip = sw_chip_q[index];
   assign rd_sw_angle = sw_angle_q[index];
+  assign rd_taps_unproven = taps_unproven[index];
   assign rd_next_half = next_half[index];
   assign rd_next_phase = next_phase[index];
 

@@ -64,6 +64,8 @@ module cckrx_engine
   input  logic [3:0]        sw_chan,
   input  logic [IDX_W-1:0]  sw_chip,
   input  logic [3:0]        sw_angle,
+  output logic              miss_valid,
+  output logic [3:0]        miss_chan,
 
   // back end
   output logic              sym_valid,
@@ -145,11 +147,13 @@ module cckrx_engine
   logic             ctx_sw_pending;
   logic [IDX_W-1:0] ctx_sw_chip;
   logic [3:0]       ctx_sw_angle;
+  logic             ctx_taps_unproven;
   logic [9:0]       ctx_next_half;
   logic [3:0]       ctx_next_phase;
 
   logic              write_back;
   logic              sw_consume;
+  logic              prove;
   logic [N_CHAN-1:0] clear;
 
   // working copy of the running block
@@ -208,6 +212,8 @@ module cckrx_engine
     .rd_sw_pending    (ctx_sw_pending),
     .rd_sw_chip       (ctx_sw_chip),
     .rd_sw_angle      (ctx_sw_angle),
+    .prove            (prove),
+    .rd_taps_unproven (ctx_taps_unproven),
     .arrive_valid     (half_valid && half_chan < 4'(N_CHAN)),
     .arrive_chan      (half_chan),
     .rd_next_half     (ctx_next_half),
@@ -285,6 +291,9 @@ module cckrx_engine
   logic             searching;
   logic             checking;
   logic             grid_lost;
+  logic             grid_miss;
+  logic             grid_held;
+  logic             taps_doubted;
   logic             cck;
   logic             stale;
   logic [IDX_W-1:0] first_chip;
@@ -587,7 +596,7 @@ module cckrx_engine
 
   assign drained = !barker_busy && !walsh_busy && !work_valid && !loop_busy && !loop_capture
                 && !loop_compute && (!wait_ack || block_abort);
-  assign frame_done = frame_over || grid_lost || (w_locked && w_psdu && count_zero);
+  assign frame_done = frame_over || grid_lost || taps_doubted || (w_locked && w_psdu && count_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -747,9 +756,31 @@ module cckrx_engine
   always_ff @(posedge clk) begin
     if (!rst_n || state == S_LOAD) begin
       grid_lost <= 1'b0;
-    end else if (state == S_DETECT && grid_checked && !grid_kept && !w_search_valid) begin
-      grid_lost <= 1'b1;
+      grid_miss <= 1'b0;
+      grid_held <= 1'b0;
+    end else if (state == S_DETECT && grid_checked) begin
+      grid_lost <= !grid_kept && !w_search_valid;
+      grid_miss <= !grid_kept;
+      grid_held <= grid_kept;
     end
+  end
+
+  // Trained taps count only once a block on them keeps the grid. Until then
+  // a miss releases the channel at once, because taps trained across a cut
+  // can move the next frame's peak onto the old grid and keep it there. The
+  // miss also cancels a training in flight, and a switch posted by the
+  // trainer in the cycles after the miss is seen here.
+  assign taps_doubted = grid_miss
+                        && (ctx_sw_pending || ctx_taps_unproven || (sw_valid && sw_chan == cur_chan));
+  assign prove = write_back && grid_held && w_taps_in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+    end else begin
+      miss_valid <= state == S_DETECT && grid_checked && !grid_kept;
+    end
+    miss_chan <= cur_chan;
   end
 
   assign phase_after = add_mod11(base_phase, 4'd9);

@@ -31,6 +31,8 @@ module cckrx_tap_trainer
   input  logic                  psdu_valid,
   input  logic [3:0]            psdu_chan,
   input  logic [IDX_W-1:0]      psdu_chip,
+  input  logic                  miss_valid,
+  input  logic [3:0]            miss_chan,
 
   output logic                  wr_valid,
   input  logic                  wr_ready,
@@ -152,10 +154,12 @@ module cckrx_tap_trainer
   assign active_beat = in_valid_q && in_chan_q == active_q;
   assign candidate = pending_q & eligible_q;
 
-  // A new detection of the channel in training also restarts it.
+  // A new detection of the channel in training also restarts it. A block
+  // that misses the grid stops it, since its symbols may run across a cut.
   assign cancel = busy
                   && ((release_valid && release_chan == active_q)
                       || (det_valid && det_chan == active_q)
+                      || (miss_valid && miss_chan == active_q)
                       || !enable_wide[active_q]);
 
   // slack of the channel of the newest beat

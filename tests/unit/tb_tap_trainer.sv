@@ -28,6 +28,8 @@ module tb_tap_trainer;
   logic                  psdu_valid = 1'b0;
   logic [3:0]            psdu_chan = '0;
   logic [IDX_W-1:0]      psdu_chip = '0;
+  logic                  miss_valid = 1'b0;
+  logic [3:0]            miss_chan = '0;
   logic                  wr_valid;
   logic                  wr_ready = 1'b0;
   logic                  wr_first;
@@ -57,6 +59,8 @@ module tb_tap_trainer;
     .psdu_valid    (psdu_valid),
     .psdu_chan     (psdu_chan),
     .psdu_chip     (psdu_chip),
+    .miss_valid    (miss_valid),
+    .miss_chan     (miss_chan),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
     .wr_first      (wr_first),
@@ -366,6 +370,14 @@ module tb_tap_trainer;
     release_chan = 4'(chan);
     @(negedge clk);
     release_valid = 1'b0;
+  endtask
+
+  task automatic grid_miss(input int chan);
+    @(negedge clk);
+    miss_valid = 1'b1;
+    miss_chan = 4'(chan);
+    @(negedge clk);
+    miss_valid = 1'b0;
   endtask
 
   task automatic report_psdu(input int chan, input int chip);
@@ -861,6 +873,38 @@ module tb_tap_trainer;
     release_channel(2);
     release_channel(4);
     report("PSDU bound on the switch");
+    clear_records();
+
+    // A grid miss of another channel leaves a training alone. One of the
+    // channel in training stops it during the collection, so no word is
+    // written and no switch posted, and the next channel is trained.
+    det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
+    detect(2, 0, det_chip);
+    wait_index(2, det_chip + 22);
+    grid_miss(4);
+    wait_switches(1, 40000);
+    if (words_seen.size() != 4 || switch_chan.size() != 1 || switch_chan[0] != 2) begin
+      error($sformatf("%0d words and %0d posts after a miss of channel 4, want 4 and 1 for channel 2",
+                      words_seen.size(), switch_chan.size()));
+    end
+    release_channel(2);
+    clear_records();
+    det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
+    detect(2, 0, det_chip);
+    wait_index(2, det_chip + 22);
+    grid_miss(2);
+    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
+    wait_switches(1, 40000);
+    repeat (3000) @(posedge clk);
+    if (words_seen.size() != 4 || switch_chan.size() != 1) begin
+      error($sformatf("%0d words and %0d posts after a miss of channel 2, want 4 and 1",
+                      words_seen.size(), switch_chan.size()));
+    end else if (switch_chan[0] != 4) begin
+      error($sformatf("post for channel %0d, want 4", switch_chan[0]));
+    end
+    release_channel(2);
+    release_channel(4);
+    report("grid miss");
     clear_records();
 
     // training disabled: a detection is ignored, and clearing the bit cancels
