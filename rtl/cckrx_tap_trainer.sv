@@ -192,7 +192,9 @@ module cckrx_tap_trainer
 
   // A channel past its long deadline leaves the queue. One past its short
   // deadline stays, because its back end may still report a long SYNC, and
-  // one that was taken as short but missed the start search goes back.
+  // one that was taken as short but missed the start search goes back. A
+  // grid miss takes a channel out, as its next symbols may belong to
+  // another frame.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CHAN; c++) begin
       if (!rst_n) begin
@@ -203,6 +205,7 @@ module cckrx_tap_trainer
         pending_q[c] <= 1'b1;
       end else if ((take && pick_q == 4'(c))
                    || (release_valid && release_chan == 4'(c))
+                   || (miss_valid && miss_chan == 4'(c))
                    || (in_valid_q && in_chan_q == 4'(c) && beat_expired)
                    || !train_enable[c]) begin
         pending_q[c] <= 1'b0;
@@ -368,6 +371,7 @@ module cckrx_tap_trainer
                 && pick_valid_q
                 && pick_candidate
                 && !(det_valid && det_chan == pick_q)
+                && !(miss_valid && miss_chan == pick_q)
                 && !(psdu_valid_q && psdu_chan_q == pick_q)
                 && !(move_q && move_chan_q == pick_q);
 

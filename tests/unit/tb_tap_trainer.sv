@@ -875,19 +875,23 @@ module tb_tap_trainer;
     report("PSDU bound on the switch");
     clear_records();
 
-    // A grid miss of another channel leaves a training alone. One of the
-    // channel in training stops it during the collection, so no word is
-    // written and no switch posted, and the next channel is trained.
+    // A grid miss of a waiting channel takes it out of the queue and leaves
+    // the training in progress alone. One of the channel in training stops
+    // it during the collection, so no word is written and no switch posted,
+    // and the next channel is trained.
     det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
     detect(2, 0, det_chip);
+    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
     wait_index(2, det_chip + 22);
     grid_miss(4);
     wait_switches(1, 40000);
+    repeat (3000) @(posedge clk);
     if (words_seen.size() != 4 || switch_chan.size() != 1 || switch_chan[0] != 2) begin
-      error($sformatf("%0d words and %0d posts after a miss of channel 4, want 4 and 1 for channel 2",
+      error($sformatf("%0d words and %0d posts after a miss of waiting channel 4, want 4 and 1 for channel 2",
                       words_seen.size(), switch_chan.size()));
     end
     release_channel(2);
+    release_channel(4);
     clear_records();
     det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
     detect(2, 0, det_chip);
