@@ -585,25 +585,41 @@ For that reason every block of a locked channel is also summed as a search
 block until the back end finds the SFD. The sums take the windows from the
 one at the block's first symbol start to the one that ends its last symbol,
 with offset 0 at that start. The grid is kept when the block is a candidate
-with ``o* = 0``. After two blocks in a row that miss it, the engine releases
-the channel as at the SFD time-out. The back end drops the frame without an
-event, the trainer cancels the channel's training, and the scheduler puts
-the channel back in ``SEARCH``, so taps trained across a cut are not used.
-A block in which the SFD is found is not judged. The scan of the sums makes such a block about 15 cycles longer, 170
-at most in the bench's runs, within the 192 cycles of a block.
+with ``o* = 0``. A block in which the SFD is found is not judged. The scan
+of the sums makes a checked block about 15 cycles longer, 170 at most in
+the bench's runs, within the 192 cycles of a block.
 
-One miss is not enough, because at low SNR a single block of a real
-preamble can fall below the ratio, and the block after a lock or a tap
-switch mixes two chains or two filters. In the bench's runs no block of a
-preamble missed, and the smallest statistic of a kept block was 2.71, over
-the severe ISI channel on default taps. A preamble cut after detection is
-released at the end of the second half after the one that holds the cut,
-at most 191 chips after its last chip. A frame that was locked on the
-sidelobes of its first chips misses in its second and third halves and is
-locked again at the end of its fifth, at most 265 chips into its SYNC.
-Counted as in Deadlines, with 24 chips more to reach the block, that is 27
-symbols, and a short preamble trained then switches by SYNC symbol
-27 + 16 + 11 = 54 of 56.
+After two blocks in a row that miss the grid, the engine releases the
+channel as at the SFD time-out. The back end drops the frame without an
+event, the trainer cancels the channel's training, and the scheduler puts
+the channel back in ``SEARCH``. One miss is not enough, because at low SNR a
+single block of a real preamble can fall below the ratio, and the block
+after a lock mixes two chains. In the bench's runs no block of a preamble
+missed, and the smallest statistic of a kept block was 2.71, over the
+severe ISI channel on default taps.
+
+Trained taps need a stricter rule. A training that runs across a cut takes
+in the next frame's first chips, and the filter it gives moves that frame's
+Barker peak onto the old grid, where every later block would keep it. So a
+miss cancels the channel's training in flight and takes the channel out of
+the trainer's queue, and the channel stays on its lock chain. From the
+trainer's switch post until a block that ends on the trained taps keeps the
+grid, a single miss releases the channel. Taps trained on symbols of a half
+that missed therefore decide no frame. Taps trained across a cut decide
+one only when the next frame keeps the old grid, whose symbols then lie on
+their own grid. The block that holds the switch mixes two filters, and a
+miss there now releases the channel too. In the bench's runs no such block
+missed.
+
+A preamble cut after detection is released at the end of the second half
+after the one that holds the cut, at most 191 chips after its last chip,
+and one half earlier when a switch of the channel has not yet kept the
+grid. A frame that follows on the same grid within that time is decoded
+instead. A frame that was locked on the sidelobes of its first chips misses
+in its second and third halves and is locked again at the end of its fifth,
+at most 265 chips into its SYNC. Counted as in Deadlines, with 24 chips
+more to reach the block, that is 27 symbols, and a short preamble trained
+then switches by SYNC symbol 27 + 16 + 11 = 54 of 56.
 
 Barker symbols
 --------------
@@ -776,7 +792,9 @@ channel's deadline is 16 symbols (176 chips) after its detection, or 88
 symbols once the back end has seen a long SYNC on it (see Deadlines). A
 channel that is not taken by its deadline is not trained, and it stays
 locked on one chain for the rest of the frame. A release of the channel, a
-new detection of it or clearing its ``TRAIN_EN`` bit cancels its training.
+new detection of it, a block of it that misses its grid (see Grid check)
+or clearing its ``TRAIN_EN`` bit cancels its training, and a miss also
+takes a waiting channel out of the queue.
 
 Estimate
 --------
@@ -1791,13 +1809,16 @@ Changes after release
      - A channel's training and switch end by its last header symbol, and a channel that cannot be trained in time stays on its lock chain (see Tap trainer, Deadlines).
    * - 1.2
      - Every register read answers on the edge after its address is taken, with the value from before any write or event of that cycle (interface, Requests that meet).
+   * - 1.3
+     - A block that misses its grid cancels the channel's training, and a miss before the trained taps have kept the grid releases the channel (see Grid check, Tap trainer).
 
 Release 1.1 was made as a functional ECO of one gate on the routed database
 of release 1.0. Its patch, ECO script and sign-off configuration
 (``eco/cckrx_1_1.patch``, ``flow/eco_pbcc.tcl``,
 ``signoff/cckrx_1_1.toml``) stay in the tree and run at commit 6665b48.
-Release 1.2 changes flops in the engine, the trainer and the register
-file, which is beyond an ECO, so it is built from its RTL in a whole run.
+Releases 1.2 and 1.3 change flops in the engine, the trainer, the channel
+contexts and the register file, which is beyond an ECO, so each is built
+from its RTL in a whole run.
 
 
 References

@@ -193,6 +193,15 @@ patch = "tests/cases/grid_check_removed.patch"
 fails = "bench:run/test=hdrfail,seed=1"
 
 [[fault]]
+patch = "tests/cases/taps_doubt_removed.patch"
+fails = "bench:run/test=hdrfail,seed=1"
+
+[[fault]]
+patch = "tests/cases/trainer_ignores_miss.patch"
+command = "make unit UNIT_RUNS=tb_tap_trainer THREADS=2"
+says = "FAIL tb_tap_trainer"
+
+[[fault]]
 patch = "tests/cases/counter_read_waits.patch"
 fails = "bench:run/test=registers,seed=1"
 
