@@ -2025,7 +2025,7 @@ module cckrx_tb;
     // into this frame, which still sends Barker symbols on the locked grid
     // then, and neither a frame nor an event may come of it. The search can
     // lock again on the last PSDU symbols, and the grid check releases that
-    // lock two halves after they end, before the good frame.
+    // lock at most two halves after they end, before the good frame.
     f = make_frame(TX_1M, 1'b0, 12);
     f.sfd_error = 1;
     void'(send_frame(8, f, 20));
