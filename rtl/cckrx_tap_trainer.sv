@@ -145,6 +145,7 @@ module cckrx_tap_trainer
   logic                     pick_candidate;
   logic                     take;
   logic                     requeue;
+  logic                     retrain;
   logic                     active_beat;
   logic                     busy;
   logic                     cancel;
@@ -155,7 +156,13 @@ module cckrx_tap_trainer
   assign candidate = pending_q & eligible_q;
 
   // A new detection of the channel in training also restarts it. A block
-  // that misses the grid stops it, since its symbols may run across a cut.
+  // that misses the grid stops it, since its symbols may run across a cut,
+  // and the channel goes back to the queue.
+  assign retrain = busy
+                   && miss_valid && miss_chan == active_q
+                   && !(release_valid && release_chan == active_q)
+                   && enable_wide[active_q];
+
   assign cancel = busy
                   && ((release_valid && release_chan == active_q)
                       || (det_valid && det_chan == active_q)
@@ -192,20 +199,18 @@ module cckrx_tap_trainer
 
   // A channel past its long deadline leaves the queue. One past its short
   // deadline stays, because its back end may still report a long SYNC, and
-  // one that was taken as short but missed the start search goes back. A
-  // grid miss takes a channel out, as its next symbols may belong to
-  // another frame.
+  // one that was taken as short but missed the start search goes back. So
+  // does one whose training a grid miss stopped, to train on later symbols.
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CHAN; c++) begin
       if (!rst_n) begin
         pending_q[c] <= 1'b0;
       end else if (det_valid && det_chan == 4'(c) && train_enable[c]) begin
         pending_q[c] <= 1'b1;
-      end else if (requeue && active_q == 4'(c)) begin
+      end else if ((requeue || retrain) && active_q == 4'(c)) begin
         pending_q[c] <= 1'b1;
       end else if ((take && pick_q == 4'(c))
                    || (release_valid && release_chan == 4'(c))
-                   || (miss_valid && miss_chan == 4'(c))
                    || (in_valid_q && in_chan_q == 4'(c) && beat_expired)
                    || !train_enable[c]) begin
         pending_q[c] <= 1'b0;
@@ -264,7 +269,7 @@ module cckrx_tap_trainer
 
     assign detected = det_valid && det_chan == 4'(c);
     assign moved = move_q && move_chan_q == 4'(c);
-    assign returned = requeue && active_q == 4'(c);
+    assign returned = (requeue || retrain) && active_q == 4'(c);
     assign beat_seen = in_valid_q && in_chan_q == 4'(c) && pending_q[c];
 
     cckrx_clock_gate u_gate (
@@ -371,7 +376,6 @@ module cckrx_tap_trainer
                 && pick_valid_q
                 && pick_candidate
                 && !(det_valid && det_chan == pick_q)
-                && !(miss_valid && miss_chan == pick_q)
                 && !(psdu_valid_q && psdu_chan_q == pick_q)
                 && !(move_q && move_chan_q == pick_q);
 

@@ -875,39 +875,50 @@ module tb_tap_trainer;
     report("PSDU bound on the switch");
     clear_records();
 
-    // A grid miss of a waiting channel takes it out of the queue and leaves
-    // the training in progress alone. One of the channel in training stops
-    // it during the collection, so no word is written and no switch posted,
-    // and the next channel is trained.
-    det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
-    detect(2, 0, det_chip);
-    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
-    wait_index(2, det_chip + 22);
-    grid_miss(4);
-    wait_switches(1, 40000);
-    repeat (3000) @(posedge clk);
-    if (words_seen.size() != 4 || switch_chan.size() != 1 || switch_chan[0] != 2) begin
-      error($sformatf("%0d words and %0d posts after a miss of waiting channel 4, want 4 and 1 for channel 2",
-                      words_seen.size(), switch_chan.size()));
+    // A grid miss of a waiting channel leaves it waiting and the training in
+    // progress alone. One of the channel in training stops it during the
+    // collection, and the channel is trained again on symbols that start
+    // after the miss.
+    begin
+      int det2;
+      int miss_index;
+      det2 = 11 * (next_index[2] / 11) + PEAK_LAG;
+      detect(2, 0, det2);
+      detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
+      wait_index(2, det2 + 22);
+      grid_miss(4);
+      wait_switches(2, 60000);
+      if (switch_chan.size() != 2 || words_seen.size() != 8 || switch_chan[0] != 2 || switch_chan[1] != 4) begin
+        error($sformatf("%0d words and %0d posts after a miss of waiting channel 4, want 8 and 2, for 2 then 4",
+                        words_seen.size(), switch_chan.size()));
+      end
+      release_channel(2);
+      release_channel(4);
+      clear_records();
+
+      det2 = 11 * (next_index[2] / 11) + PEAK_LAG;
+      detect(2, 0, det2);
+      wait_index(2, det2 + 22);
+      miss_index = next_index[2];
+      grid_miss(2);
+      wait_switches(1, 40000);
+      repeat (3000) @(posedge clk);
+      if (switch_chan.size() != 1 || words_seen.size() != 4) begin
+        error($sformatf("%0d words and %0d posts after a miss of channel 2, want 4 and 1",
+                        words_seen.size(), switch_chan.size()));
+      end else begin
+        find_training(2, 0, det2, 0, found);
+        if (found < 0) begin
+          error("channel 2 words match no training start");
+        end else if (det2 + 11 * found - 7 < miss_index) begin
+          error($sformatf("channel 2 trained from chip %0d, before the miss at beat %0d",
+                          det2 + 11 * found - 7, miss_index));
+        end else begin
+          check_training(2, 0, 0, det2 + 11 * found);
+        end
+      end
+      release_channel(2);
     end
-    release_channel(2);
-    release_channel(4);
-    clear_records();
-    det_chip = 11 * (next_index[2] / 11) + PEAK_LAG;
-    detect(2, 0, det_chip);
-    wait_index(2, det_chip + 22);
-    grid_miss(2);
-    detect(4, 1, 11 * (next_index[4] / 11) + PEAK_LAG + 11 * 8);
-    wait_switches(1, 40000);
-    repeat (3000) @(posedge clk);
-    if (words_seen.size() != 4 || switch_chan.size() != 1) begin
-      error($sformatf("%0d words and %0d posts after a miss of channel 2, want 4 and 1",
-                      words_seen.size(), switch_chan.size()));
-    end else if (switch_chan[0] != 4) begin
-      error($sformatf("post for channel %0d, want 4", switch_chan[0]));
-    end
-    release_channel(2);
-    release_channel(4);
     report("grid miss");
     clear_records();
 
