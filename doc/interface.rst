@@ -454,9 +454,8 @@ whether or not it had sent words. A frame still in its preamble or header
 ends without any word or event. When the bit is set again, the channel
 starts in search with a cleared context.
 
-A channel whose ``TRAIN_EN`` bit is set is trained on each detection,
-unless a block of it misses its symbol grid first (CCKRX specification,
-Grid check). A channel whose bit is clear always uses its current tap set with all four
+A channel whose ``TRAIN_EN`` bit is set is trained on each detection. A
+channel whose bit is clear always uses its current tap set with all four
 chains (CCKRX specification, Per-channel lane mode).
 
 ``detect_ratio`` and ``detect_min`` are the search thresholds of the CCKRX

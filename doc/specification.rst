@@ -601,10 +601,12 @@ severe ISI channel on default taps.
 Trained taps need a stricter rule. A training that runs across a cut takes
 in the next frame's first chips, and the filter it gives moves that frame's
 Barker peak onto the old grid, where every later block would keep it. So a
-miss cancels the channel's training in flight and takes the channel out of
-the trainer's queue, and the channel stays on its lock chain. From the
-trainer's switch post until a block that ends on the trained taps keeps the
-grid, a single miss releases the channel. Taps trained on symbols of a half
+miss cancels the channel's training in flight and puts the channel back in
+the trainer's queue. Its next training starts after the missed block, so
+the block after that is still judged on the lock chain, and a frame on
+another grid misses there again and is released. From the trainer's switch
+post until a block that ends on the trained taps keeps the grid, a single
+miss releases the channel. Taps trained on symbols of a half
 that missed therefore decide no frame. Taps trained across a cut decide
 one only when the next frame keeps the old grid, whose symbols then lie on
 their own grid. The block that holds the switch mixes two filters, and a
@@ -792,9 +794,9 @@ channel's deadline is 16 symbols (176 chips) after its detection, or 88
 symbols once the back end has seen a long SYNC on it (see Deadlines). A
 channel that is not taken by its deadline is not trained, and it stays
 locked on one chain for the rest of the frame. A release of the channel, a
-new detection of it, a block of it that misses its grid (see Grid check)
-or clearing its ``TRAIN_EN`` bit cancels its training, and a miss also
-takes a waiting channel out of the queue.
+new detection of it or clearing its ``TRAIN_EN`` bit cancels its training.
+A block of it that misses its grid cancels it too, and the channel waits
+again for a training on later symbols (see Grid check).
 
 Estimate
 --------
@@ -1810,7 +1812,7 @@ Changes after release
    * - 1.2
      - Every register read answers on the edge after its address is taken, with the value from before any write or event of that cycle (interface, Requests that meet).
    * - 1.3
-     - A block that misses its grid cancels the channel's training, and a miss before the trained taps have kept the grid releases the channel (see Grid check, Tap trainer).
+     - A block that misses its grid restarts the channel's training on later symbols, and a miss before the trained taps have kept the grid releases the channel (see Grid check, Tap trainer).
 
 Release 1.1 was made as a functional ECO of one gate on the routed database
 of release 1.0. Its patch, ECO script and sign-off configuration
