@@ -37,6 +37,7 @@ class Config:
     train_latency: int = 2
     take_chip: int = None
     release_latency: int = 1
+    check_latency: int = 2
     rebuild_latency: int = 32
     isi_cancel: bool = True
     rate_mask: bool = True
@@ -132,10 +133,13 @@ class ChannelReceiver:
         pattern_chip = 0
         taps_in_use = False
         switch_limit = start + SWITCH_REACH
+        take_beat = None
+        post_beat = None
         if config.train_enable:
             self.schedule.set_mode(latest_beat + 1, MODE_LOCKED, lock_chain)
             if config.take_chip is not None:
                 latest_beat = max(latest_beat, config.take_chip)
+            take_beat = latest_beat
             symbol = start + 11 * -(-max(0, latest_beat + 11 - start) // 11)
             if symbol + 11 * TRAINING_SYMBOLS + 10 < self.length:
                 training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
@@ -153,6 +157,7 @@ class ChannelReceiver:
                     pattern_chip = switch_chip + config.rebuild_latency
                     frame.switch_chip = switch_chip
                     frame.switch_angle = training.switch_angle
+                    post_beat = latest_beat
         else:
             pattern_table = patterns(self.fixed_taps)
             taps_in_use = True
@@ -166,6 +171,7 @@ class ChannelReceiver:
         sfd_found = False
         block_first = start
         grid_missed = False
+        taps_proven = False
 
         # preamble and header, one Barker symbol at a time
         while count is None:
@@ -173,17 +179,32 @@ class ChannelReceiver:
                 return frame
 
             # Until the SFD, each block that ends checks that offset 0 of its
-            # own windows is still a candidate. A second miss in a row
-            # releases the channel at the end of that block.
+            # own windows is still a candidate. A miss while the training is
+            # in flight cancels it, and a second miss in a row releases the
+            # channel at the end of that block. Once the switch is posted, one
+            # miss releases until a block that ends on the trained taps keeps
+            # the grid, because taps trained across a cut can hold the next
+            # frame on the old grid.
             if (position + 10) // HALF != (block_first + 10) // HALF:
                 if not sfd_found:
+                    half_end = (block_first + 10) // HALF * HALF + HALF - 1
+                    verdict = half_end + config.check_latency
                     sums = grid_sums(self.schedule, block_first, (position - block_first) // 11,
                                      config.metric_shift)
                     offset, passed = candidate(sums, config.detect_ratio, config.detect_min)
                     kept = passed and offset == 0
-                    if not kept and grid_missed:
+                    posted = post_beat is not None and verdict >= post_beat
+                    if kept and taps_in_use:
+                        taps_proven = True
+                    if not kept and (grid_missed or (posted and not taps_proven)):
                         frame.status = "grid_lost"
-                        return self._release(frame, (block_first + 10) // HALF * HALF + HALF - 1)
+                        return self._release(frame, half_end)
+                    if not kept and post_beat is not None and take_beat <= verdict < post_beat:
+                        self.schedule.set_mode(switch[0], MODE_LOCKED, lock_chain)
+                        switch = None
+                        post_beat = None
+                        frame.switch_chip = None
+                        frame.switch_angle = None
                     grid_missed = not kept
                 block_first = position
             if switch and position >= switch[0]:

@@ -92,6 +92,48 @@ def test_a_preamble_cut_after_detection_releases_and_the_next_frame_decodes(cut,
     assert found[0].detect_half == 2 and found[0].first_symbol == 196
 
 
+def cut_preamble_then_frame(psdu, phases, gap):
+    # The long preamble starts at beat 64, locks at chip 201 and stops at
+    # chip 243. The 11 Mb/s frame follows after the gap.
+    preamble = build_frame(b"\x01", plcp.RATE_2M, "long").chips[:243 - 64]
+    chips = np.concatenate([preamble, np.zeros(gap, dtype=complex),
+                            build_frame(psdu, plcp.RATE_11M, "short").chips])
+    return receive(chips, Channel.flat(phases), None, 64, 300)
+
+
+# Taken at chip 223, the trainer starts at chip 234, so its six symbols run
+# across the cut into the second frame. Those taps can move the second
+# frame's Barker peak onto the old grid and keep the lock there.
+@pytest.mark.parametrize("train_latency", [2, 13])
+@pytest.mark.parametrize("gap", [11, 13, 29, 34])
+def test_a_frame_soon_after_a_cut_preamble_is_decoded_as_sent_or_not_at_all(gap, train_latency):
+    for seed in range(3):
+        rng = np.random.default_rng(seed)
+        phases = rng.uniform(0, 360, 4)
+        psdu = bytes(rng.integers(0, 256, 30, dtype=np.uint8))
+        found = decode(cut_preamble_then_frame(psdu, phases, gap),
+                       Config(take_chip=223, train_latency=train_latency))
+        delivered = [frame.data for frame in found if frame.status == "ok"]
+        assert delivered in ([], [psdu]), f"seed {seed}"
+
+
+@pytest.mark.parametrize("train_latency, switch_chip, last_chip", [(13, 333, 319),
+                                                                   (30, None, 383)])
+def test_a_grid_miss_before_the_taps_keep_the_grid(train_latency, switch_chip, last_chip):
+    # The half 256 to 319 misses. Posted at chip 312, the switch is still
+    # pending and the channel is released at once. Posted at chip 329, after
+    # that verdict, the training is cancelled and the next miss releases.
+    rng = np.random.default_rng(0)
+    phases = rng.uniform(0, 360, 4)
+    found = decode(cut_preamble_then_frame(PSDU[:30], phases, 29),
+                   Config(take_chip=223, train_latency=train_latency))
+    assert [(frame.status, frame.data) for frame in found] == [("grid_lost", b""),
+                                                               ("ok", PSDU[:30])]
+    assert found[0].training_symbol == 234
+    assert found[0].switch_chip == switch_chip
+    assert found[0].last_chip == last_chip
+
+
 def test_a_lock_on_sidelobes_of_a_frame_start_is_searched_again():
     # The half before the second frame holds only the first frame's last
     # chips, the next one the first 9 chips of the second frame. Both pass
@@ -164,13 +206,13 @@ def test_training_disabled_uses_the_default_taps_on_four_chains():
     assert found[0].switch_chip is None
 
 
-@pytest.mark.parametrize("latencies", [(0, 0, 0, 0), (4, 30, 5, 200)])
+@pytest.mark.parametrize("latencies", [(0, 0, 0, 0, 0), (4, 30, 5, 200, 20)])
 def test_event_latencies_do_not_change_the_bytes(latencies):
-    lock, train, release, rebuild = latencies
+    lock, train, release, rebuild, check = latencies
     channel = Channel.multipath(ISI_PROFILE, ALTERNATE_PHASES, snr_db=12)
     _, samples = send(PSDU, plcp.RATE_11M, "short", channel, np.random.default_rng(8))
     config = Config(lock_latency=lock, train_latency=train, release_latency=release,
-                    rebuild_latency=rebuild)
+                    rebuild_latency=rebuild, check_latency=check)
     frame = decode(samples, config)[0]
     assert frame.data == PSDU
 
