@@ -133,31 +133,15 @@ class ChannelReceiver:
         pattern_chip = 0
         taps_in_use = False
         switch_limit = start + SWITCH_REACH
-        take_beat = None
-        post_beat = None
+        take_beat = post_beat = None
+        posting = False
         if config.train_enable:
             self.schedule.set_mode(latest_beat + 1, MODE_LOCKED, lock_chain)
             if config.take_chip is not None:
                 latest_beat = max(latest_beat, config.take_chip)
-            take_beat = latest_beat
-            symbol = start + 11 * -(-max(0, latest_beat + 11 - start) // 11)
-            if symbol + 11 * TRAINING_SYMBOLS + 10 < self.length:
-                training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
-                                 config.sidelobe_correction)
-                taps = training.taps
-                if config.tap_estimate == "least_squares":
-                    taps = least_squares_taps(self.samples, symbol, training.decisions)
-                latest_beat = symbol + 11 * (TRAINING_SYMBOLS - 1) + 10 + config.train_latency
-                switch_chip = start + 11 * -(-(latest_beat + 11 - start) // 11)
-                frame.training_symbol = symbol
-                if switch_chip <= switch_limit:
-                    self.schedule.set_mode(switch_chip, MODE_TAPS, taps)
-                    switch = (switch_chip, training.switch_angle)
-                    pattern_table = patterns(taps)
-                    pattern_chip = switch_chip + config.rebuild_latency
-                    frame.switch_chip = switch_chip
-                    frame.switch_angle = training.switch_angle
-                    post_beat = latest_beat
+            take_beat, post_beat, switch = self._train(frame, lock_chain, latest_beat,
+                                                       switch_limit)
+            posting = switch is not None
         else:
             pattern_table = patterns(self.fixed_taps)
             taps_in_use = True
@@ -179,12 +163,12 @@ class ChannelReceiver:
                 return frame
 
             # Until the SFD, each block that ends checks that offset 0 of its
-            # own windows is still a candidate. A miss while the training is
-            # in flight cancels it, and a second miss in a row releases the
-            # channel at the end of that block. Once the switch is posted, one
-            # miss releases until a block that ends on the trained taps keeps
-            # the grid, because taps trained across a cut can hold the next
-            # frame on the old grid.
+            # own windows is still a candidate. A second miss in a row
+            # releases the channel at the end of that block. A miss while the
+            # training is in flight trains the channel again on symbols after
+            # the miss. Once the switch is posted, one miss releases until a
+            # block that ends on the trained taps keeps the grid, because taps
+            # trained across a cut can hold the next frame on the old grid.
             if (position + 10) // HALF != (block_first + 10) // HALF:
                 if not sfd_found:
                     half_end = (block_first + 10) // HALF * HALF + HALF - 1
@@ -193,22 +177,27 @@ class ChannelReceiver:
                                      config.metric_shift)
                     offset, passed = candidate(sums, config.detect_ratio, config.detect_min)
                     kept = passed and offset == 0
-                    posted = post_beat is not None and verdict >= post_beat
+                    posted = posting and verdict >= post_beat
                     if kept and taps_in_use:
                         taps_proven = True
                     if not kept and (grid_missed or (posted and not taps_proven)):
                         frame.status = "grid_lost"
                         return self._release(frame, half_end)
-                    if not kept and post_beat is not None and take_beat <= verdict < post_beat:
-                        self.schedule.set_mode(switch[0], MODE_LOCKED, lock_chain)
-                        switch = None
-                        post_beat = None
+                    if not kept and take_beat is not None and take_beat <= verdict < post_beat:
+                        if switch:
+                            self.schedule.set_mode(switch[0], MODE_LOCKED, lock_chain)
+                        frame.training_symbol = None
                         frame.switch_chip = None
                         frame.switch_angle = None
+                        take_beat, post_beat, switch = self._train(frame, lock_chain, verdict,
+                                                                   switch_limit)
+                        posting = switch is not None
                     grid_missed = not kept
                 block_first = position
             if switch and position >= switch[0]:
                 last_angle = (last_angle + switch[1]) & 15
+                pattern_table = switch[2]
+                pattern_chip = switch[0] + config.rebuild_latency
                 taps_in_use = True
                 switch = None
             angle, bits = self._barker_symbol(position, rate, last_angle)
@@ -252,6 +241,8 @@ class ChannelReceiver:
                 return frame
             if switch and position >= switch[0]:
                 last_angle = (last_angle + switch[1]) & 15
+                pattern_table = switch[2]
+                pattern_chip = switch[0] + config.rebuild_latency
                 taps_in_use = True
                 switch = None
             if symbol_chips == 11:
@@ -288,6 +279,34 @@ class ChannelReceiver:
         frame.status = "ok"
         frame.data = backend.data()
         return self._release(frame, position - 1)
+
+    def _train(self, frame, lock_chain, latest_beat, switch_limit):
+        """Training of a channel taken at latest_beat and the switch it posts.
+
+        Returns the beat of the take, the beat at which the trainer posts
+        the switch or drops it, and the switch (chip, angle and pattern
+        table), none when it would come after switch_limit. All are none
+        when the samples end before the training does.
+        """
+        config = self.config
+        start = frame.first_symbol
+        symbol = start + 11 * -(-max(0, latest_beat + 11 - start) // 11)
+        if symbol + 11 * TRAINING_SYMBOLS + 10 >= self.length:
+            return None, None, None
+        training = train(self.samples, lock_chain, symbol, WINDOW_LEAD - config.peak_lag,
+                         config.sidelobe_correction)
+        taps = training.taps
+        if config.tap_estimate == "least_squares":
+            taps = least_squares_taps(self.samples, symbol, training.decisions)
+        post_beat = symbol + 11 * (TRAINING_SYMBOLS - 1) + 10 + config.train_latency
+        switch_chip = start + 11 * -(-(post_beat + 11 - start) // 11)
+        frame.training_symbol = symbol
+        if switch_chip > switch_limit:
+            return latest_beat, post_beat, None
+        self.schedule.set_mode(switch_chip, MODE_TAPS, taps)
+        frame.switch_chip = switch_chip
+        frame.switch_angle = training.switch_angle
+        return latest_beat, post_beat, (switch_chip, training.switch_angle, patterns(taps))
 
     def _look_ahead(self, position, rate, pattern_table, previous):
         """Tentative decisions of this codeword and the next one.

@@ -117,21 +117,47 @@ def test_a_frame_soon_after_a_cut_preamble_is_decoded_as_sent_or_not_at_all(gap,
         assert delivered in ([], [psdu]), f"seed {seed}"
 
 
-@pytest.mark.parametrize("train_latency, switch_chip, last_chip", [(13, 333, 319),
-                                                                   (30, None, 383)])
-def test_a_grid_miss_before_the_taps_keep_the_grid(train_latency, switch_chip, last_chip):
-    # The half 256 to 319 misses. Posted at chip 312, the switch is still
-    # pending and the channel is released at once. Posted at chip 329, after
-    # that verdict, the training is cancelled and the next miss releases.
+@pytest.mark.parametrize("train_latency, training_symbol, switch_chip, last_chip",
+                         [(13, 234, 333, 319), (30, 333, 443, 383)])
+def test_a_grid_miss_before_the_taps_keep_the_grid(train_latency, training_symbol, switch_chip,
+                                                   last_chip):
+    # The half 256 to 319 misses, with its verdict at chip 321. Posted at
+    # chip 312, the switch is still pending and the channel is released at
+    # once. Due at chip 329, the training is still in flight, so the channel
+    # is trained again from chip 333. The next half misses too and releases
+    # the channel before that training posts its switch at chip 428.
     rng = np.random.default_rng(0)
     phases = rng.uniform(0, 360, 4)
     found = decode(cut_preamble_then_frame(PSDU[:30], phases, 29),
                    Config(take_chip=223, train_latency=train_latency))
     assert [(frame.status, frame.data) for frame in found] == [("grid_lost", b""),
                                                                ("ok", PSDU[:30])]
-    assert found[0].training_symbol == 234
+    assert found[0].training_symbol == training_symbol
     assert found[0].switch_chip == switch_chip
     assert found[0].last_chip == last_chip
+
+
+# The second frame starts at chip 317 on the first one's grid, so the half
+# 256 to 319 holds only silence and misses while the training from chip 234
+# is in flight. The channel is trained again from chip 333 on the second
+# frame's SYNC. With a fade over chips 366 to 449 and the trainer slower,
+# the half 384 to 447 misses during that training too, and the third one
+# starts at chip 465.
+@pytest.mark.parametrize("fade, train_latency, training_symbol, switch_chip",
+                         [(False, 30, 333, 443), (True, 60, 465, 608)])
+def test_a_frame_on_the_old_grid_is_decoded_on_taps_trained_after_each_miss(
+        fade, train_latency, training_symbol, switch_chip):
+    rng = np.random.default_rng(0)
+    phases = rng.uniform(0, 360, 4)
+    samples = cut_preamble_then_frame(PSDU[:30], phases, 74)
+    if fade:
+        for part in samples:
+            part[:, 366:450] = 0
+    found = decode(samples, Config(take_chip=223, train_latency=train_latency))
+    assert [(frame.status, frame.data) for frame in found] == [("ok", PSDU[:30])]
+    assert found[0].first_symbol == 201
+    assert found[0].training_symbol == training_symbol
+    assert found[0].switch_chip == switch_chip < found[0].psdu_chip
 
 
 def test_a_lock_on_sidelobes_of_a_frame_start_is_searched_again():
