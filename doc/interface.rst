@@ -295,12 +295,19 @@ and ``m_axis_tvalid`` stay until taken. The only exception is a
 * A frame whose header fails produces no word.
 
 A frame is cut when the MAC stalls so long that the block's stream FIFO has
-no room for the channel's next word (about 4 us at full load), and when
-its channel is aborted by an overrun or by a ``chip_rst_n`` reset. A cut
-frame that has sent no word yet sends nothing.
+no room for the channel's next word, and when its channel is aborted by an
+overrun or by a ``chip_rst_n`` reset. A cut frame that has sent no word yet
+sends nothing.
 Otherwise a last word with ``tuser`` follows, which after a stall is the
 word that found no room and after an abort holds the bytes gathered so far.
 The rules are in the CCKRX specification, Back end.
+
+At full load (thirteen channels at 11 Mb/s) a stall of up to about 1 us
+never cuts a frame, and one of more than about 5.6 us always does. The
+words come in bursts, because the receiver decodes each channel 64 chips at
+a time, which gives two words, and decodes the thirteen channels back to
+back. The CCKRX specification derives both figures in Main sizes and
+margins.
 
 After a ``core_rst_n`` reset, a frame that was in progress gets no further
 word, including no ``tlast``. The MAC must discard it when the block's core

@@ -1157,9 +1157,20 @@ channel's word cannot enter, that frame is cut. When the frame already has words
 found no room goes out from the reserve as its last word, with ``tlast`` and
 ``tuser`` set. A frame that has sent nothing yet sends nothing. Either way
 the rest of the frame is dropped and a ``DROP`` event is counted. The
-reserve is enough because a channel has at most one open frame. With 19
-free entries, the MAC can stall for about 4 us at full load (a word every
-224 ns from thirteen channels at 11 Mb/s) before the first frame is cut.
+reserve is enough because a channel has at most one open frame.
+
+At full load (thirteen channels at 11 Mb/s) a stall of up to about 1 us
+never cuts a frame, and one of more than about 5.6 us always does, because
+each block adds two words for its channel and the thirteen channels' blocks
+come back to back. Their halves fill together, and a CCK block takes at
+least 110 cycles, eight codewords of 11 cycles and 22 cycles to start and
+drain. A channel's two words come four codewords apart, at the same place
+in each of its blocks, and that place can differ by up to three codewords
+between channels. So the 26 words of a round come within about 1.2 us, and
+none come for the next 4.6 us. A stall holds 20 words (19 entries and the
+output register). The 21st can come ten blocks less three codewords after
+the first, and a stall longer than 64 chips less the quickest six words in
+a row always takes in 21 words. Main sizes and margins gives the figures.
 
 A frame also ends early when its channel is aborted by an overrun, by
 losing its samples (a ``chip_rst_n`` reset) or by a cleared enable bit. The
@@ -1718,9 +1729,12 @@ Main sizes and margins
    * - split-symbol deadline against 13 blocks
      - 55 x 52 cycles against 13 x 192
      - 2,860 / 2,496 cycles
-   * - MAC stall without loss
-     - 19 words x 224 ns
-     - about 4 us
+   * - MAC stall without loss, full load
+     - 21st word ten blocks after the first, 10 x 110 - 3 x 11 cycles
+     - 1,067 cycles, 0.95 us
+   * - MAC stall that always cuts, full load
+     - 64 chips at 11 MHz less the quickest six words in a row, 6,545 - (2 x 110 + 44 - 3 x 11) cycles
+     - 6,314 cycles, 5.6 us
    * - switch after SYNC start, short preamble
      - 20 + 16 + 2 + 7 + 2 symbols
      - 47 of 56
