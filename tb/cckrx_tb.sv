@@ -2064,10 +2064,11 @@ module cckrx_tb;
       fail($sformatf("IRQ_STATUS %h after good and bad headers", status));
     check_irq();
 
-    // Channels 1, 2, 3, 5 and 11 have sent nothing so far, so their chip
+    // Channels 1, 2, 3, 5, 6 and 11 have sent nothing so far, so their chip
     // indices still start at 0.
     send_cut_preambles();
     send_sifs_pair();
+    send_frame_after_short_cut();
     wait_traffic_done();
     check_frames();
     check_counters(1, 1);
@@ -2116,6 +2117,38 @@ module cckrx_tb;
       send_tail(c, 1'b0);
       if (k > 0) hold_after(c, chans[k - 1], TRAIN_SPACING);
     end
+  endtask
+
+  // A long preamble cut 42 chips after its lock, 29 chips of silence, then
+  // a short 11 Mb/s frame whose symbols start one chip early on the
+  // preamble's grid. The trainer is free and takes the channel at once, so
+  // its six symbols run from the preamble across the cut into the new
+  // frame, and taps trained on them put the frame's peak on the old grid.
+  // The frame may be missed, but never delivered with wrong bytes.
+  task automatic send_frame_after_short_cut();
+    plcp_frame f;
+    rx_expect after_cut;
+
+    note("channel 6: a long preamble cut 42 chips after its lock, then an 11 Mb/s frame 29 chips later, one chip early on its grid");
+    set_channel(6, AMPLITUDE, 0.0, 163.0, 202.0, 333.0, 168.0);
+    f = make_frame(TX_2M, 1'b0, 1);
+    f.build();
+    while (f.chips.size() > 179) void'(f.chips.pop_back());
+
+    // detected at the end of half 5, on chain 1
+    void'(streams[6].add(null, 256, 1'b0));
+    void'(streams[6].add(f, 0, 1'b1));
+
+    // Fixed bytes, because some random PSDUs still decode right on the old
+    // grid.
+    f = make_frame(TX_11M, 1'b1, 30);
+    foreach (f.psdu[i]) f.psdu[i] = 8'(i);
+    after_cut = send_frame(6, f, 29, 1'b0);
+    after_cut.required = 0;
+    send_tail(6, 1'b0);
+
+    // start once channel 5 has sent all its chips
+    hold_after(6, 5, int'(streams[5].chips_planned) - beats_offered[5]);
   endtask
 
   // The layout of two frames 121 chips apart, on a channel without
