@@ -2124,7 +2124,8 @@ module cckrx_tb;
   // preamble's grid. The trainer is free and takes the channel at once, so
   // its six symbols run from the preamble across the cut into the new
   // frame, and taps trained on them put the frame's peak on the old grid.
-  // The frame may be missed, but never delivered with wrong bytes.
+  // The grid check must release the channel before the switch takes hold,
+  // so that the frame is found again on its own grid and comes out whole.
   task automatic send_frame_after_short_cut();
     plcp_frame f;
     rx_expect after_cut;
@@ -2144,7 +2145,6 @@ module cckrx_tb;
     f = make_frame(TX_11M, 1'b1, 30);
     foreach (f.psdu[i]) f.psdu[i] = 8'(i);
     after_cut = send_frame(6, f, 29, 1'b0);
-    after_cut.required = 0;
     send_tail(6, 1'b0);
 
     // start once channel 5 has sent all its chips
