@@ -176,9 +176,12 @@ fail without a word on the stream, then the same header with SERVICE bit 3
 clear, which must decode. It ends with four long preambles cut 0 to 120
 chips after their detection, each followed after 200 to 300 chips of
 silence by a short-preamble 11 Mb/s frame a few chips off the old grid,
-and with two frames a SIFS apart on channel 11 whose blocks once locked
-the second frame on Barker's sidelobes. Every one of those frames must
-come out as sent. The latejoin run has channels 5 and 12 heard only for
+with two frames a SIFS apart on channel 11 whose blocks once locked
+the second frame on Barker's sidelobes, and with a long preamble on
+channel 6 cut 42 chips after its lock and followed 29 chips later by a
+30-byte 11 Mb/s frame one chip early on the old grid, while the trainer
+takes the channel at once and trains across the cut. Every one of those
+frames must come out as sent. The latejoin run has channels 5 and 12 heard only for
 their last 35 SYNC symbols, each with a 200-byte 11 Mb/s PSDU, while
 eleven long preambles keep the trainer busy: both must be trained, both
 frames must come out whole, and their taps must not change inside the
@@ -190,8 +193,10 @@ clear.
 These cases and the bad inputs of the project's own scripts are registered
 as planted faults in `signoff/cckrx.toml` (the ISI canceller disabled, the
 R18 engine fault, the trainer's extension removed, the PBCC check removed,
-the grid check removed, a counter read that waits for events, a switch
-past its training's limit, and others), so every whole run confirms that
+the grid check removed, a miss on trained taps that have not yet kept
+the grid that does not release the channel, a trainer that ignores grid
+misses, a counter read that waits for events, a switch past its
+training's limit, and others), so every whole run confirms that
 each one still fails.
 
 Outside the bench: `make late-offset` (random payloads over the severe-ISI
