@@ -7,19 +7,19 @@ cckrx,bench_fullband_end_ns,209975
 cckrx,bench_fullband_start_ns,417.9
 cckrx,bench_saturation_end_ns,215388
 cckrx,bench_saturation_start_ns,211836
-cckrx,cell_area_um2,21993.7
+cckrx,cell_area_um2,21881.3
 cckrx,core_area_um2,59700.1
 cckrx,die_area_um2,61847.9
 cckrx,excepted_endpoints,362
 cckrx,exceptions,14
-cckrx,hold_slack_ns,0.015501
+cckrx,hold_slack_ns,0.017162
 cckrx,max_delays_ns,12.6667
 cckrx,period_ns,0.888889
-cckrx,power_mw,94.154
-cckrx,setup_slack_ns,0.019286
-cckrx,synth_cells,106278
-cckrx,timed_endpoints,126259
-cckrx,wire_length_um,1.11664e+06
+cckrx,power_mw,94.2067
+cckrx,setup_slack_ns,0.03008
+cckrx,synth_cells,106501
+cckrx,timed_endpoints,126339
+cckrx,wire_length_um,1.1214e+06
 cckrx-1.1,bench_cmac_gps,5.6306
 cckrx-1.1,bench_cycles,243071
 cckrx-1.1,bench_fullband_beats_per_ns,0.14299
