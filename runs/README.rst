@@ -27,6 +27,7 @@ r14     ad4809e (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  non
 r15     6665b48 (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  none        0      137,909     21,776 (standard cells)
 r16     95187a3 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
 r17     84ae032 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
+r18     e6bca4f (release 1.3)    whole sign-off  +30.1    0.0      +17.2 FF  none        0      138,357     21,881 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -41,7 +42,9 @@ is release 1.1's configuration alone, on the ECO of r13's database, made
 with ``--record``. r15 is the release run of release 1.1, both
 configurations side by side with ``--release``, on the databases of r13 and
 r14 rebuilt byte for byte. r16 is release 1.2, a whole run from its RTL on a
-clean clone with ``--record``, and r17 its release run with ``--release``. The records:
+clean clone with ``--record``, and r17 its release run with ``--release``.
+r18 is release 1.3, a whole run from its RTL on a clean clone with
+``--record``. The records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
@@ -56,3 +59,4 @@ clean clone with ``--record``, and r17 its release run with ``--release``. The r
 - ``r14_release_1_1_eco.rst``: release 1.1 as an ECO on the release 1.0 database, its record run, the hold buffers by the pin they protect, the worst paths, the backpressure run's two simulators and the late-offset probe remade.
 - ``r15_release_1_1.rst``: the release run of release 1.1, and its rtl check, which failed there on inputs that pass it elsewhere.
 - ``r16_release_1_2.rst``: release 1.2's four fixes, their tests, its whole run from the RTL and its release run r17.
+- ``r18_release_1_3.rst``: release 1.3's grid-check fix for trained taps, its tests and its whole run from the RTL.
