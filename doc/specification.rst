@@ -603,15 +603,14 @@ in the next frame's first chips, and the filter it gives moves that frame's
 Barker peak onto the old grid, where every later block would keep it. So a
 miss cancels the channel's training in flight and puts the channel back in
 the trainer's queue. Its next training starts after the missed block, so
-the block after that is still judged on the lock chain, and a frame on
-another grid misses there again and is released. From the trainer's switch
-post until a block that ends on the trained taps keeps the grid, a single
-miss releases the channel. Taps trained on symbols of a half
-that missed therefore decide no frame. Taps trained across a cut decide
-one only when the next frame keeps the old grid, whose symbols then lie on
-their own grid. The block that holds the switch mixes two filters, and a
-miss there now releases the channel too. In the bench's runs no such block
-missed.
+the next block is still judged on the lock chain, and a frame on another
+grid misses there again and is released. From the trainer's switch post
+until a block that ends on the trained taps keeps the grid, a single miss
+releases the channel. Taps trained on symbols of a half that missed
+therefore decide no frame. Taps trained across a cut decide one only when
+the next frame keeps the old grid, whose symbols then lie on their own
+grid. The block that holds the switch mixes two filters, and a miss there
+releases the channel too. In the bench's runs no such block missed.
 
 A preamble cut after detection is released at the end of the second half
 after the one that holds the cut, at most 191 chips after its last chip,
