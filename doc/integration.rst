@@ -3,72 +3,48 @@ CCKRX integration notes
 =========================
 
 CCKRX is delivered as one hard block, ``cckrx``, for the ASAP7 kit. It is a
-rectangle of 282.80 x 218.70 um that holds about 139,000 placed cells
-(r16), ten SRAM macros and the two pipeline stages of the 6 GHz baseband's
+rectangle of 282.80 x 218.70 um that holds about 138,000 placed cells
+(r18), ten SRAM macros and the two pipeline stages of the 6 GHz baseband's
 receive bus. Signals use M1 to M7 inside it, and its supply pins are M9
 straps. These notes are for the team that instantiates, constrains,
 supplies and tests it in the chip. The ports and registers are specified in
 the CCKRX interface description, and the design behind them in the CCKRX
 specification.
 
-The delivered database is release 1.2's. Run r16 built it from a clean
-clone of commit 95187a3 with ``make signoff``, and every figure below names
-the run that gave it. The
-open items are listed in the README. Figures that rest on the SRAMs'
-typical-only timing and power views are marked as estimates.
+The delivered database is release 1.3's. Run r18 built it from a clean
+clone of commit e6bca4f with ``make signoff``, and every figure below names
+the run that gave it. The open items are listed in the README. Figures that
+rest on the SRAMs' typical-only timing and power views are marked as
+estimates.
 
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 changes three functions, which the CCKRX specification lists
-under Changes after release:
+Release 1.3 changes one function, which the CCKRX specification gives
+under Grid check and lists under Changes after release. A block that misses
+its grid cancels the channel's training in flight and puts the channel back
+in the trainer's queue, so it is trained again on later symbols. Until a
+block on the trained taps has kept the grid, a single miss releases the
+channel. The ports and registers are unchanged.
 
-* A locked channel checks its Barker peak on its grid until the SFD, and is
-  released and searched again when the peak is missing in two blocks in a
-  row.
-* A channel's tap training and switch end by its last header symbol.
-* Every register read is answered on the edge after its address is taken,
-  with the value from before any write or event of that cycle. The read
-  latency is therefore always one ``cfg_clk`` edge, where release 1.1 held
-  a counter read until a pending event had been counted.
-
-These changes reach flops in the engine, the trainer and the register file,
-so release 1.2 is a new layout built from its RTL, not an ECO on release
-1.1's. The outline, the ports, the pin edges and layers, the pin order of
-the pass-through bus, the supply straps, the clock trees' structure and the
-skew schedule are those of release 1.1. The pin positions along each edge
-are not, because the pin placer places them against the new netlist, and
-every timing figure of the views is new. The top must take all the release
-1.2 views.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - view
-     - release 1.2 (r16) against release 1.1
-   * - ``cckrx.lef``, pins (``make views-check``, ``pins.txt``)
-     - the same 1,360 pins on the same edges and layers, at new positions (see Pins). The sample pins span x = 28.28 to 39.66 um instead of 42.96 to 93.20, the south pins x = 76.52 to 268.62 instead of 47.92 to 268.62, and the pass-through rows sit 0.20 um (west) and 0.29 um (east) lower, in the same order and pitch.
-   * - ``cckrx_slow.lib``, ``cckrx_typical.lib``, ``cckrx_fast.lib``
-     - the same 1,358 signal pins, with new figures
-   * - port arcs (``make views-check``, ``port_arcs_slow.txt``)
-     - the same groups and port counts, with new worst figures (see Port timing). The largest moves at SS are the samples' setup (366.8 to 450.3 ps), the late clock to output of ``smp_ready`` (349.4 to 400.9 ps) and that of the AXI4-Lite outputs (636.5 to 542.6 ps).
-   * - ``cckrx.gds``, ``cckrx.def``, ``cckrx.v``, ``cckrx.spef``
-     - a new layout
-
-Release 1.1's pins and port arcs in this table are those of its runs r10
-and r14 (its ECO kept release 1.0's pins and port arcs), since its views
-were not built again. The release 1.2 views were written from a database
-that equals r16's final one byte for byte, and ``make views-check`` passed
-on them.
+The change reaches flops in the engine, the channel contexts and the tap
+trainer, so release 1.3 is a new layout, built from its RTL with the
+floorplan scripts, constraints and flow of release 1.2. The outline, the
+ports, the pin edges and the layers used on each edge, the pin order of the
+pass-through bus, the supply straps, the clock trees' structure and the
+skew schedule are unchanged. Against release 1.2, the pins have moved along
+their edges, 116 of the north and south pins have changed between M5 and
+M7, and every timing figure of the views is new (see Pins and Port timing),
+so the top must take all the release 1.3 views. They were written from the
+final database of r18, and ``make views-check`` passed on them.
 
 
 Pins
 ====
 
 Pins sit on all four edges, placed as the data flows through the block. The
-table gives the routed DEF of run r16, with positions in um from the die's
+table gives the routed DEF of run r18, with positions in um from the die's
 lower left corner.
 
 .. list-table::
@@ -82,24 +58,24 @@ lower left corner.
      - ports
    * - north
      - 71
-     - x = 28.28 to 39.66
+     - x = 74.58 to 122.60
      - M5, M7
-     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 33.23)
+     - ``smp_valid``, ``smp_ready``, ``smp_chan``, ``smp_data``, ``chip_clk`` (x = 121.12)
    * - west
      - 545
-     - y = 129.08 to 155.15
+     - y = 129.28 to 155.34
      - M4, M6
      - ``pt_in`` on M4, bit 0 at the top, 48 nm apart, and ``bus_clk`` on M6 at y = 142.16
    * - east
      - 544
-     - y = 128.94 to 155.00
+     - y = 129.18 to 155.24
      - M4
      - ``pt_out`` on M4, bit 0 at the top, 48 nm apart
    * - south
      - 198
-     - x = 76.52 to 268.62
+     - x = 35.41 to 268.62
      - M5, M7
-     - resets at x = 76.5 to 76.9, AXI4-Lite at 89.4 to 151.2 with the MAC stream among it at 100.6 to 122.3, ``cfg_clk`` at 102.6, ``irq`` at 123.9, ``core_clk`` at 181.2, ``scan_in`` at 267.9 to 268.6, and the other scan ports spread over 86.5 to 159.0
+     - the MAC stream at x = 35.4 to 68.1, AXI4-Lite at 86.4 to 168.0 with ``cfg_clk`` at 102.0, ``irq`` at 115.3, the resets at 115.5 to 116.0 and ``core_clk`` at 156.1 among it, ``scan_in`` at 267.9 to 268.6, and the other scan ports spread over 102.2 to 164.0
 
 The abstract LEF blocks every layer from M1 to M9 over the whole die, so the
 top routes nothing across the block. The pass-through bus is the block's
@@ -128,49 +104,51 @@ and to each other.
      - pin
    * - ``core_clk``
      - 1.125 GHz
-     - 291.6 (latest 314.2)
-     - 38.6
-     - 191.5 (latest 207.2)
-     - 29.1
+     - 292.5 (latest 314.2)
+     - 33.3
+     - 192.5 (latest 203.9)
+     - 22.0
      - south
    * - ``cfg_clk``
      - 562.5 MHz
-     - 290.9
-     - 7.1
-     - 191.0
-     - 6.8
+     - 296.5
+     - 17.7
+     - 193.6
+     - 15.6
      - south
    * - ``chip_clk``
      - 308 MHz
-     - 151.8
-     - 5.6
-     - 91.7
-     - 12.3
+     - 151.5
+     - 9.4
+     - 89.5
+     - 9.6
      - north
    * - ``bus_clk``
      - 1.0 GHz
-     - 170.2
-     - 5.6
-     - 120.0
-     - 5.4
+     - 174.3
+     - 9.5
+     - 123.6
+     - 8.6
      - west
 
-The figures are the clock report of run r16 (``make clock-report``). They
+The figures are the clock report of run r18 (``make clock-report``). They
 are late arrivals at the flops, with the 5% derate and the assumed
 ``BUFx4_ASAP7_75t_R`` at the clock pin, and the ``core_clk`` figures count
-the 26,815 flops that the skew schedule does not move. Inside the block,
-six SRAMs are clocked early on purpose (planned 100 ps at SS, 85.8 to
-107.7 ps as routed in r16), which the top sees only through the timing
+the 26,835 flops that the skew schedule does not move. Inside the block,
+six SRAMs are clocked early on purpose (planned 100 ps at SS, 80.4 to
+119.2 ps as routed in r18), which the top sees only through the timing
 views.
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed inside the block, with
 both clocks taken as aligned at the pins. We balanced the two trees to each
-other (0.7 ps apart at SS, 0.5 ps at FF, r16), so the top must balance the
-two pins in the same way, and any skew that it leaves between them goes
-straight into those paths. On the r16 database, with its SPEF and the
-delivered ``func`` constraints, the worst paths between the two clocks
-leave the following window for ``cfg_clk`` against ``core_clk`` at the
-pins.
+other (4.0 ps apart at SS and 1.1 ps at FF, with ``cfg_clk`` the later,
+r18), so the top must balance the two pins in the same way, and any skew
+that it leaves between them goes straight into those paths.
+
+The paths between the two clocks were not timed apart from the others on
+the r18 database. None of them has less slack than the block's worst path
+in the sign-off slack check, so that worst slack sets the following window
+for ``cfg_clk`` against ``core_clk`` at the pins (r18).
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +158,18 @@ pins.
      - ``cfg_clk`` later than ``core_clk``, at most
      - ``cfg_clk`` earlier than ``core_clk``, at most
    * - SS
-     - 14.4 ps (setup, ``cfg_clk`` to ``core_clk``)
-     - 93.5 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 30.1 ps (the block's worst setup)
+     - 30.1 ps (the block's worst setup)
    * - FF
-     - 30.8 ps (hold, ``core_clk`` to ``cfg_clk``)
-     - 43.1 ps (hold, ``cfg_clk`` to ``core_clk``)
+     - 17.2 ps (the block's worst hold)
+     - 17.2 ps (the block's worst hold)
 
-Note that this window is the paths' whole slack, so a top that uses it
-takes the block's hold margin too (see Hold margin below). The SS limit on
-a late ``cfg_clk`` is the block's worst setup path in this timing, from
-the ``detect_ratio`` field of ``DETECT`` to the Barker detector, so the
-top has very little skew to spend in that direction at SS.
+None of these worst paths runs between the two clocks. At SS the worst
+setup path lies inside the tap trainer on ``core_clk``, and at FF the worst
+hold path inside the second pass-through stage on ``bus_clk``, so the paths
+between the two clocks alone may leave a wider window. Note that the window
+is slack that the block would otherwise keep, so a top that uses it takes
+the block's hold margin too (see Hold margin below).
 
 
 Port timing
@@ -217,22 +196,22 @@ change at the mean arrival and the block holds its outputs until then.
      - ``chip_clk``
      - 1.30 ns
      - 1.30 ns
-     - 144.6 ps (r16)
+     - 144.1 ps (r18)
    * - AXI4-Lite and ``irq``
      - ``cfg_clk``
      - 0.98 ns
      - 0.98 ns
-     - 277.2 ps (r16)
+     - 282.8 ps (r18)
    * - MAC stream (``m_axis_*``)
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 277.0 ps (r16)
+     - 277.4 ps (r18)
    * - pass-through (``pt_in``, ``pt_out``)
      - ``bus_clk``
      - 500 ps
      - 500 ps
-     - 162.2 ps (r16)
+     - 165.9 ps (r18)
    * - scan ports, scan shift only
      - the chain's clock
      - 3.0 ns
@@ -241,13 +220,13 @@ change at the mean arrival and the block holds its outputs until then.
 
 The mean arrival is taken midway between the early and the late arrival
 at each register, as the sign-off slack check counts it. The figures are
-the late arrival at SS in r16's clock report at the register that the
+the late arrival at SS in r18's clock report at the register that the
 check takes as its reference (the reference pin of the delivered SDC),
 times (1 + 0.95 / 1.05) / 2, since the 5% derates scale every clock delay
 alike. For example, at SS ``m_axis_tready`` may reach its pin as late as
-277.0 + 400 = 677.0 ps (r16) after the ``core_clk`` edge at the block's
+277.4 + 400 = 677.4 ps (r18) after the ``core_clk`` edge at the block's
 clock pin. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs
-to drive 10 fF. Every budget was met in the sign-off slack check (r16).
+to drive 10 fF. Every budget was met in the sign-off slack check (r18).
 Resets are asynchronous at the pins and have no budget. Inside the block
 each reaches the first stage of its synchronizers within one period of the
 fastest clock that it serves. ``scan_in`` and ``scan_out`` are false paths
@@ -262,7 +241,7 @@ the corner's view, in a wrapper with the same port environment and the 5%
 derate for on-chip variation, and through the routed netlist with its SPEF,
 the ``func`` constraints and the same corner's cells. The table gives the
 worst figure of each group at SS and the largest difference between the
-two, from the views of the r16 database. A positive
+two, from the views of the r18 database. A positive
 difference on a setup, hold or late figure, or a negative one on an early
 figure, means that the view is the more pessimistic.
 
@@ -279,108 +258,108 @@ figure, means that the view is the more pessimistic.
    * - samples, inputs
      - setup
      - 69
-     - 450.3
-     - 450.5
-     - +0.3
+     - 378.9
+     - 379.3
+     - -0.6
    * -
      - hold
      - 69
-     - 52.7
-     - 52.9
-     - +0.3
+     - 53.6
+     - 53.0
+     - +0.6
    * - ``smp_ready``
      - clock to output, late
      - 1
-     - 400.9
-     - 400.2
-     - +0.7
+     - 346.7
+     - 345.8
+     - +0.9
    * -
      - clock to output, early
      - 1
-     - 336.4
-     - 336.5
-     - -0.1
+     - 289.1
+     - 288.5
+     - +0.6
    * - AXI4-Lite, inputs
      - setup
      - 73
-     - 62.7
-     - 62.1
-     - +5.3
+     - 61.1
+     - 60.6
+     - +5.4
    * -
      - hold
      - 73
-     - 178.1
-     - 173.4
-     - +6.7
+     - 181.5
+     - 181.6
+     - +7.5
    * - AXI4-Lite outputs and ``irq``
      - clock to output, late
      - 42
-     - 542.6
-     - 542.4
+     - 557.5
+     - 557.3
      - +0.6
    * -
      - clock to output, early
      - 42
-     - 392.7
-     - 392.9
-     - -0.4
+     - 391.8
+     - 392.1
+     - -0.5
    * - ``m_axis_tready``
      - setup
      - 1
-     - 75.7
-     - 69.8
-     - +5.9
+     - 135.7
+     - 135.7
+     - 0.0
    * -
      - hold
      - 1
-     - 166.9
-     - 166.2
-     - +0.7
+     - 145.7
+     - 145.4
+     - +0.3
    * - MAC stream, outputs
      - clock to output, late
      - 43
-     - 521.8
-     - 521.2
-     - +0.7
+     - 464.3
+     - 464.0
+     - +0.5
    * -
      - clock to output, early
      - 43
-     - 380.7
-     - 380.9
-     - -0.3
+     - 371.2
+     - 371.4
+     - -0.2
    * - ``pt_in``
      - setup
      - 544
-     - 68.7
-     - 68.5
-     - +2.7
+     - 107.9
+     - 107.5
+     - +2.5
    * -
      - hold
      - 544
-     - 63.5
-     - 64.2
-     - -2.0
+     - 40.0
+     - 40.1
+     - -2.1
    * - ``pt_out``
      - clock to output, late
      - 544
-     - 451.9
-     - 451.4
-     - +0.7
+     - 438.2
+     - 437.8
+     - +0.8
    * -
      - clock to output, early
      - 544
-     - 301.4
-     - 301.3
+     - 301.0
+     - 301.0
      - -0.2
 
 Setup and hold times are those that the port sees against its clock pin,
 and clock to output is the arrival after the edge at the clock pin. The
-view is within 0.7 ps of the netlist on every output and up to 6.7 ps
+view is within 0.9 ps of the netlist on every output and up to 7.5 ps
 pessimistic on the inputs' checks (the hold of ``s_axil_rready``).
 
 The typical and fast views keep to the netlist as closely. The next table
 gives the largest difference of each group at TT and FF, from the same
-views (r16).
+views (r18).
 
 .. list-table::
    :header-rows: 1
@@ -392,55 +371,55 @@ views (r16).
      - FF (ps)
    * - samples, inputs
      - setup
-     - +0.3
-     - -0.2
+     - -0.5
+     - -0.5
    * -
      - hold
-     - +0.3
-     - +0.3
+     - +0.6
+     - +0.6
    * - ``smp_ready``
      - clock to output, late
-     - +0.6
-     - +0.5
+     - +1.0
+     - +0.8
    * -
      - clock to output, early
-     - +0.3
-     - +0.1
+     - +0.6
+     - +0.4
    * - AXI4-Lite, inputs
      - setup
      - +3.5
-     - +2.5
+     - +2.7
    * -
      - hold
-     - +3.1
-     - +2.2
+     - +2.3
+     - +2.8
    * - AXI4-Lite outputs and ``irq``
      - clock to output, late
-     - +0.3
-     - +0.3
+     - +0.4
+     - +0.4
    * -
      - clock to output, early
      - -0.2
      - -0.3
    * - ``m_axis_tready``
      - setup
-     - +0.2
+     - 0.0
      - +0.1
    * -
      - hold
-     - +0.4
+     - +0.3
      - +0.2
    * - MAC stream, outputs
      - clock to output, late
      - +0.5
-     - +0.4
+     - +0.3
    * -
      - clock to output, early
-     - -0.1
+     - +0.1
      - -0.1
    * - ``pt_in``
      - setup
-     - +2.4
+     - +2.3
      - +2.3
    * -
      - hold
@@ -456,9 +435,9 @@ views (r16).
      - +0.2
 
 The one optimistic figure of note is the hold of ``pt_in``, by up to
-2.0 ps at SS, 2.4 ps at TT and 2.1 ps at FF (r16), which the top should
+2.1 ps at SS, 2.4 ps at TT and 2.1 ps at FF (r18), which the top should
 keep as margin on that bus. No other figure is optimistic by more than
-0.3 ps at any corner.
+0.6 ps at any corner (r18).
 
 ``make views-check`` fails when a view is optimistic against the netlist
 by more than 6 ps on any port at its own corner, that is, when a setup,
@@ -468,10 +447,10 @@ The 6 ps are the share of the block's 11 ps hold margin that is kept for a
 top's own timing of the block (see Hold margin below). A top that times
 the block through its views spends that share on the views' error instead,
 and the other 5 ps are already spent on the SRAMs' missing corners, so a
-view may take no more. The views of run r16 use at most 2.4 ps of it, and
-a fast view with the slow corner's delays is optimistic by 28.0 ps or more
-in six groups (see Views below). The fast view matters most here, because
-a top uses it for hold.
+view may take no more. The views of run r18 use at most 2.4 ps of it. A
+fast view written with the slow corner's delays must fail the check, and
+one of the bad cases in Views below is such a view. The fast view matters
+most here, because a top uses it for hold.
 
 Note that the views hold the block's own on-chip variation in their setup
 and hold checks only. Their delays from a clock pin to an output are
@@ -527,7 +506,7 @@ into 16 chains that each stay in one clock domain. ``scan_mode`` high holds
 the synchronized resets inactive and opens the clock gates. ``scan_en`` high
 makes every flop take its scan input. Both must be low in functional use,
 and the ``func`` constraints hold them at 0. Shift runs at 100 MHz on all
-four clocks. The chains below are those of run r16 (the stitcher's chain
+four clocks. The chains below are those of run r18 (the stitcher's chain
 list).
 
 .. list-table::
@@ -540,8 +519,8 @@ list).
      - contents
    * - 0 to 11
      - ``core_clk``
-     - 2,233 to 2,239
-     - 26,815 flops of the core, stitched by location
+     - 2,235 to 2,241
+     - 26,835 flops of the core, stitched by location
    * - 12
      - ``cfg_clk``
      - 1,278
@@ -556,13 +535,13 @@ list).
      - the two pass-through stages
 
 Each flop takes its scan input and drives the next one from its inverted
-output, so a chain of odd length (0, 3, 6 and 13) delivers
-``scan_in`` inverted at ``scan_out``. The longest chain takes 2,239 shift
+output, so a chain of odd length (0, 1, 3, 5, 6, 7, 9 and 13) delivers
+``scan_in`` inverted at ``scan_out``. The longest chain takes 2,241 shift
 cycles, 22.4 us at 100 MHz. The block has no lockup latch. No chain crosses
 a clock domain, and the clock schedule moves only SRAMs, which are on no chain, so
 every chain shifts on one tree. A top that joins the block's chains to
 others of another clock must add its own lockup latches. The shift of every
-chain was simulated on the final netlist with ``make scan-shift`` (r16,
+chain was simulated on the final netlist with ``make scan-shift`` (r18,
 17 of 17 items).
 
 
@@ -576,8 +555,8 @@ wires between them in a 30 um corridor across the middle of the block. The
 latency is two ``bus_clk`` cycles, so ``pt_out`` shows ``pt_in`` two
 ``bus_clk`` edges later. The stages have no reset and react to none of the
 three resets, since the bus carries its qualifiers with it. Both rows sit on
-M4 at nearly the same height, y = 129.08 to 155.15 um on the west edge and
-128.94 to 155.00 um on the east edge (r16), with bit 0 at the top, so the top's
+M4 at nearly the same height, y = 129.28 to 155.34 um on the west edge and
+129.18 to 155.24 um on the east edge (r18), with bit 0 at the top, so the top's
 pipeline stages on either side can line up with them.
 
 
@@ -586,7 +565,7 @@ Supply
 
 The block's supply pins, ``VDD`` and ``VSS``, are 13 M9 straps each, 1.6 um
 wide and 21.6 um apart, running north and south over the core (y = 2.15 to
-216.55 um in the DEF of r16). The ``VDD`` straps are centred at x = 10.76 um and every
+216.55 um in the DEF of r18). The ``VDD`` straps are centred at x = 10.76 um and every
 21.6 um up to 269.96 um, and each ``VSS`` strap lies 3.2 um west of its
 ``VDD`` strap, from x = 7.56 um. M8 straps run east and west under them at
 a pitch of 10.8 um, and the grid reaches M5 through M6 and M7 straps. The top must feed the
@@ -617,11 +596,11 @@ centred on its strap, or put its own straps on those points.
    * - figure at the workload
      - value
    * - power at the workload run's activity
-     - 94.15 mW (r16), an estimate from the SRAMs' typical-only view, of which the SRAMs take 51.7 mW
+     - 94.21 mW (r18), an estimate from the SRAMs' typical-only view, of which the SRAMs take 51.7 mW
    * - static IR drop, ``VDD``
-     - 1.36%, 9.5 mV (r16)
+     - 1.34%, 9.4 mV (r18)
    * - static IR drop, ``VSS``
-     - 1.97%, 13.8 mV (r16)
+     - 1.93%, 13.5 mV (r18)
    * - the block's share of the drop
      - 3% per rail (21 mV), measured from the M9 pins
 
@@ -641,9 +620,9 @@ specification, Hold margin). Flat timing can read hold inside a block of
 this size 4 to 6 ps worse than the block alone, and the SRAMs' hold times
 come from a typical-only view. The margin is met by the hold ECO stage on
 the routed and extracted database. After it, the flow's own extraction of
-run r16 reads 20.0 ps at FF and 46.4 ps at SS, in both modes. The
-sign-off slack check read 18.1 ps at FF and 45.8 ps at SS in ``func``, and
-15.5 ps at FF and 42.4 ps at SS in ``scan_shift`` (r16).
+run r18 reads 17.9 ps at FF and 45.9 ps at SS, in both modes. The
+sign-off slack check read 17.2 ps at FF and 45.2 ps at SS in ``func``, and
+17.2 ps at FF and 45.6 ps at SS in ``scan_shift`` (r18).
 
 
 Views
@@ -688,7 +667,7 @@ to ``port_arcs_slow.txt``, ``port_arcs_typical.txt`` and
 ``port_arcs_fast.txt``, with every port in the ``.tsv`` file of the same
 name. It fails on a view that is optimistic by more than 6 ps. The three
 netlist timings take most of its run time, about four minutes with four
-threads on the r16 views.
+threads on the r18 views.
 
 ``VIEWS_CASE`` names a folder of bad views, and each such run must fail.
 A file of the folder takes the place of the view of the same name. A file
@@ -700,11 +679,10 @@ named after a view with ``.recipe`` added is a recipe for it instead. Its
   cannot be read, so the slow port arcs fail as not compared as well.
 * ``tests/cases/views_fast_with_slow_delays`` writes a fast view from the
   slow one, with the fast view's library name and corner, as a session
-  with several corners loaded can write it. On the views of run r16 it
-  fails at FF on the early clock to output of every output group, by
-  145.8 to 202.3 ps, and on the hold of the sample and pass-through
-  inputs, by 28.0 and 41.3 ps. Its setup and late figures come out
-  pessimistic.
+  with several corners loaded can write it. At FF its early clock to
+  output comes out far later than the netlist's, so it must fail there,
+  while its setup and late figures come out pessimistic. This case was not
+  run on the views of r18.
 
 
 Known limits
