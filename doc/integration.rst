@@ -145,10 +145,9 @@ other (4.0 ps apart at SS and 1.1 ps at FF, with ``cfg_clk`` the later,
 r18), so the top must balance the two pins in the same way, and any skew
 that it leaves between them goes straight into those paths.
 
-The paths between the two clocks were not timed apart from the others on
-the r18 database. None of them has less slack than the block's worst path
-in the sign-off slack check, so that worst slack sets the following window
-for ``cfg_clk`` against ``core_clk`` at the pins (r18).
+On the r18 database, with its SPEF and the delivered ``func`` constraints,
+the worst paths between the two clocks leave the following window for
+``cfg_clk`` against ``core_clk`` at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -158,18 +157,17 @@ for ``cfg_clk`` against ``core_clk`` at the pins (r18).
      - ``cfg_clk`` later than ``core_clk``, at most
      - ``cfg_clk`` earlier than ``core_clk``, at most
    * - SS
-     - 30.1 ps (the block's worst setup)
-     - 30.1 ps (the block's worst setup)
+     - 32.8 ps (setup, ``cfg_clk`` to ``core_clk``)
+     - 145.3 ps (hold, ``cfg_clk`` to ``core_clk``)
    * - FF
-     - 17.2 ps (the block's worst hold)
-     - 17.2 ps (the block's worst hold)
+     - 33.1 ps (hold, ``core_clk`` to ``cfg_clk``)
+     - 54.4 ps (hold, ``cfg_clk`` to ``core_clk``)
 
-None of these worst paths runs between the two clocks. At SS the worst
-setup path lies inside the tap trainer on ``core_clk``, and at FF the worst
-hold path inside the second pass-through stage on ``bus_clk``, so the paths
-between the two clocks alone may leave a wider window. Note that the window
-is slack that the block would otherwise keep, so a top that uses it takes
-the block's hold margin too (see Hold margin below).
+Note that this window is the paths' whole slack, so a top that uses it
+takes the block's hold margin too (see Hold margin below). The SS limit on
+a late ``cfg_clk`` comes from the ``detect_ratio`` field of ``DETECT`` to
+the Barker detector's scaled total, so the top has little skew to spend in
+that direction at SS.
 
 
 Port timing
@@ -447,10 +445,10 @@ The 6 ps are the share of the block's 11 ps hold margin that is kept for a
 top's own timing of the block (see Hold margin below). A top that times
 the block through its views spends that share on the views' error instead,
 and the other 5 ps are already spent on the SRAMs' missing corners, so a
-view may take no more. The views of run r18 use at most 2.4 ps of it. A
-fast view written with the slow corner's delays must fail the check, and
-one of the bad cases in Views below is such a view. The fast view matters
-most here, because a top uses it for hold.
+view may take no more. The views of run r18 use at most 2.4 ps of it, and
+a fast view with the slow corner's delays is optimistic by 15.7 ps or more
+in six groups (see Views below). The fast view matters most here, because
+a top uses it for hold.
 
 Note that the views hold the block's own on-chip variation in their setup
 and hold checks only. Their delays from a clock pin to an output are
@@ -679,10 +677,11 @@ named after a view with ``.recipe`` added is a recipe for it instead. Its
   cannot be read, so the slow port arcs fail as not compared as well.
 * ``tests/cases/views_fast_with_slow_delays`` writes a fast view from the
   slow one, with the fast view's library name and corner, as a session
-  with several corners loaded can write it. At FF its early clock to
-  output comes out far later than the netlist's, so it must fail there,
-  while its setup and late figures come out pessimistic. This case was not
-  run on the views of r18.
+  with several corners loaded can write it. On the views of run r18 it
+  fails at FF on the early clock to output of every output group, by
+  120.4 to 200.6 ps, and on the hold of the sample and pass-through
+  inputs, by 15.7 and 61.3 ps. Its setup and late figures come out
+  pessimistic.
 
 
 Known limits
