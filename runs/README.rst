@@ -28,6 +28,7 @@ r15     6665b48 (release 1.1)    whole sign-off  +22.0    0.0      +18.8 FF  non
 r16     95187a3 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
 r17     84ae032 (release 1.2)    whole sign-off  +19.3    0.0      +15.5 FF  none        0      139,268     21,994 (standard cells)
 r18     e6bca4f (release 1.3)    whole sign-off  +30.1    0.0      +17.2 FF  none        0      138,357     21,881 (standard cells)
+r19     82d6b16 (release 1.3)    whole sign-off  +30.1    0.0      +17.2 FF  none        0      138,357     21,881 (standard cells)
 ======  =======================  ==============  =======  =======  ========  ==========  =====  ==========  =========================
 
 "est" is synthesis's estimate of the layout. "gp" is the final overflow of
@@ -44,7 +45,7 @@ configurations side by side with ``--release``, on the databases of r13 and
 r14 rebuilt byte for byte. r16 is release 1.2, a whole run from its RTL on a
 clean clone with ``--record``, and r17 its release run with ``--release``.
 r18 is release 1.3, a whole run from its RTL on a clean clone with
-``--record``. The records:
+``--record``, and r19 its release run with ``--release``. The records:
 
 - ``r01_first_synthesis.rst``: the size at six lanes and the lane count.
 - ``r02_five_lanes.rst``: the size at five lanes.
@@ -59,4 +60,4 @@ r18 is release 1.3, a whole run from its RTL on a clean clone with
 - ``r14_release_1_1_eco.rst``: release 1.1 as an ECO on the release 1.0 database, its record run, the hold buffers by the pin they protect, the worst paths, the backpressure run's two simulators and the late-offset probe remade.
 - ``r15_release_1_1.rst``: the release run of release 1.1, and its rtl check, which failed there on inputs that pass it elsewhere.
 - ``r16_release_1_2.rst``: release 1.2's four fixes, their tests, its whole run from the RTL and its release run r17.
-- ``r18_release_1_3.rst``: release 1.3's grid-check fix for trained taps, its tests and its whole run from the RTL.
+- ``r18_release_1_3.rst``: release 1.3's grid-check fix for trained taps, its tests, its whole run from the RTL and its release run r19.

@@ -1,5 +1,5 @@
-r18: release 1.3, a whole run from the RTL
-==========================================
+r18: release 1.3, a whole run from the RTL, and its release run r19
+==================================================================
 
 Run r18 is the layout and sign-off of release 1.3, made on commit e6bca4f
 from a clean clone with an empty ``build/`` by ``make signoff THREADS=8
@@ -180,6 +180,24 @@ Before and after
    * - planted faults
      - 17 of 17
      - 19 of 19
+
+Release run r19
+---------------
+
+Run r19 is the release run, made on a clean clone of commit 82d6b16, which
+holds r18's record, beside the locked limits, by ``make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. The build (05:41 to 05:50 UTC)
+gave a final DEF with the same SHA-256 as r18's (94ab34312933bc1f...), and
+the sign-off command ran from 05:54 to 07:26 UTC::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  faults       19 of 19 items passed, 427 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS cckrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Mutants gave 27 of 30 and 18 of 20 again, coverage 98.97% and 98.09%, and
+the project's scripts passed on its final database (0 failed, scan shift
+17 of 17).
 
 Other checks
 ------------

@@ -11,46 +11,52 @@ flat timing across a hierarchy does not apply.
 
 ![floorplan](doc/layout_floorplan.png)
 
-The picture is release 1.2's final database from run r16 (commit
-95187a3), drawn by `make floorplan-picture` without wires or supply
+The picture is release 1.3's final database from run r18 (commit
+e6bca4f), drawn by `make floorplan-picture` without wires or supply
 straps: the north band with the tap store and the four chip buffers, the
 pass-through corridor with its two register stages at the west and east
 edges, the five pattern memories, and the decision engine and back end in
 the south band. The routed layout with its straps is
-`doc/layout_routed.png`, which `make final` draws with the GDS (run r16).
+`doc/layout_routed.png`, which `make final` draws with the GDS (run r18).
 
 ## Status
 
-Release 1.2 is the current design. It is release 1.1's function with
-four faults fixed, which the specification lists under Changes after
-release: a locked channel that loses its Barker peak before the SFD is
-released and searched again, so a cut preamble or a lock on a SIFS-spaced
-frame's first chips no longer leaves the next frame on a wrong grid; a
-channel detected late is trained on preamble or header symbols only and
-switches by its last header symbol; and a register read meets a write or
-an event of the same cycle without losing or doubling counts. The fixes
-change flops in the engine, the trainer and the register file, so release
-1.2 is a whole new layout from its RTL, not an ECO. Its run r16 (commit
-95187a3, clean clone, `make signoff SIGNOFF_FLAGS=--record`) gave
-**SIGNOFF PASS** (28 checks passed; not applicable: lock, frozen, antenna,
-rebuilt, levels and record, which it wrote to `runs/signoff.csv`), and the
-project's scripts passed (0 failed) on its final database. The commits after 95187a3 add one more late channel to the
-latejoin run (a better test for a mutant that survived), documents and run
-records; no RTL, constraint or flow script changed.
+Release 1.3 is the current design. It is release 1.2 with one more fault
+of the grid check fixed, which the specification lists under Changes
+after release. A frame that started soon after a cut preamble could still
+be decoded on the old symbol grid when the trainer had trained across the
+cut, because the trained filter moved the frame's Barker peak onto that
+grid. Now a block that misses its grid restarts the channel's training on
+later symbols, and until trained taps have kept the grid in a block of
+their own, a single miss releases the channel, so such a frame is found
+again on its own grid. Release 1.2 had fixed four faults before it: a
+locked channel that loses its Barker peak before the SFD is released and
+searched again, a channel detected late is trained on preamble or header
+symbols only and switches by its last header symbol, and a register read
+meets a write or an event of the same cycle without losing or doubling
+counts. Release 1.3 adds a flop to each channel's context, so like release
+1.2 it is a whole new layout from its RTL, not an ECO. Its run r18 (commit
+e6bca4f, clean clone, `make signoff SIGNOFF_FLAGS=--record`) gave
+**SIGNOFF PASS** (29 checks passed, lock 2 of 2 and faults 19 of 19; not
+applicable: frozen, antenna, rebuilt, levels and record, which it wrote
+to `runs/signoff.csv`), and the project's scripts passed (0 failed) on its
+final database. The commits after e6bca4f change documents, run records,
+pictures, `.ci/run` and the pending rows; no RTL, constraint or flow
+script changed.
 
 One of the project's own checks is still open: `make late-offset` loses a
 codeword in 1 of 256 late frames (seed 23; row `late_offset_losses` in
-`signoff/pending`, review row R19), so release 1.2 is not signed off as a
-release. The release run r17 (a clean clone of commit 84ae032, which
-holds r16's record, `make signoff THREADS=8 SIGNOFF_JOBS=8
+`signoff/pending`, review row R19), so release 1.3 is not signed off as a
+release. The release run r19 (a clean clone of commit 82d6b16, which
+holds r18's record, `make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--release`) rebuilt the same final DEF byte for byte and
 gave **SIGNOFF PASS** at the release bars: 30 checks passed, lock 2 of 2,
-record 23 of 23 against r16, faults 17 of 17, mutants 27 of 30 and 18 of
+record 23 of 23 against r18, faults 19 of 19, mutants 27 of 30 and 18 of
 20. The project's scripts passed on its final database (0 failed).
 
 The pin positions and port timing moved with the new layout (same pins,
-edges and layers), so a top takes all of release 1.2's views; the
-integration notes give the tables (`doc/integration.rst`, Release 1.2).
+edges and layers), so a top takes all of release 1.3's views; the
+integration notes give the tables (`doc/integration.rst`).
 
 ## Release
 
@@ -59,45 +65,45 @@ integration notes give the tables (`doc/integration.rst`, Release 1.2).
 | 1.0 | 5de034b | r13, `--release`, clean clone | SIGNOFF PASS at the release bars |
 | 1.1 | 6665b48 | r15, `--release`, clean clone (an ECO of one gate on release 1.0's database) | SIGNOFF FAIL on the rtl check alone, a `tool:` row (`cckrx-1.1:rtl`) with the equivalence proof standing in |
 | 1.2 | 95187a3 (design), 84ae032 (record) | r16, `--record`, and r17, `--release`, clean clones (a whole run from the RTL) | SIGNOFF PASS in both; r17 at the release bars with 30 checks passed |
+| 1.3 | e6bca4f (design), 82d6b16 (record) | r18, `--record`, and r19, `--release`, clean clones (a whole run from the RTL) | SIGNOFF PASS in both; r19 at the release bars with 30 checks passed |
 
 None of them is signed off as a release while `late_offset_losses` is
-open. Releases 1.0 and 1.1 are rebuilt by `make signoff` at their
-commits, which repeat their databases byte for byte (runs r13 to r15, and
-a clean clone of 6665b48 again in this workspace). The rtl check of
-release 1.1 that failed in r15 passed 7 of 7 in a run of that check alone
-in a later clean clone of 6665b48 (729 s); its row stays, with the reason
-updated, because release 1.1's release run did not pass it.
+open. Each release is rebuilt by `make signoff` at its commit, and the
+runs repeated their databases byte for byte (runs r13 to r19). The
+rtl check of release 1.1 that failed in r15 passed 7 of 7 in runs of that
+check alone in later clean clones of 6665b48 (729 s, and 768 s with the
+sign-off command's version 1.6d); its row stays, with the reason updated,
+because release 1.1's release run was not repeated.
 
 ## Targets
 
-The release 1.2 column gives run r16 (commit 95187a3, clean clone,
-`--record`), and the release 1.1 column its release run r15 (commit
-6665b48), whose database is release 1.0's with one gate.
+The release 1.3 column gives run r18 (commit e6bca4f, clean clone,
+`--record`), and the release 1.2 column run r16 (commit 95187a3).
 
-| target (the specification's) | limit | release 1.1, r15 | release 1.2, r16 | check |
+| target (the specification's) | limit | release 1.2, r16 | release 1.3, r18 | check |
 |---|---|---|---|---|
-| core clock with OCV, extracted | 888.9 ps | setup +22.0 ps at SS, hold +18.8 ps at FF | setup +19.3 ps at SS (`DETECT` ratio register to the Barker correlator's scaled total), hold +18.1 ps at FF in `func` | sign-off slack check |
-| hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 18.8 ps | 15.5 ps (`scan_shift` at FF, `scan_in[7]` to a trainer queue flop) | sign-off goals |
+| core clock with OCV, extracted | 888.9 ps | setup +19.3 ps at SS, hold +18.1 ps at FF in `func` | setup +30.1 ps at SS (the trainer's earliest-deadline pick, a channel's slack register to the registered pick), hold +17.2 ps at FF in `func` | sign-off slack check |
+| hold margin kept for a top (specification, Hold margin) | at least 11 ps at SS and FF, both modes | 15.5 ps (`scan_shift` at FF) | 17.2 ps (both modes at FF, a pass-through scan input) | sign-off goals |
 | cfg, chip and bus clocks, both modes | 1777.8, 3246.8, 1000 ps; scan shift 10 ns | every setup and hold item passed at SS, TT and FF | the same | sign-off slack check |
-| slew, capacitance, fanout | Liberty limits | every item passed, worst slew 299.9 ps against 320 ps | every item passed, worst slew 285.1 ps | sign-off electrical check |
+| slew, capacitance, fanout | Liberty limits | every item passed, worst slew 285.1 ps against 320 ps | every item passed, worst slew 278.9 ps | sign-off electrical check |
 | codeword loop, decision to decision | at most 12 cycles | 11 cycles (RTL assertion on every CCK codeword) | the same | engine unit tests, bench |
-| a block, search or locked | at most 192 cycles | -- | 170 cycles at most in the bench's runs with the grid check | specification, Grid check |
+| a block, search or locked | at most 192 cycles | 170 cycles at most in the bench's runs with the grid check | not measured again; the block's sequence did not change | specification, Grid check |
 | lanes' capacity | at least 4.6 complex MACs/ns | 5.63 at saturation (4.58 carried at the full band) | the same | bench workload |
 | lanes | 5 to 8 | 5 | 5 | synthesis |
-| size | about 51,000 cells planned; at most 153,000 synthesized | 105,281 in the 1.1 RTL's synthesis, 137,909 placed | 106,278 synthesized, 139,268 placed with the tree, repair and hold buffers | sign-off size check, `make vt-share` |
+| size | about 51,000 cells planned; at most 153,000 synthesized | 106,278 synthesized, 139,268 placed | 106,501 synthesized, 138,357 placed with the tree, repair and hold buffers | sign-off size check, `make vt-share` |
 | outline | 1.3:1, long side east-west, 52% | die 282.80 x 218.70 um, core 278.48 x 214.38 um, 52.13% | the same outline | sign-off goals, floorplan log |
 | pin edges, macro orientation, chains, layers | as planned | floorplan check passes on the final DEF | the same; pin positions moved along their edges with the new layout | `make check-final` |
-| SLVT share | at most 28% of cells | 7.8% | 6.7% | `make vt-share` |
+| SLVT share | at most 28% of cells | 6.7% | 6.9% | `make vt-share` |
 | port budgets | samples 1.30 ns, AXI4-Lite 0.98 ns, stream 0.40 ns, pass-through 0.50 ns | met against the mean clock arrival | met | sign-off slack check |
-| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 303.6 ps, 37.8 ps, all six within 24 ps of plan | 314.2 ps, 38.6 ps at SS, all six within 15 ps of plan at SS and 6 ps at FF | `make clock-report` |
-| hold buffers | under 10% of standard-cell area | 7.85% (21,197 buffers) | 7.99% (21,912 buffers) | `make hold-area` |
-| static IR drop per rail | at most 3% | VDD 1.37%, VSS 1.98% at 93.99 mW | VDD 1.36%, VSS 1.97% at 94.15 mW (estimates: typical-only SRAM views) | sign-off power and ir checks |
+| core insertion delay, skew, scheduled offsets | 350 ps, 80 ps, 150 ps within 30 ps of plan | 314.2 ps, 38.6 ps at SS, all six within 15 ps of plan at SS and 6 ps at FF | 314.2 ps, 33.3 ps at SS, all six within 20 ps of plan at SS and 13 ps at FF | `make clock-report` |
+| hold buffers | under 10% of standard-cell area | 7.99% (21,912 buffers) | 7.52% (20,625 buffers) | `make hold-area` |
+| static IR drop per rail | at most 3% | VDD 1.36%, VSS 1.97% at 94.15 mW | VDD 1.34%, VSS 1.93% at 94.21 mW (estimates: typical-only SRAM views) | sign-off power and ir checks |
 | signals M1 to M7, supply M8 and M9 | as stated | signals on M2 to M7, no router violation | the same | sign-off routing check |
 | DRC | no marker beyond the rules that stock blocks break | none on 128 of 638 windows | none on 128 of 638 windows | sign-off drc check |
 | LVS | clean | every item passed | every item passed | sign-off lvs check |
-| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,200 flops, every chain shifts | 16 chains, 30,298 flops, every chain shifts | `make scan-shift` on the final netlist |
-| coverage | 90% of lines and branches | 98.86% of lines, 97.94% of branches | 98.89%, 97.98% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (r16); 27 of 30, 18 of 20 in r17 and CI | sign-off mutants check |
+| scan chains | every flop on a chain, one clock a chain | 16 chains, 30,298 flops, every chain shifts | 16 chains, 30,318 flops, every chain shifts | `make scan-shift` on the final netlist |
+| coverage | 90% of lines and branches | 98.89%, 97.98% | 98.97%, 98.09% | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 (r18 and CI) | sign-off mutants check |
 
 Timing is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -115,12 +121,16 @@ random-start runs; the planted faults as sign-off faults; the hand-off
 views with their read-back, which compares every corner's timing view with
 the netlist at that corner and fails on a view optimistic by more than
 6 ps, and the integration notes (`doc/integration.rst`). Releases 1.0 and
-1.1 with their release runs r13 and r15. Release 1.2's four fixes, each
-with a bench test that failed before it and a planted fault that every
-whole run confirms, its whole run r16 from a clean clone with SIGNOFF PASS
-and its record, its release run r17 with SIGNOFF PASS at the release bars, the project's scripts passing on its final database, and
-its views written and read back (PASS at every corner; the largest
-optimism is the hold of `pt_in`, 2.0, 2.4 and 2.1 ps at SS, TT and FF).
+1.1 with their release runs r13 and r15. Release 1.2's four fixes and
+its runs r16 and r17. Release 1.3's fix of the grid check for trained
+taps, with a bench case that failed before it (the frame on channel 6 in
+hdrfail), a unit case of the trainer, reference-model tests of the same
+layout, and two planted faults that every whole run confirms; its whole
+run r18 from a clean clone with SIGNOFF PASS and its record, the project's
+scripts passing on its final database, its release run r19 with SIGNOFF
+PASS at the release bars, and its views written and read
+back (PASS at every corner; the largest optimism is the hold of `pt_in`,
+2.1, 2.4 and 2.1 ps at SS, TT and FF).
 
 Open:
 
@@ -135,13 +145,18 @@ Open:
   open.
 - The rtl check of release 1.1 (`signoff/pending`, `cckrx-1.1:rtl`, a
   `tool:` row) failed in release 1.1's release run r15 on inputs that
-  passed it before and after, most recently alone in a later clean clone
-  of 6665b48 (7 of 7). Release 1.1's configuration is no longer run.
+  passed it before and after, most recently alone in later clean clones
+  of 6665b48 (7 of 7, the last with the sign-off command's version 1.6d).
+  Release 1.1's release run was not repeated, and its configuration is no
+  longer run.
 - The grid check releases a real preamble if two blocks in a row fall
-  below the detection ratio. No block of a preamble missed in the bench's
-  runs (the lowest kept statistic was 2.71 against 2), and the reference
-  model lost no more frames with the check at -2 to +2 dB, but a channel at
-  about 0 dB per chain with multipath, still on one chain, was not
+  below the detection ratio, or one while a channel's trained taps have not
+  yet kept the grid, and a single miss restarts a training. No block of a
+  preamble missed in the bench's runs (the lowest kept statistic was 2.71
+  against 2). In the reference model's check, one 5.5 Mb/s frame at -5 dB
+  has a block that misses during its training and is decoded after the
+  retraining. A channel at about 0 dB per chain with multipath, still on
+  one chain, and a miss in the block that holds a switch were not
   simulated on the RTL.
 - Mutants within both bars, with survivors 8, 10 and 23 (all) and 96 and
   109 (control). Mutant 10 has no test: an attempt found no input that lets
@@ -149,11 +164,11 @@ Open:
   and the others' reasons are arguments, not proofs (run record r13).
 - The wait branch of the pattern builder's write (a rebuild that meets a
   read of the same bank) is covered only when the chip clock's phase
-  against the core clock allows it (97.98% of branches in r16).
-- The hold stage adds 21,912 buffers (7.99% of the standard-cell area).
+  against the core clock allows it (98.09% of branches in r18).
+- The hold stage adds 20,625 buffers (7.52% of the standard-cell area).
   In release 1.0's database 83% of its buffers protected scan inputs (run
-  record r14); release 1.2's were not split, and no area and power
-  recovery is made.
+  record r14); those of releases 1.2 and 1.3 were not split, and no area
+  and power recovery is made.
 - Carrier and chip-timing tracking is not in the design (a known limit of
   the receiver, in the specification's Known limits).
 
@@ -214,11 +229,12 @@ random-start runs, the sign-off command's lock, design, bench, coverage and
 mutants checks, then the flow through placement with the floorplan check,
 the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
-against the RTL. A clean clone of commit 5c02085 passed it with an empty
-HOME (11 of 11 steps in 18 minutes beside the release run r17, mutants 27
-of 30 and 18 of 20, coverage 98.89% of lines and 97.98% of branches,
-bench runs 28.8 s in all); the commits after it change only documents and
-this README.
+against the RTL. `.ci/run` installs the system and Python packages
+that it uses first. A clean clone of commit 756b0b7 passed it with an
+empty HOME (11 of 11 steps in 16 minutes beside run r18, mutants 27 of 30
+and 18 of 20, coverage 98.97% of lines and 98.09% of branches, bench runs
+34.6 s in all); the commits after it change only documents, run records,
+pictures and this README.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then builds the design from the RTL to GDS (synthesis,
