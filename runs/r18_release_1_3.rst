@@ -1,5 +1,5 @@
 r18: release 1.3, a whole run from the RTL, and its release run r19
-==================================================================
+===================================================================
 
 Run r18 is the layout and sign-off of release 1.3, made on commit e6bca4f
 from a clean clone with an empty ``build/`` by ``make signoff THREADS=8
