@@ -54,8 +54,9 @@ gave **SIGNOFF PASS** at the release bars: 30 checks passed, lock 2 of 2,
 record 23 of 23 against r18, faults 19 of 19, mutants 27 of 30 and 18 of
 20. The project's scripts passed on its final database (0 failed).
 
-The pin positions and port timing moved with the new layout (same pins,
-edges and layers), so a top takes all of release 1.3's views; the
+The pin positions and port timing moved with the new layout (the same
+pins, edges and layers on each edge, with some north and south pins
+changed between M5 and M7), so a top takes all of release 1.3's views; the
 integration notes give the tables (`doc/integration.rst`).
 
 ## Release
