@@ -231,11 +231,11 @@ mutants checks, then the flow through placement with the floorplan check,
 the scan shift simulation (and its broken-chain case, which must fail), the
 early sign-off check and the equivalence check of the placed netlist
 against the RTL. `.ci/run` installs the system and Python packages
-that it uses first. A clean clone of commit 756b0b7 passed it with an
-empty HOME (11 of 11 steps in 16 minutes beside run r18, mutants 27 of 30
-and 18 of 20, coverage 98.97% of lines and 98.09% of branches, bench runs
-34.6 s in all); the commits after it change only documents, run records,
-pictures and this README.
+that it uses first. A clean clone of commit 4630cae passed it with an
+empty HOME (11 of 11 steps in 15 minutes, mutants 27 of 30 and 18 of 20,
+coverage 98.97% of lines and 98.09% of branches, bench runs 29.2 s in
+all), and so did commit 756b0b7 beside run r18; the commit after 4630cae
+changes only this README.
 
 `make signoff` first checks the commands and packages (`make
 check-needs`), then builds the design from the RTL to GDS (synthesis,
